@@ -231,12 +231,15 @@ class Case:
         group.record = self._add(BARRIER)
         self.groups.append(Group())
 
-    def core_reset(self, cycles=20, address=None, value=None):
+    def core_reset(self, cycles=20, address=None, value=None, test_mode=False):
+        """With test_mode, the pin acts directly while it is low; the reset then ends through the synchronizer."""
+        assert not test_mode or cycles >= 3
         group = self.groups[-1]
         group.end = "reset"
         access = address is not None
         write = value is not None
-        payload = cycles | int(access) << 16 | int(write) << 17 | (address or 0) << 18 | (value or 0) << 34
+        payload = (cycles | int(access) << 16 | int(write) << 17 | (address or 0) << 18 | (value or 0) << 34
+                   | int(test_mode) << 66)
         index = self._add(CORE_RESET, payload=payload)
         self.groups.append(Group())
         self.base = 0
@@ -755,6 +758,20 @@ def contention():
     case.write(400, 2, 7, enables=0, after=AfterGrant(held))
     case.barrier()
     case.reg_read(REG_STATUS)
+
+    # two waiting requests of one requester for one slot
+    # Their entries are polled one after the other, so the second is woken while the first takes
+    # the grant, and is granted again as a request from the owner.
+    for slot in (416, 424, 432):
+        case.request(slot, 1, 0)
+        case.barrier()
+        first = case.request(slot, 2, 1)
+        second = case.request(slot, 2, 1)
+        case.barrier()
+        case.write(slot, 1, 0, enables=0)
+        case.write(slot, 2, 2, enables=0, after=AfterGrant(first))
+        case.write(slot, 2, 3, enables=0, after=AfterGrant(second))
+        case.barrier()
     case.end()
     return case
 
@@ -1054,6 +1071,34 @@ def ready():
         case.barrier()
     case.ready(READY_HIGH)
     case.reg_read(REG_DISPATCH_COUNT)
+
+    # a write decoded in the cycle in which its slot is picked, while grant reads hold the other bank
+    # The write queues behind the merge that completes a queue head, so it is decoded in the cycle
+    # of the pick and belongs to the next line. Grant reads of partial lines in the other bank are
+    # decoded one a cycle around that cycle. With the reads in bank 0 they start once the merge is
+    # decoded, so that only the queued write meets them. In the last round the head of queue 2
+    # (bank 1) completes just before and comes first in round robin after queue 1, so the pick made
+    # with every bank differs from the one made without bank 1.
+    even_reads = [queue * 8 + position for queue in range(56, 64) for position in (2, 4)]
+    odd_reads = [queue * 8 + position for queue in range(56, 64) for position in (3, 5)]
+    for slot in even_reads + odd_reads:
+        case.write(slot, 2, 1, enables=span(0, 15))
+    case.barrier()
+    for head, reads, rival, pause in ((35, even_reads, None, 2), (51, even_reads, None, 3), (44, odd_reads, 19, 0)):
+        case.write(head, 1, 1, enables=span(0, 31))
+        case.barrier()
+        if rival is not None:
+            case.write(12, 1, 1)
+            case.barrier()
+            case.write(rival, 1, 1)
+        case.write(head, 1, 1, enables=span(32, 63))
+        case.write(head, 3, 1, enables=0, after=AfterDispatch(head))
+        if pause:
+            case.wait(pause)
+        grants = [case.request(slot, 4, 0) for slot in reads]
+        for slot, grant in zip(reads, grants):
+            case.write(slot, 4, 2, enables=0, after=AfterGrant(grant))
+        case.barrier()
     case.end()
     return case
 
@@ -1223,6 +1268,18 @@ def core_reset():
     case.reg_read(REG_QUEUE_ENABLE_HI)
     case.reg_read(REG_DISPATCH_COUNT)
     case.reg_write(REG_QUEUE_ENABLE_HI, 0xFFFF_FFFF)
+    case.barrier()
+
+    # a reset in test mode in the middle of traffic, where the pin acts from the next edge
+    stream(case, [128 + n for n in range(64)], requester_count=4)
+    case.wait(40)
+    case.core_reset(cycles=12, test_mode=True)
+    case.set_window(WINDOW_BASE)
+    case.barrier()
+    fill_queue(case, 12, lane=0)
+    case.request(130, 1, 1)
+    case.barrier()
+    case.reg_read(REG_DISPATCH_COUNT)
     case.end()
     return case
 

@@ -176,8 +176,17 @@ module sq_regs (
   end
 
   // the bridge issues one access and waits for its completion
+  // The check waits for the first reset, because flops that start at random values can show
+  // two accesses in a row before the reset synchronizer has passed the pin on.
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_applied && !reset) begin
       assert (!(access_valid && access_done))
         else $error("sq_regs: access issued in the cycle after another");
     end
