@@ -16,16 +16,26 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 # repair too, and the sign-off modes hold them by case analysis
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
-# scan ports at the link budget, chain 15 on mgmt_clk
+# scan ports at the shift budget. scan_en and test_mode are held at 0 in func and at 1
+# in shift, and the chains shift at 10 ns with 5 ns outside the block, so every path
+# from or to a scan port is bounded by the shift period here instead of the core period.
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_in[*]}]
 set_load 4.0 [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 470 $core_scan_inputs
+set_input_delay {*}$core_outside -max 5000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 470 $core_scan_outputs
+set_output_delay {*}$core_outside -max 5000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$mgmt_outside -max 4500 [get_ports {scan_in[15]}]
+set_max_delay 10000 -from $core_scan_inputs
+set_max_delay 10000 -to $core_scan_outputs
+
+# scan_en reaches scan_out only through the scan-out gates, and it is a constant in
+# both sign-off modes, so that feedthrough is never timed there and is cut here too
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+
+# chain 15 on mgmt_clk
+set_input_delay {*}$mgmt_outside -max 5000 [get_ports {scan_in[15]}]
 set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$mgmt_outside -max 4500 [get_ports {scan_out[15]}]
+set_output_delay {*}$mgmt_outside -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[15]}]

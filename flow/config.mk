@@ -45,11 +45,22 @@ export POST_GLOBAL_PLACE_TCL = flow/tcl/scan.tcl
 # clock tree
 export PRE_CTS_TCL = flow/tcl/clock.tcl
 export POST_CTS_TCL = flow/tcl/clock.tcl
-export FLOW_SDC = constraints/func.sdc
+export FLOW_SDC = constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# the gated branches are balanced level by level against the free ones
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -balance_levels
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = flow/tcl/route.tcl
+# the flow's repair after global routing takes about 10 s an iteration at this size,
+# so the remaining misses are left to the ECO on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# detailed route
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# finishing
+export PRE_FINAL_REPORT_TCL = flow/tcl/setup.tcl

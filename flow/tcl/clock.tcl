@@ -58,6 +58,13 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
-repair_timing_helper
+# setup first, to a fifth of the failing endpoints and for at most 100 moves, since the
+# worst endpoints are clock gate enables that sizing alone does not mend, then hold
+repair_timing_helper -setup -repair_tns 20 -max_iterations 100
+
+# the platform bars every xp cell, the hold buffers (HB) among them, which leaves
+# only full-size buffers of about 12 ps each for hold at the fast corner
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

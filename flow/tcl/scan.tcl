@@ -144,26 +144,51 @@ proc ::center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# chains in x slices of equal size, each running north in its west half and
-# south in its east half, so both ends sit near the south edge
-proc ::order_chains {units count} {
-  set units [lsort -integer -index 1 $units]
-  set total [llength $units]
+# chains follow the clock tree: flops of one clock gate (one leaf clock net before the
+# tree) stay together, so that neighbours in a chain share a branch and shift paths need
+# hold repair only where a chain passes from one gate to the next. Each gate's flops run
+# in 10 um columns, north and south in turn, and gates follow their centres west to east.
+proc ::order_chains {units count dbu} {
+  set by_net [dict create]
+  foreach unit $units { dict lappend by_net [lindex $unit 3] $unit }
+  set centres {}
+  dict for {net members} $by_net {
+    set x 0
+    set y 0
+    foreach unit $members {
+      incr x [lindex $unit 1]
+      incr y [lindex $unit 2]
+    }
+    lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set column [expr {10 * $dbu}]
+  set ordered {}
+  foreach centre [lsort -integer -index 1 [lsort -integer -index 2 $centres]] {
+    set keyed {}
+    foreach unit [dict get $by_net [lindex $centre 0]] {
+      set band [expr {[lindex $unit 1] / $column}]
+      set y [lindex $unit 2]
+      if {$band % 2} { set y [expr {-$y}] }
+      lappend keyed [list $unit $band $y]
+    }
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      lappend ordered [lindex $entry 0]
+    }
+  }
+
+  set total [llength $ordered]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
-    set slice [lrange $units $first $last]
-    set half [expr {[llength $slice] / 2}]
-    set west [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
     set order {}
-    foreach unit [concat $west $east] { lappend order {*}[lindex $unit 0] }
+    foreach unit [lrange $ordered $first $last] { lappend order {*}[lindex $unit 0] }
     lappend chains $order
   }
   return $chains
 }
 
+set dbu [$block getDbUnitsPerMicron]
 foreach clock {core_clk mgmt_clk} { set units($clock) {} }
 foreach inst $flops {
   if {[dict exists $followed $inst]} continue
@@ -174,9 +199,10 @@ foreach inst $flops {
     lappend group $last
   }
   lassign [::center $inst] x y
-  lappend units([dict get $domain $inst]) [list $group $x $y]
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  lappend units([dict get $domain $inst]) [list $group $x $y $leaf]
 }
-set chains [concat [::order_chains $units(core_clk) [expr {$chain_count - 1}]] [::order_chains $units(mgmt_clk) 1]]
+set chains [concat [::order_chains $units(core_clk) [expr {$chain_count - 1}] $dbu] [::order_chains $units(mgmt_clk) 1 $dbu]]
 
 # stitching: scan_in[i] to the head, each QN to the next SI, and scan_out[i] from the tail
 # through an AND with scan_en, so that scan_out stays low in functional mode
