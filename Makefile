@@ -117,7 +117,7 @@ ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci
 	python3 -m pytest -q model/test_sq_model.py
 	python3 scripts/four_state.py
 	! python3 scripts/four_state.py --patch tests/cases/four_state_unreset_request.patch --work build/four_state_bad > $(CI_LOG)/four_state_bad.log 2>&1
@@ -136,3 +136,26 @@ ci-layout: ci-flow
 
 # clock tree, routing and finishing stages
 -include flow/backend.mk
+
+# layout targets that sign-off does not measure
+include scripts/checks.mk
+
+# views handed to chip integration
+include flow/handoff.mk
+
+# sign-off from a clean checkout: every stage, the hand-off views, the sign-off run and
+# the project's own checks, each of which runs whatever the one before it gave
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-run
+
+signoff: final
+	status=0; \
+	$(MAKE) -j1 handoff || status=1; \
+	$(MAKE) -j1 signoff-run || status=1; \
+	$(MAKE) -j1 project-checks || status=1; \
+	$(MAKE) -j1 project-checks-bad || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -36,4 +36,5 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@

@@ -58,6 +58,11 @@ from = ["u_bridge.held_*", "u_bridge.read_data_held*"]
 reason = "held stable while their level is up, and sampled only once the synchronized level says so"
 
 [power]
+# the sustained full-load window that the workload run measures
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 # three feed points on the M9 strap under each 16 um bump, with VDD and VSS bumps
 # alternating on a 50 um grid
 sources.VDD = [

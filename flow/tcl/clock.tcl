@@ -58,13 +58,11 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
-# setup first, to a fifth of the failing endpoints and for at most 100 moves, since the
-# worst endpoints are clock gate enables that sizing alone does not mend, then hold
-repair_timing_helper -setup -repair_tns 20 -max_iterations 100
-
+# hold only. Setup repair took about 10 s a move here and stalled near -108 ps on clock
+# gate enables, which sizing alone does not mend, so setup is left to the routed ECO.
 # the platform bars every xp cell, the hold buffers (HB) among them, which leaves
 # only full-size buffers of about 12 ps each for hold at the fast corner
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
