@@ -285,10 +285,13 @@ ports is given in the interface document (Resets).
 Scan
 ----
 
-Every flip-flop is replaced by a scan flip-flop in the flow, and 16 chains are stitched by location after global
-placement: 15 on ``core_clk`` and one on ``mgmt_clk``. The clock gates take ``scan_en`` on their test enable. ``scan_in``
-and ``scan_out`` stand in the RTL, with ``scan_out`` tied low until stitching. No chain ends on the first stage of a
-synchronizer.
+Every flip-flop is replaced by a scan flip-flop in the flow, and 16 chains are stitched after global placement: 15 on
+``core_clk`` and one on ``mgmt_clk``. The flip-flops under one clock gate stay together in a chain, ordered by location,
+so that a shift path crosses between clock branches only where the chain passes from one gate to the next. The core
+chains hold 1,368 to 1,370 flip-flops each and the management chain 134. The clock gates take ``scan_en`` on their test
+enable. ``scan_in`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low until stitching, and each ``scan_out``
+is the chain's last output gated by ``scan_en``. No chain ends on the first stage of a synchronizer. The scan flip-flop
+has only an inverted output, so a chain returns its input inverted when it holds an odd number of flip-flops.
 
 Timing budget
 -------------

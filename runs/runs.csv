@@ -9,3 +9,6 @@ te48,detailed placement,-33.0,-682,-11.8,,,27107,a03f273,2026-12-20
 clock_tree_trial,clock tree before repair,-191.9,-47409,-180.7,,,28641,uncommitted,2026-12-20
 global_route_trial,global route without repair,-272.1,-200171,-205.5,0,,28641,uncommitted,2026-12-20
 detailed_route_trial,detailed route stopped in its first pass,,,,0,,28641,uncommitted,2026-12-20
+full_pass,detailed placement,-71.7,-3300,-12.3,,,27095,2bda195,2026-12-20
+full_pass,clock tree and hold repair,-222.2,-64663,3.7,,,,ae29fff,2026-12-20
+full_pass,global route,-276.8,-136844,-28.3,0,,,ae29fff,2026-12-20
