@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(RTL_FILES)" TRACKER_ENTRIES=$(TRACKER_ENTRIES)
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place ci-flow early check-floorplan picture model bench clean FORCE
+.PHONY: synth floorplan place ci-flow early check-floorplan picture routed-picture model bench clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -94,6 +94,10 @@ check-floorplan: $(STAMPS)/place.done
 picture: $(STAMPS)/place.done
 	$(call ORFS_RUN,flow/tcl/picture.tcl,picture)
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/objects/asap7/barasat_sq/base/3_place.boxes runs/placed.png
+
+# signal metals M2 to M7 of the final GDS
+routed-picture: $(STAMPS)/final.done
+	$(PYTHON_EXE) flow/routed_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed.png
 
 model:
 	$(MAKE) -C model/murphi

@@ -93,3 +93,23 @@ global route                          -276.8       -13.4        +265.6       -28
 ===================================== ============ ============ ============ ============
 
 Setup TNS is -64.7 ns after the tree and -136.8 ns at global route, and FF hold TNS at global route is -2.8 ns.
+
+Detailed route
+--------------
+
+Detailed routing started from the global route at 12 threads. Pin access (62,220 groups) took 5 min, once in the
+global route stage and again in the router. The router's passes, each over the whole block:
+
+========== ================== ============ ==================
+pass       violations after   time (min)   peak memory (GB)
+========== ================== ============ ==================
+0          36,822             31.0         36.3
+1          4,933              42.9         41.6
+========== ================== ============ ==================
+
+After the first pass most violations lie on M2 and M3 (end-of-line keep-out 10,518 on M2, shorts 3,529 on M2 and
+1,154 on M3), and after the second on M2 and M3 spacing::
+
+    [INFO DRT-0199]   Number of violations = 4933.
+    Metal Spacing       30    104      0    845      0     64      0      8      0      0      0      0
+    eolKeepOut           0   1545      0    285      0    129      0     12      0      0      0      0
