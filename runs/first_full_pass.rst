@@ -105,11 +105,81 @@ pass       violations after   time (min)   peak memory (GB)
 ========== ================== ============ ==================
 0          36,822             31.0         36.3
 1          4,933              42.9         41.6
+2          3,282              26.3         41.6
+3          90                 13.7         41.6
+4 to 6     10, 8, 8           4.1          41.6
+7          0                  3.1          41.6
 ========== ================== ============ ==================
 
-After the first pass most violations lie on M2 and M3 (end-of-line keep-out 10,518 on M2, shorts 3,529 on M2 and
-1,154 on M3), and after the second on M2 and M3 spacing::
+The router finished with no violation after 2 h 1 min (22 h of CPU time). After the first pass most violations lay
+on M2 and M3 (end-of-line keep-out 10,518 on M2, shorts 3,529 on M2 and 1,154 on M3)::
 
-    [INFO DRT-0199]   Number of violations = 4933.
-    Metal Spacing       30    104      0    845      0     64      0      8      0      0      0      0
-    eolKeepOut           0   1545      0    285      0    129      0     12      0      0      0      0
+    [INFO DRT-0199]   Number of violations = 36822.
+    eolKeepOut           0  10518      0   1619      0    743      0    126      0     18      0      0
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 22:04:09, elapsed time = 02:01:17, memory = 34687.89 (MB), peak = 41612.27 (MB)
+
+Fill, extraction (96,390 nets) and the GDS stream took another 4 minutes. ``runs/routed.png`` shows M2 to M7 of the
+final GDS (``make routed-picture``).
+
+Sign-off on the routed database
+-------------------------------
+
+The sign-off command was run by groups, side by side, each with an output folder of its own (``--only timing``,
+``layout``, ``decks``, ``logic`` and ``gatesim``), on the final database of this pass, with the configuration at
+23fa297. The function group (lock, design, bench, coverage, mutants) is the one that CI runs. A whole run in one
+command was not made, so there is no single verdict.
+
+=============== ======== =====================================================================================
+check           result   figures and cause
+=============== ======== =====================================================================================
+gatesim         pass     24 of 24 items, both netlists from three random starts and all ones (422 s)
+size            pass
+equiv           pass     final netlist against the synthesised one, with ``scan_en`` at 0
+rtl             fail     19 of 1,246 outputs and 436 of 21,122 register next states differ from the RTL, all on
+                         ``s2m_bisnp_data`` bits and registers that synthesis holds constant; not diagnosed
+structure       fail     74 constant outputs and 66 unread inputs not listed under ``[[allow]]``; all are fixed or
+                         unused fields of the channel formats, and with them listed ``--only structure`` passes
+crossings       fail     the shift-mode entry for the reset pins matched nothing, because shift is not searched;
+                         with that entry removed, ``--only crossings`` passes (6 of 6)
+placement       pass
+macros          pass
+grid            pass
+routing         pass     no router marker, open or short; 1,034,130 um of signal wire
+antenna         n/a      the kit has no antenna rules
+power           pass     93.4 mW at full load (steady window 647 to 1,852 ns of the workload run)
+ir              fail     VDD 4.62% (32.3 mV at a clock buffer at 103, 181 um), VSS 4.37% (30.6 mV), limit 2.4%
+lvs             pass     7 of 7
+corners         pass
+parasitics      pass
+electrical      fail     slew over 320 ps on 178 pins at SS (worst 421 ps, ``_101330_/A``, a select net behind placement
+                         buffers); 17 scan ports drive
+                         or are driven by logic with no buffer (the scan-out gates and two chain heads)
+slack           fail     func SS setup -313.2 ps (1,760 endpoints, -158.7 ns), from ``gate_home`` to a clock
+                         gate enable; func hold -18.5 ps at SS, -25.2 ps at TT, -36.1 ps at FF (701 endpoints,
+                         -5.2 ns); shift hold -103.6 ps at SS on ``core_rst_n`` to the reset synchronizer
+=============== ======== =====================================================================================
+
+The project's own checks on the same database:
+
+======================== ======== ====================================================================================
+check                    result   figures
+======================== ======== ====================================================================================
+scan shift               pass     20,660 flip-flops on 16 chains, each shifted and compared (``scripts/scan_shift.py``)
+activity                 pass     workload, quarter and idle pass on the final netlist at gate level
+power                    pass     full load: cells 47.7 mW, macros 24.5 mW (Liberty) + 20.8 mW (stated), 93.0 mW;
+                                  quarter: cells 19.1 mW, total 47.2 mW; idle: cells 1.57 mW. Idle cells 3.30% of full
+                                  load (limit 12%), quarter total 36.6% with the macros' Liberty power (limit 40%),
+                                  50.8% with the stated macro figures added to both
+SLVT share               pass     6.48% of 96,418 cells (LVT 36.3%, RVT 57.2%)
+utilization              pass     52.78% at the floorplan; 56.24% at the end
+clock arrival, SS        --       registers mean 660.8 ps, spread 204.5 ps; port registers 63.2 ps off the mean;
+                                  macros 49.1 ps off
+clock arrival, FF        --       registers mean 391.5 ps, spread 154.7 ps; port registers 44.7 ps off the mean;
+                                  macros 31.3 ps off
+======================== ======== ====================================================================================
+
+``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` draw the sign-off run's drop on each rail (``make ir-map``). The drop
+is highest in the cell columns between the macro columns, around the clock buffers there, and the mean drop is about
+19 mV on both rails, so the grid as a whole is too resistive for the 30 feed points rather than one spot.

@@ -12,3 +12,5 @@ detailed_route_trial,detailed route stopped in its first pass,,,,0,,28641,uncomm
 full_pass,detailed placement,-71.7,-3300,-12.3,,,27095,2bda195,2026-12-20
 full_pass,clock tree and hold repair,-222.2,-64663,3.7,,,,ae29fff,2026-12-20
 full_pass,global route,-276.8,-136844,-28.3,0,,,ae29fff,2026-12-20
+full_pass,detailed route,,,,0,0,,ae29fff,2026-12-20
+full_pass,sign-off by groups on the routed database,-313.2,-158700,-36.1,0,0,15015,ae29fff,2026-12-20

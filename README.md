@@ -7,11 +7,11 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Placed layout: bank 0 along the top, bank 1 along the bottom, link pins west, descriptor pins east](runs/placed.png)
+![Routed layout, M2 to M7: bank 0 along the top, bank 1 along the bottom, link pins west, descriptor pins east](runs/routed.png)
 
-The design is not signed off. The first full pass has been taken through the clock tree, hold repair and global route
-(runs/first_full_pass.rst); detailed routing had not finished when the figures below were recorded, so the sign-off run
-on a routed database, the workload powers and the IR drop are still to come.
+The design is not signed off. The first full pass has been taken to a routed GDS with no router violation and judged
+by the sign-off command group by group (runs/first_full_pass.rst): setup at SS, hold, slew, IR drop, the RTL match and
+two structure lists fail.
 
 ## Targets and results
 
@@ -23,22 +23,24 @@ on a routed database, the workload powers and the IR drop are still to come.
 | grant latency, first after idle | at most 9 cycles | 6 | bench `test=latency` | 8d70b87 |
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 12 runs | bench, every run | 8d70b87 |
 | control outputs known after reset | no X | pass, 601 core cycles | `scripts/four_state.py` | 8d70b87 |
-| core clock 850 MHz at SS with 5% OCV | setup WNS at placement no worse than -59 ps | -33.0 ps (TNS -0.68 ns), before the clock tree | `te48` (runs/rtl_timing.rst) | a03f273 |
-| placed cells | about 50,000 planned | 84,090 cells after synthesis at `TRACKER_ENTRIES` 48 | `te48` | a03f273 |
-| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.8% at the floorplan | `full_pass`, `scripts/utilization.tcl` | ae29fff |
-| SLVT share | at most 32% of cells | 6.9% of 90,905 cells on the tree before hold repair | `full_pass`, `scripts/vt_share.tcl` | ae29fff |
+| core clock 850 MHz at SS with 5% OCV | setup WNS at placement no worse than -59 ps | -71.7 ps (TNS -3.30 ns) with the scan chains and ports of this pass; -33.0 ps before them | `full_pass`; `te48` (runs/rtl_timing.rst) | ae29fff; a03f273 |
+| placed cells | about 50,000 planned | 84,090 cells after synthesis at `TRACKER_ENTRIES` 48; 96,418 routed, with the tree and 5,513 hold buffers | `te48`; `full_pass` | a03f273; ae29fff |
+| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.78% at the floorplan, 56.24% routed | `full_pass`, `scripts/utilization.tcl` | ae29fff |
+| SLVT share | at most 32% of cells | 6.48% of 96,418 cells, final database | `full_pass`, `scripts/vt_share.tcl` | ae29fff |
 | protocol and pipeline models | no error | pass (21.8 M and 4.6 M states) | `make model` (doc/models.rst) | dc35b56 |
 | mutants | 26 of 30, 14 of 20 | 24 of 30 (pending), 19 of 20 | `make ci` in a clean clone | ae29fff |
 | coverage | 90% of lines and of branches | 100% of lines (781), 99.2% of branches (394 of 397) | `make ci` in a clean clone | ae29fff |
-| hold after the tree, SS and FF | no violation | +15.0 ps at SS, +3.7 ps at FF, 5,513 hold buffers (estimated parasitics) | `full_pass` (runs/first_full_pass.rst) | ae29fff |
-| setup after the tree, SS | no violation | -222.2 ps, TNS -64.7 ns; -276.8 ps at global route | `full_pass` | ae29fff |
-| port registers within 5% of the period (59 ps) or 30 ps of the mean | at every corner | 63.0 ps off at SS, 47.4 ps at FF, after the tree | `full_pass` | ae29fff |
-| global route overflow | none | 0, at 29.7% usage | `full_pass` | ae29fff |
-| scan chains | 16, every flip-flop | 20,660 flip-flops on 16 chains, each shifts in simulation (placed netlist) | `scripts/scan_shift.py`, floorplan check in CI | ae29fff |
-| idle standard-cell power | at most 12% of full load | not measured on the routed design yet | | |
-| quarter-load total power | at most 40% of full load | not measured on the routed design yet | | |
-| static IR drop | 2.4% at the full-load power | not measured yet | | |
-| setup and hold at SS and FF after routing | no violation | not run yet | | |
+| setup, func, SS, extracted | no violation | -313.2 ps, 1,760 endpoints, TNS -158.7 ns | `full_pass` sign-off timing group | ae29fff |
+| hold, func, SS / TT / FF, extracted | no violation | -18.5 / -25.2 / -36.1 ps (701 endpoints at FF) | `full_pass` sign-off timing group | ae29fff |
+| hold, shift, SS | no violation | -103.6 ps, `core_rst_n` to the reset synchronizer | `full_pass` sign-off timing group | ae29fff |
+| port registers within 5% of the period (59 ps) or 30 ps of the mean | at every corner | 63.2 ps off at SS, 44.7 ps at FF | `full_pass`, `scripts/clock_report.tcl` | ae29fff |
+| routing on M2 to M7, no violation | none | 0 router violations, no open or short (sign-off routing check) | `full_pass` | ae29fff |
+| LVS | pass | pass | `full_pass` sign-off decks group | ae29fff |
+| scan chains | 16, every flip-flop | 20,660 flip-flops on 16 chains, each shifts in simulation of the final netlist | `scripts/scan_shift.py` | ae29fff |
+| full-load power | | 93.4 mW (sign-off); cells 47.7 mW, macros 24.5 mW from Liberty and 20.8 mW stated | `full_pass` sign-off power, `scripts/power.tcl` | ae29fff |
+| idle standard-cell power | at most 12% of full load | 3.30% (1.57 mW) | `scripts/power.tcl` on the final netlist | ae29fff |
+| quarter-load total power | at most 40% of full load | 36.6% with the macros' Liberty power; 50.8% with the stated macro figures added to both loads | `scripts/power.tcl` | ae29fff |
+| static IR drop | 2.4% at the full-load power | VDD 4.62%, VSS 4.37% (runs/ir_VDD.png, runs/ir_VSS.png) | `full_pass` sign-off ir | ae29fff |
 
 Figures come from the runs named, which are recorded in `runs/` (table `runs/runs.csv`). Placement figures are with
 ideal clocks and before timing repair. The SRAM macros have a typical timing view only, so timing through them is an
@@ -50,15 +52,19 @@ Closed: the specification (doc/), the reference model and the self-checking test
 Murphi models, the whole RTL at full size, the constraints of both modes, the flow through global route with scan swap
 and 16 chains, hold repair after the tree, the hand-off targets, and the project's own sign-off scripts.
 
-Open:
+Open (runs/first_full_pass.rst):
 
-* setup misses by 222 ps at SS after the tree and 277 ps at global route. About 200 ps of the worst path is skew
-  between the ungated part of the tree, where the root gate enables are registered, and the gated branches; the rest
-  is the dispatch pick behind ``gate_home`` (runs/first_full_pass.rst). Setup repair after the tree stalled at -108 ps
-  at about 10 s a move and was dropped from the flow;
-* detailed routing of the full pass had 36,822 violations after its first pass (31 minutes at 12 threads, 36 GB) and
-  had not finished when this was written, so no routed database, GDS, sign-off run, workload power or IR drop exists
-  yet;
+* setup misses by 313 ps at SS (1,760 endpoints). About 200 ps of the worst path is skew between the ungated part of
+  the tree, where the root gate enables are registered, and the gated branches; the rest is the dispatch pick behind
+  ``gate_home``. Setup repair after the tree stalled at -108 ps at about 10 s a move and is not in the flow;
+* hold misses by 36 ps at FF in func (701 endpoints) and by 104 ps at SS in shift on the reset pin, and 178 pins have a
+  slew over 320 ps; the 17 scan ports have no port buffer, because the chains are stitched after the flow buffers
+  its ports;
+* static IR drop is 4.6% on VDD and 4.4% on VSS against 2.4%;
+* the sign-off check that the final netlist matches the RTL fails on ``s2m_bisnp_data`` bits and registers that
+  synthesis holds constant, and the structure check wants the reserved channel fields listed; neither is diagnosed;
+* DRC and the sign-off timing checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` on the routed database had
+  not reported when this was written, and no single whole sign-off run has been made;
 * mutants: 24 of 30 caught over all modules (26 needed); the survivors and their causes stand in `signoff/pending`;
 * the cell count is 1.7 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design holds
   about 21,000 flip-flops (specification, Units);
