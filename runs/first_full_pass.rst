@@ -161,6 +161,20 @@ slack           fail     func SS setup -313.2 ps (1,760 endpoints, -158.7 ns), f
                          -5.2 ns); shift hold -103.6 ps at SS on ``core_rst_n`` to the reset synchronizer
 =============== ======== =====================================================================================
 
+Slack by mode and corner, from the timing group's path tables (worst slack, total of the negative slacks, failing
+endpoints):
+
+====== ======= =============================== ===============================
+mode   corner  setup WNS / TNS / endpoints     hold WNS / TNS / endpoints
+====== ======= =============================== ===============================
+func   SS      -313.2 ps / -158.75 ns / 1,760  -18.5 ps / -0.06 ns / 9
+func   TT      +117.6 ps                       -25.2 ps / -0.52 ns / 84
+func   FF      +276.3 ps                       -36.1 ps / -5.25 ns / 701
+shift  SS      +3,716.6 ps                     -103.6 ps / -0.16 ns / 11
+shift  TT      +4,040.8 ps                     -85.8 ps / -0.62 ns / 88
+shift  FF      +4,222.4 ps                     -76.8 ps / -5.44 ns / 723
+====== ======= =============================== ===============================
+
 The project's own checks on the same database:
 
 ======================== ======== ====================================================================================
