@@ -128,8 +128,9 @@ Sign-off on the routed database
 
 The sign-off command was run by groups, side by side, each with an output folder of its own (``--only timing``,
 ``layout``, ``decks``, ``logic`` and ``gatesim``), on the final database of this pass, with the configuration at
-23fa297. The function group (lock, design, bench, coverage, mutants) is the one that CI runs. A whole run in one
-command was not made, so there is no single verdict.
+23fa297; structure and crossings were run again at d753d1c. The function group (lock, design, bench, coverage,
+mutants) is the one that CI runs. A whole run in one command was not made, so there is no single verdict; the groups
+together took 31 minutes, DRC and the timing audit being the longest.
 
 =============== ======== =====================================================================================
 check           result   figures and cause
@@ -151,8 +152,14 @@ antenna         n/a      the kit has no antenna rules
 power           pass     93.4 mW at full load (steady window 647 to 1,852 ns of the workload run)
 ir              fail     VDD 4.62% (32.3 mV at a clock buffer at 103, 181 um), VSS 4.37% (30.6 mV), limit 2.4%
 lvs             pass     7 of 7
+drc             pass     3 of 3, the kit's deck over 105 windows (31 minutes)
 corners         pass
 parasitics      pass
+sdc             pass
+constrained     pass
+exceptions      pass     15 exceptions over 332 endpoints
+clocks          fail     64 of 1,864 port registers more than 5% of the period from the mean at SS (worst 63.2 ps,
+                         bound 58.8 ps); clock-pin slew 120 ps at TT on 2 pins against 60 ps
 electrical      fail     slew over 320 ps on 178 pins at SS (worst 421 ps, ``_101330_/A``, a select net behind placement
                          buffers); 17 scan ports drive
                          or are driven by logic with no buffer (the scan-out gates and two chain heads)

@@ -10,8 +10,8 @@ completed descriptors to the transport engine in ring order per queue, one per c
 ![Routed layout, M2 to M7: bank 0 along the top, bank 1 along the bottom, link pins west, descriptor pins east](runs/routed.png)
 
 The design is not signed off. The first full pass has been taken to a routed GDS with no router violation and judged
-by the sign-off command group by group (runs/first_full_pass.rst): setup at SS, hold, slew, IR drop, the RTL match and
-two structure lists fail.
+by the sign-off command group by group (runs/first_full_pass.rst): DRC, LVS, routing, gate-level simulation and
+equivalence pass, while setup at SS, hold, slew, port-register skew, IR drop and the RTL match fail.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ two structure lists fail.
 | hold, shift, SS | no violation | -103.6 ps, `core_rst_n` to the reset synchronizer | `full_pass` sign-off timing group | ae29fff |
 | port registers within 5% of the period (59 ps) or 30 ps of the mean | at every corner | 63.2 ps off at SS, 44.7 ps at FF | `full_pass`, `scripts/clock_report.tcl` | ae29fff |
 | routing on M2 to M7, no violation | none | 0 router violations, no open or short (sign-off routing check) | `full_pass` | ae29fff |
-| LVS | pass | pass | `full_pass` sign-off decks group | ae29fff |
+| DRC and LVS | no error | both pass | `full_pass` sign-off decks group | ae29fff |
 | scan chains | 16, every flip-flop | 20,660 flip-flops on 16 chains, each shifts in simulation of the final netlist | `scripts/scan_shift.py` | ae29fff |
 | full-load power | | 93.4 mW (sign-off); cells 47.7 mW, macros 24.5 mW from Liberty and 20.8 mW stated | `full_pass` sign-off power, `scripts/power.tcl` | ae29fff |
 | idle standard-cell power | at most 12% of full load | 3.30% (1.57 mW) | `scripts/power.tcl` on the final netlist | ae29fff |
@@ -63,8 +63,8 @@ Open (runs/first_full_pass.rst):
 * static IR drop is 4.6% on VDD and 4.4% on VSS against 2.4%;
 * the sign-off check that the final netlist matches the RTL fails on ``s2m_bisnp_data`` bits and registers that
   synthesis holds constant, and the structure check wants the reserved channel fields listed; neither is diagnosed;
-* DRC and the sign-off timing checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` on the routed database had
-  not reported when this was written, and no single whole sign-off run has been made;
+* 64 port registers lie more than 5% of the period from the mean clock arrival at SS (63.2 ps against 58.8 ps);
+* the sign-off command was run group by group on the routed database, and no single whole run has been made;
 * mutants: 24 of 30 caught over all modules (26 needed); the survivors and their causes stand in `signoff/pending`;
 * the cell count is 1.7 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design holds
   about 21,000 flip-flops (specification, Units);
