@@ -201,6 +201,10 @@ clock arrival, FF        --       registers mean 391.5 ps, spread 154.7 ps; port
                                   macros 31.3 ps off
 ======================== ======== ====================================================================================
 
+``make project-checks-bad`` then ran each of these checks on its bad input against the final netlist and database
+(a chain pair swapped, one scan enable tied low, a descriptor data bit stuck, and the cases in ``tests/cases/``), and
+each failed as it must.
+
 ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` draw the sign-off run's drop on each rail (``make ir-map``). The drop
 is highest in the cell columns between the macro columns, around the clock buffers there, and the mean drop is about
 19 mV on both rails, so the grid as a whole is too resistive for the 30 feed points rather than one spot.
