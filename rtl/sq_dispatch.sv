@@ -78,7 +78,8 @@ module sq_dispatch (
 
   // arbitration
   // One pick is made for each way a grant read can take a bank in this cycle, so the late
-  // grant booking only selects among finished picks.
+  // grant booking only selects among finished picks. The room and root gate terms arrive
+  // late as well, and qualify the finished pick in the same way.
   logic [63:0] head_bank;
   logic [63:0] base;
   logic [63:0] eligible_all;
@@ -87,6 +88,7 @@ module sq_dispatch (
   logic [63:0] pick_without1;
   logic [63:0] pick_onehot;
   logic        room_ok;
+  logic        go;
   logic [1:0]  bank_ok;
 
   always_comb begin
@@ -96,8 +98,9 @@ module sq_dispatch (
 
   // a place given back by the registered transfer can be taken again in the same cycle
   assign room_ok = (room != 3'd0 || taken) && bisnp_room;
+  assign go = room_ok && gate_home && gate_dispatch;
   assign bank_ok = ~bank_booked & gate_bank;
-  assign base = ready & queue_enable & {64{room_ok && gate_home && gate_dispatch}};
+  assign base = ready & queue_enable;
   assign eligible_all = base & ((head_bank & {64{bank_ok[1]}}) | (~head_bank & {64{bank_ok[0]}}));
 
   assign pick_all = round_robin(eligible_all, after_last);
@@ -145,24 +148,34 @@ module sq_dispatch (
   logic [5:0] pick_queue;
   logic [2:0] pick_head;
 
+  logic [63:0] chosen_onehot;
+  logic        chosen_valid;
+  logic [5:0]  chosen_queue;
+  logic [2:0]  chosen_head;
+
   always_comb begin
     if (grant_book[0]) begin
-      pick_onehot = pick_without0;
-      pick_valid = valid_without0;
-      pick_queue = queue_without0;
-      pick_head = head_without0;
+      chosen_onehot = pick_without0;
+      chosen_valid = valid_without0;
+      chosen_queue = queue_without0;
+      chosen_head = head_without0;
     end else if (grant_book[1]) begin
-      pick_onehot = pick_without1;
-      pick_valid = valid_without1;
-      pick_queue = queue_without1;
-      pick_head = head_without1;
+      chosen_onehot = pick_without1;
+      chosen_valid = valid_without1;
+      chosen_queue = queue_without1;
+      chosen_head = head_without1;
     end else begin
-      pick_onehot = pick_all;
-      pick_valid = valid_all;
-      pick_queue = queue_all;
-      pick_head = head_all;
+      chosen_onehot = pick_all;
+      chosen_valid = valid_all;
+      chosen_queue = queue_all;
+      chosen_head = head_all;
     end
   end
+
+  assign pick_onehot = chosen_onehot & {64{go}};
+  assign pick_valid = chosen_valid && go;
+  assign pick_queue = chosen_queue & {6{go}};
+  assign pick_head = chosen_head & {3{go}};
 
   assign pick_slot = {pick_queue, pick_head};
   assign pick_bank = pick_head[0];
@@ -188,10 +201,10 @@ module sq_dispatch (
     end
   end
 
-  assign request_hit = |(pick_all & request_match);
-  assign write_hit_all = |(pick_all & write_match);
-  assign write_hit_without0 = |(pick_without0 & write_match);
-  assign write_hit_without1 = |(pick_without1 & write_match);
+  assign request_hit = go && |(pick_all & request_match);
+  assign write_hit_all = go && |(pick_all & write_match);
+  assign write_hit_without0 = go && |(pick_without0 & write_match);
+  assign write_hit_without1 = go && |(pick_without1 & write_match);
 
   // read pipeline
   logic       stage1_bank;
@@ -319,8 +332,17 @@ module sq_dispatch (
   assign busy = stage1_valid || stage2_valid || stage3_valid || transport_valid || dispatch_valid
              || !queue_empty || valid_registered;
 
+  // the checks wait for the first reset, since flops that start at random values can
+  // break them before it
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_applied && !reset) begin
       assert (room <= 3'd6);
       assert (!(grant_book[0] && grant_book[1]));
       assert (!(transport_valid && !queue_empty && write_index == read_index));

@@ -342,11 +342,13 @@ module sq_home #(
 
   // back-invalidate response decode
   logic [8:0] response_slot;
+  logic       response_kind;
   logic       response_match;
 
   assign response_slot = response_message[12:4];
   assign response_pop = response_valid && gate_home;
-  assign response_match = response_message[3:0] == BI_RSP_I && response_message[15:13] == 3'd0 && recall[response_slot];
+  assign response_kind = response_message[3:0] == BI_RSP_I && response_message[15:13] == 3'd0;
+  assign response_match = response_kind && recall[response_slot];
 
   // event pulses
   assign window_error[0] = request_poison_go;
@@ -557,7 +559,9 @@ module sq_home #(
         end
         if (dispatch1_valid && dispatch1_slot == 9'(s))
           complete[s] <= 1'b0;
-        if (response_pop && response_match && response_slot == 9'(s))
+        // clearing a flag that is already clear changes nothing, so the clear skips the
+        // 512-way read of recall behind response_match
+        if (response_pop && response_kind && response_slot == 9'(s))
           recall[s] <= 1'b0;
         if (dispatch_recall && dispatch2_slot == 9'(s))
           recall[s] <= 1'b1;
@@ -581,8 +585,17 @@ module sq_home #(
              || |booked1 || |booked2 || |booked3 || dispatch1_valid || dispatch2_valid;
 
   // checks
+  // the checks wait for the first reset, since flops that start at random values can
+  // break them before it
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_applied && !reset) begin
       assert (!(write_book && booked3[write_bank]));
       assert (!(grant_book[0] && booked1[0]));
       assert (!(grant_book[1] && booked1[1]));
