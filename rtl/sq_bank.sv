@@ -177,8 +177,17 @@ module sq_bank (
 
   assign sources = 3'(write_issue) + 3'(merge_read) + 3'(grant_issue) + 3'(dispatch_issue);
 
+  // the checks wait for the first reset, since flops that start at random values can
+  // break them before it
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_applied && !reset) begin
       assert (sources <= 3'd1);
       assert (!((|data_enable || enables_enable || record_enable) && !(access_write || merge_phase || access_grant || access_dispatch)));
       assert (!(access_write && !(|data_enable) && !enables_enable));

@@ -131,8 +131,17 @@ module sq_bridge (
     end
   end
 
+  // the checks wait for the first reset, since flops that start at random values can
+  // break them before it
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge core_clock) begin
-    if (!core_reset) begin
+    if (core_reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (reset_applied && !core_reset) begin
       assert (!(access_done && !busy))
         else $error("sq_bridge: register completion without an access");
     end

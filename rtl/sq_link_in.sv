@@ -260,8 +260,17 @@ module sq_link_in (
     end
   end
 
+  // the checks wait for the first reset, since flops that start at random values can
+  // break them before it
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_applied && !reset) begin
       assert (!(request_pop && !request_valid));
       assert (!(write_pop && !write_valid));
       assert (!(response_pop && !response_valid));

@@ -190,8 +190,17 @@ module sq_link_out (
   assign busy = ndr_places != 3'd4 || drs_places != 3'd4 || bisnp_places != 3'd4
              || s2m_ndr_valid || s2m_drs_valid || s2m_bisnp_valid;
 
+  // the checks wait for the first reset, since flops that start at random values can
+  // break them before it
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_applied && !reset) begin
       assert (!(ndr_reserve && !ndr_room));
       assert (!(drs_reserve && !drs_room));
       assert (!(bisnp_reserve && !bisnp_room));

@@ -252,8 +252,17 @@ module sq_tracker #(
         busy = 1'b1;
   end
 
+  // the checks wait for the first reset, since flops that start at random values can
+  // break them before it
+  bit reset_applied = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_applied && !reset) begin
       assert (!(allocate && !(|free_vector)));
       assert (!(request_valid && request_woken && entry_state[request_entry] != WOKEN));
       assert (!(release_valid && entry_state[release_entry] != OWNED));
