@@ -110,9 +110,11 @@ module sq_link_out (
   assign bisnp_room = bisnp_places != 3'd0;
 
   // queues
-  logic [47:0]  ndr_queue [4];
-  logic [559:0] drs_queue [4];
-  logic [79:0]  bisnp_queue [4];
+  // The queues are packed vectors, not memories. Synthesis drops the constant lanes of a
+  // memory and renumbers the rest, so its flop names would no longer match the RTL bits.
+  logic [3:0][47:0]  ndr_queue;
+  logic [3:0][559:0] drs_queue;
+  logic [3:0][79:0]  bisnp_queue;
   logic [2:0]   ndr_write_pointer;
   logic [2:0]   ndr_read_pointer;
   logic [2:0]   drs_write_pointer;
