@@ -3,14 +3,18 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps alternate VDD and VSS on a 50 um grid centred on the block. M9 pairs run under
-# each bump column and M8 pairs under each bump row, with VDD 2 um below or west of
-# the bump centre and VSS 2 um above or east of it.
+# bumps alternate VDD and VSS on a 50 um grid centred on the block. Pairs of M9 straps run
+# under each bump column and M8 pairs under each bump row, with VDD 2.2 um below or west of
+# the bump centre and VSS 2.2 um above or east of it, so that the feed points lie on them.
+# Further pairs repeat every 10 um between the bump lines. M8 and M9 have 0.4 ohm a square,
+# and with one pair per bump line the 1.6 um straps alone spread each bump's current,
+# which gave 4.6% of static drop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set bump_pitch 50.0
-set strap_width 1.6
+set strap_pitch 10.0
+set strap_width 2.0
 set strap_gap 2.4
 set width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
@@ -20,6 +24,8 @@ set first_row [expr {fmod($height, $bump_pitch) / 2}]
 if {$first_column < 10.0} { set first_column [expr {$first_column + $bump_pitch / 2}] }
 if {$first_row < 10.0} { set first_row [expr {$first_row + $bump_pitch / 2}] }
 set pair_offset [expr {($strap_width + $strap_gap) / 2}]
+set column_offset [expr {fmod($first_column - $pair_offset, $strap_pitch)}]
+set row_offset [expr {fmod($first_row - $pair_offset, $strap_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,10 +33,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$first_row - $pair_offset}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $bump_pitch -starts_with POWER \
-  -offset [expr {$first_column - $pair_offset}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -starts_with POWER \
+  -offset $row_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -starts_with POWER \
+  -offset $column_offset
 
 # vias above M6 at pitches that keep the cut spacing of V6 and the GDS check of V8
 add_pdn_connect -grid core -layers {M1 M2}
