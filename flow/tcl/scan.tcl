@@ -247,6 +247,39 @@ foreach chain $chains {
   incr index
 }
 
+# port buffers
+# buffer_ports passed over the scan ports, which were unread or tied until the chains were
+# stitched, so each gets its own buffer here at its pin
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction number]} continue
+  set net [$term getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match "BUF*" [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+
+  set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$number"]
+  set inner [odb::dbNet_create $block "scan_${direction}_inner_$number"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {$direction eq "in"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 917 "port buffer on $name"
+}
+
 # tie cells left without a load
 foreach inst [$block getInsts] {
   if {![string match "TIE*" [[$inst getMaster] getName]]} continue
