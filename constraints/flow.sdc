@@ -39,3 +39,8 @@ set_input_delay {*}$mgmt_outside -max 5000 [get_ports {scan_in[15]}]
 set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$mgmt_outside -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[15]}]
+
+# core_rst_n is checked for hold in shift, where it has the shift budget, so the flow
+# repairs that hold path too instead of cutting it as the functional mode does
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
