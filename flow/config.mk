@@ -47,7 +47,7 @@ export PRE_CTS_TCL = flow/tcl/clock.tcl
 export POST_CTS_TCL = flow/tcl/clock.tcl
 export FLOW_SDC = constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # the gated branches are balanced level by level against the free ones

@@ -1,3 +1,13 @@
+# slew and load repair on global-route parasitics
+# The flow's own repair after global routing also repairs timing, which is too slow at this
+# size, so only repair_design runs here. The margin covers the step to detailed routes, after
+# which high-fanout select nets read up to 420 ps against the 320 ps limit.
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
 source flow/tcl/figures.tcl
 report_stage_figures grt
 report_checks -path_delay max -group_path_count 5 -format end
