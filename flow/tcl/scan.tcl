@@ -257,7 +257,7 @@ foreach term [$block getBTerms] {
   if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction number]} continue
   set net [$term getNet]
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match "BUF*" [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  if {[llength $iterms] == 1 && [string match "BUF*" [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
 
   set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$number"]
   set inner [odb::dbNet_create $block "scan_${direction}_inner_$number"]
