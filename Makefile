@@ -150,6 +150,7 @@ include flow/handoff.mk
 # sign-off from a clean checkout: every stage, the hand-off views, the sign-off run and
 # the project's own checks, each of which runs whatever the one before it gave
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run
 
@@ -161,5 +162,6 @@ signoff: final
 	$(MAKE) -j1 project-checks-bad || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

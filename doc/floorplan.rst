@@ -94,10 +94,12 @@ M2    rails                        0.018      0.54       follow the cell rows
 M5    straps over core and macros  0.12       5.4        cross the macros' M4 supply rails
 M6    straps                       0.288      5.4
 M7    straps                       0.544      10.8
-M8    VDD and VSS pair             1.6        50         under each bump row, 2 um below and above it
-M9    VDD and VSS pair             1.6        50         under each bump column, 2 um west and east of it
+M8    VDD and VSS pairs            2.0        10         a pair under each bump row, 2.2 um below and above it
+M9    VDD and VSS pairs            2.0        10         a pair under each bump column, 2.2 um west and east of it
 ===== ============================ ========== ========== =============================================
 
-M8 and M9 carry power only. Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um, and between
+M8 and M9 carry power only. Sign-off gives them 0.4 ohm a square, so a single pair of straps under each bump line
+cannot spread a bump's current (4.6% of static drop in run ``full_pass``). The pairs therefore repeat every 10 um,
+2 um wide, which is the widest strap the rule deck allows on these layers. Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um, and between
 M8 and M9 0.114 um, because the generator's default via arrays break the V6 spacing rule and the GDS check of V8.
 The macros' M4 rails connect to every M5 strap that crosses them.

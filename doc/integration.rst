@@ -74,7 +74,7 @@ Abstract
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. The outline is 207.144 by 248.13 um. The 2,125
 signal pins lie on M4 along the west and east edges and on M5 along the south edge. VDD and VSS are pins on the M9
-straps, four of each, 1.6 um wide and running the height of the core, and the bumps land on them directly.
+straps, 2 um wide, one pair every 10 um and running the height of the core, and the bumps land on them directly.
 
 Every layer that holds a shape in the block is obstructed over the bounding box of those shapes, which spans the
 outline except a strip 0.81 um high along the north edge. These layers are M1 to M9 and the threshold-voltage implant
