@@ -477,6 +477,25 @@ class AfterDispatch:
     A write that queues behind the write completing its slot is decoded in the cycle after
     that line completes, which is the cycle in which an idle dispatcher picks the slot, so
     it belongs to the next line.  The bench sends it without waiting.
+
+    With ahead_of_waiters, it is also taken before a request that waits for the slot is
+    woken.  The bench times such a write to be decoded no later than the second cycle after
+    the dispatch read of its slot has left.  The waiting poll takes the slot as free only
+    once that read has left, and the woken request reaches decode a cycle later, where it
+    meets the write at decode or in the write pipeline and goes back to waiting.
+    """
+    slot: int
+    ahead_of_waiters: bool = False
+
+
+@dataclass(frozen=True)
+class BeforeDispatch:
+    """Taken while the slot still waits for dispatch, which is held back until then.
+
+    The bench sends such a write in the cycle after the BIRspI that ends the recall of a
+    complete queue head, and the two are decoded one cycle apart.  The head is ready from
+    the cycle in which the write is decoded, but an idle dispatcher opens its clock gate
+    only a cycle later, so the write meets the complete line.
     """
     slot: int
 
@@ -546,6 +565,8 @@ def _satisfied(world, after):
     if isinstance(after, AfterDispatch):
         agent = world.agent
         return all(agent.head_slot(q) != after.slot for q in agent.dispatchable())
+    if isinstance(after, BeforeDispatch):
+        return True
     return world.snoop_count(after.slot) > after.index
 
 
@@ -670,6 +691,10 @@ class Suffix:
     sensitive: bool
     requests: int
     conflicts: bool = False
+    # slots whose waiting requests are woken only after a step of the suffix
+    waiters_held: frozenset = frozenset()
+    # slots that are dispatched only after a step of the suffix
+    dispatch_held: frozenset = frozenset()
 
 
 def _is_conflict(step):
@@ -680,9 +705,15 @@ def _suffixes(steps):
     table = [Suffix(frozenset(), False, 0)]
     for step in reversed(steps):
         after = table[0]
+        held = after.waiters_held
+        if isinstance(step.after, AfterDispatch) and step.after.ahead_of_waiters:
+            held = held | {step.after.slot}
+        kept = after.dispatch_held
+        if isinstance(step.after, BeforeDispatch):
+            kept = kept | {step.after.slot}
         table.insert(0, Suffix(after.slots | _touches(step), after.sensitive or _sensitive(step),
                                after.requests + isinstance(step.message, Request),
-                               after.conflicts or _is_conflict(step)))
+                               after.conflicts or _is_conflict(step), held, kept))
     return table
 
 
@@ -733,14 +764,21 @@ def _independent(world, lane, step, suffixes):
 
 def _actions(world, lanes, auto_reply, suffixes, reduce=True):
     agent = world.agent
+    held = set()
+    kept = set()
+    for lane, position in enumerate(world.positions):
+        held |= suffixes[lane][position].waiters_held
+        kept |= suffixes[lane][position].dispatch_held
+    wakeable = [e for e in agent.wakeable() if e.slot not in held]
+    dispatchable = [q for q in agent.dispatchable() if agent.head_slot(q) not in kept]
     # an action that nothing else in the group can see is taken at once, since its
     # place among the other actions changes no outcome
-    for q in agent.dispatchable() if reduce else ():
+    for q in dispatchable if reduce else ():
         s = agent.head_slot(q)
         if _quiet_slot(world, s, suffixes) and not any(e.slot == s for e in agent.entries) \
                 and not any(m.address & 0x1FF == s for m in agent.held):
             return [("dispatch", q)]
-    for entry in agent.wakeable() if reduce and not _conflict_pending(world, suffixes) else ():
+    for entry in wakeable if reduce and not _conflict_pending(world, suffixes) else ():
         s = entry.slot
         if _quiet_slot(world, s, suffixes) and sum(e.slot == s for e in agent.entries) == 1 \
                 and not any(m.address & 0x1FF == s for m in agent.held):
@@ -759,9 +797,9 @@ def _actions(world, lanes, auto_reply, suffixes, reduce=True):
             actions.append(("send", lane))
     if agent.can_release_held():
         actions.append(("release",))
-    for entry in agent.wakeable():
+    for entry in wakeable:
         actions.append(("wake", entry))
-    for q in agent.dispatchable():
+    for q in dispatchable:
         actions.append(("dispatch", q))
     if world.replies:
         actions.append(("reply",))

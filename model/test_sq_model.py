@@ -7,8 +7,8 @@ from sq_model import (
     REG_DISCARDED_WRITES, REG_DISPATCH_COUNT, REG_ID, REG_PROTOCOL_ERRORS, REG_QUEUE_ENABLE_HI,
     REG_QUEUE_ENABLE_LO, REG_STATUS, REG_WINDOW_BASE_HI, REG_WINDOW_BASE_LO, REG_WINDOW_ERRORS,
     STATUS_COMPLETE, STATUS_OUTSIDE, STATUS_WRITTEN, TRACKER_ENTRIES, AfterCmp, AfterDispatch, AfterGrant, AfterSnoop,
-    BiResponse, Descriptor, Grant, HomeAgent, NoData, RegisterRead, RegisterWrite, Request, Step, World, Write,
-    byte_mask, explore, line_address, run_in_order, settle,
+    BeforeDispatch, BiResponse, Descriptor, Grant, HomeAgent, NoData, RegisterRead, RegisterWrite, Request, Step, World,
+    Write, byte_mask, explore, line_address, run_in_order, settle,
 )
 
 BASE = 0x2A_5A5A
@@ -535,6 +535,34 @@ def test_write_behind_a_line_that_waits_for_its_ring_is_discarded():
     behind = write(1, 2, 0)
     result = allowed(block, [last, (behind, AfterDispatch(1))])
     assert {v >> 24 & 3 for v in result.outcomes[("ndr", behind.id)]} == {STATUS_COMPLETE}
+
+
+def test_write_ahead_of_waiters_is_merged_before_the_waiter_is_granted():
+    def waiter_grants(after):
+        block = agent()
+        waiter = request(1, 2)
+        assert not grants(run_in_order(block, [write(1, 1), waiter]))
+        late = write(1, 3, enables(0, 15))
+        result = allowed(block, [write(0, 1), (late, after)])
+        return grant_data(result, waiter), merged(late)
+
+    data, late = waiter_grants(AfterDispatch(1, ahead_of_waiters=True))
+    assert data == {late}
+    data, late = waiter_grants(AfterDispatch(1))
+    assert data == {0, late}
+
+
+def test_write_before_dispatch_meets_the_complete_line():
+    def statuses(after):
+        block = agent()
+        run_in_order(block, [write(1, 1)])
+        last = write(0, 1)
+        late = write(1, 2, enables(0, 7))
+        result = allowed(block, [last], [(late, after)])
+        return {v >> 24 & 3 for v in result.outcomes[("ndr", late.id)]}
+
+    assert statuses(BeforeDispatch(1)) == {STATUS_COMPLETE}
+    assert statuses(None) == {STATUS_WRITTEN, STATUS_COMPLETE}
 
 
 def test_ring_order_within_a_queue():
