@@ -14,3 +14,7 @@ full_pass,clock tree and hold repair,-222.2,-64663,3.7,,,,ae29fff,2026-12-20
 full_pass,global route,-276.8,-136844,-28.3,0,,,ae29fff,2026-12-20
 full_pass,detailed route,,,,0,0,,ae29fff,2026-12-20
 full_pass,sign-off by groups on the routed database,-313.2,-158700,-36.1,0,0,15015,ae29fff,2026-12-20
+second_pass,clock tree and hold repair,-179.7,-9045,-18.1,,,,906500d,2026-12-20
+second_pass,global route,-240.2,,-41.2,0,,,906500d,2026-12-20
+second_pass,detailed route,,,,0,0,,906500d,2026-12-20
+second_pass,whole sign-off run on the routed database,-269.6,-82000,-41.0,0,0,16490,3ded17e,2026-12-20

@@ -9,9 +9,10 @@ completed descriptors to the transport engine in ring order per queue, one per c
 
 ![Routed layout, M2 to M7: bank 0 along the top, bank 1 along the bottom, link pins west, descriptor pins east](runs/routed.png)
 
-The design is not signed off. The first full pass has been taken to a routed GDS with no router violation and judged
-by the sign-off command group by group (runs/first_full_pass.rst): DRC, LVS, routing, gate-level simulation and
-equivalence pass, while setup at SS, hold, slew, port-register skew, IR drop and the RTL match fail.
+The design is not signed off. The RTL is frozen at 4adb67e. The second full pass has been taken to a routed GDS with
+no router violation and judged by one whole sign-off run (runs/second_full_pass.rst): DRC, LVS, routing, IR drop,
+power, gate-level simulation, equivalence and mutants pass, while setup at SS, hold, four slew pins, port-register
+skew and clock-pin slew, and two outputs of the RTL match stay open.
 
 ## Targets and results
 
@@ -23,25 +24,24 @@ equivalence pass, while setup at SS, hold, slew, port-register skew, IR drop and
 | grant latency, first after idle | at most 9 cycles | 6 | bench `test=latency` | 8d70b87 |
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 12 runs | bench, every run | 8d70b87 |
 | control outputs known after reset | no X | pass, 601 core cycles | `scripts/four_state.py` | 8d70b87 |
-| core clock 850 MHz at SS with 5% OCV | setup WNS at placement no worse than -59 ps | -71.7 ps (TNS -3.30 ns) with the scan chains and ports of this pass; -33.0 ps before them | `full_pass`; `te48` (runs/rtl_timing.rst) | ae29fff; a03f273 |
-| placed cells | about 50,000 planned | 84,090 cells after synthesis at `TRACKER_ENTRIES` 48; 96,418 routed, with the tree and 5,513 hold buffers | `te48`; `full_pass` | a03f273; ae29fff |
-| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.78% at the floorplan, 56.24% routed | `full_pass`, `scripts/utilization.tcl` | ae29fff |
-| SLVT share | at most 32% of cells | 6.48% of 96,418 cells, final database | `full_pass`, `scripts/vt_share.tcl` | ae29fff |
+| core clock 850 MHz at SS with 5% OCV | setup WNS at placement no worse than -59 ps | -71.7 ps (TNS -3.30 ns) with the scan chains and ports of the first pass; -33.0 ps before them | `full_pass`; `te48` (runs/rtl_timing.rst) | ae29fff; a03f273 |
+| placed cells | about 50,000 planned | 84,007 cells after synthesis at `TRACKER_ENTRIES` 48; 110,857 routed, with the tree and 12,660 hold buffers | `second_pass` whole sign-off run, `scripts/utilization.tcl` | 3ded17e |
+| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.81% at the floorplan, 59.17% routed | `second_pass`, `scripts/utilization.tcl` | 906500d |
+| SLVT share | at most 32% of cells | 5.28% of 110,857 cells, final database | `second_pass`, `scripts/vt_share.tcl` | 906500d |
 | protocol and pipeline models | no error | pass (21.8 M and 4.6 M states) | `make model` (doc/models.rst) | dc35b56 |
-| mutants | 26 of 30, 14 of 20 | 24 of 30 (pending), 19 of 20 | `make ci` in a clean clone | ae29fff |
-| coverage | 90% of lines and of branches | 100% of lines (781), 99.2% of branches (394 of 397) | `make ci` in a clean clone | ae29fff |
-| setup, func, SS, extracted | no violation | -313.2 ps, 1,760 endpoints, TNS -158.7 ns | `full_pass` sign-off timing group | ae29fff |
-| hold, func, SS / TT / FF, extracted | no violation | -18.5 / -25.2 / -36.1 ps (701 endpoints at FF) | `full_pass` sign-off timing group | ae29fff |
-| hold, shift, SS | no violation | -103.6 ps, `core_rst_n` to the reset synchronizer | `full_pass` sign-off timing group | ae29fff |
-| port registers within 5% of the period (59 ps) or 30 ps of the mean | at every corner | 63.2 ps off at SS, 44.7 ps at FF | `full_pass`, `scripts/clock_report.tcl` | ae29fff |
-| routing on M2 to M7, no violation | none | 0 router violations, no open or short (sign-off routing check) | `full_pass` | ae29fff |
-| DRC and LVS | no error | both pass | `full_pass` sign-off decks group | ae29fff |
-| scan chains | 16, every flip-flop | 20,660 flip-flops on 16 chains, each shifts in simulation of the final netlist | `scripts/scan_shift.py` | ae29fff |
-| full-load power | | 93.4 mW (sign-off); cells 47.7 mW, macros 24.5 mW from Liberty and 20.8 mW stated | `full_pass` sign-off power, `scripts/power.tcl` | ae29fff |
-| idle standard-cell power | at most 12% of full load | 3.30% (1.57 mW) | `scripts/power.tcl` on the final netlist | ae29fff |
-| quarter-load total power | at most 40% of full load | 36.6% with the macros' Liberty power; 50.8% with the stated macro figures added to both loads | `scripts/power.tcl` | ae29fff |
-| static IR drop | 2.4% at the full-load power | VDD 4.62%, VSS 4.37% (runs/ir_VDD.png, runs/ir_VSS.png) | `full_pass` sign-off ir | ae29fff |
-
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `second_pass` whole sign-off run | 3ded17e |
+| coverage | 90% of lines and of branches | pass (sign-off coverage check, 3 of 3 items); 100% of lines and 99.2% of branches at ae29fff | `second_pass` whole sign-off run; `make ci` | 3ded17e; ae29fff |
+| setup, func, SS, extracted | no violation | -269.6 ps, 1,365 endpoints, TNS -82.0 ns | `second_pass` whole sign-off run | 3ded17e |
+| hold, func, SS / TT / FF, extracted | no violation | -8.1 / -28.1 / -40.8 ps (513 endpoints at FF) | `second_pass` whole sign-off run | 3ded17e |
+| hold, shift, SS | no violation | -41.0 ps, `core_rst_n` to the reset synchronizer | `second_pass` whole sign-off run | 3ded17e |
+| port registers within 5% of the period (59 ps) or 30 ps of the mean | at every corner | 61.3 ps off at SS (16 of 1,864 over), 41.8 ps at FF | `second_pass` sign-off clocks check, `scripts/clock_report.tcl` | 3ded17e |
+| routing on M2 to M7, no violation | none | 0 router violations, no open or short (sign-off routing check) | `second_pass` | 906500d |
+| DRC and LVS | no error | both pass | `second_pass` whole sign-off run | 3ded17e |
+| scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts in simulation of the final netlist | `scripts/scan_shift.py` | 906500d |
+| full-load power | | 94.0 mW (sign-off); cells 48.3 mW, macros 24.5 mW from Liberty and 20.8 mW stated | `second_pass` sign-off power, `scripts/power.tcl` | 3ded17e |
+| idle standard-cell power | at most 12% of full load | 3.08% (1.49 mW) | `scripts/power.tcl` on the final netlist | 906500d |
+| quarter-load total power | at most 40% of full load | 36.45% with the macros' Liberty power; 50.57% with the stated macro figures added to both loads | `scripts/power.tcl` | 906500d |
+| static IR drop | 2.4% at the full-load power | VDD 1.75% (12.3 mV), VSS 1.93% (13.5 mV) (runs/ir_VDD.png, runs/ir_VSS.png) | `second_pass` sign-off ir | 3ded17e |
 Figures come from the runs named, which are recorded in `runs/` (table `runs/runs.csv`). Placement figures are with
 ideal clocks and before timing repair. The SRAM macros have a typical timing view only, so timing through them is an
 estimate derated by 10%.
@@ -49,29 +49,29 @@ estimate derated by 10%.
 ## Status
 
 Closed: the specification (doc/), the reference model and the self-checking testbench with its twelve runs, the two
-Murphi models, the whole RTL at full size, the constraints of both modes, the flow through global route with scan swap
-and 16 chains, hold repair after the tree, the hand-off targets, and the project's own sign-off scripts.
+Murphi models, the whole RTL at full size, the constraints of both modes, the flow from synthesis to GDS with scan
+swap, 16 chains and hold repair after the tree, the hand-off targets, and the project's own sign-off scripts.
 
-Open (runs/first_full_pass.rst):
+RTL freeze was declared at 4adb67e, after the RTL changes that the first full pass called for
+(runs/second_full_pass.rst). An RTL change after freeze needs a reason from a report, a review or a failing test,
+written in its commit.
 
-* setup misses by 313 ps at SS (1,760 endpoints). About 200 ps of the worst path is skew between the ungated part of
-  the tree, where the root gate enables are registered, and the gated branches; the rest is the dispatch pick behind
-  ``gate_home``. Setup repair after the tree stalled at -108 ps at about 10 s a move and is not in the flow;
-* hold misses by 36 ps at FF in func (701 endpoints) and by 104 ps at SS in shift on the reset pin, and 178 pins have a
-  slew over 320 ps; the 17 scan ports have no port buffer, because the chains are stitched after the flow buffers
-  its ports;
-* static IR drop is 4.6% on VDD and 4.4% on VSS against 2.4%;
-* the sign-off check that the final netlist matches the RTL fails on ``s2m_bisnp_data`` bits and registers that
-  synthesis holds constant, and the structure check wants the reserved channel fields listed; neither is diagnosed;
-* 64 port registers lie more than 5% of the period from the mean clock arrival at SS (63.2 ps against 58.8 ps);
-* the sign-off command was run group by group on the routed database, and no single whole run has been made;
-* mutants: 24 of 30 caught over all modules (26 needed); the survivors and their causes stand in `signoff/pending`;
-* the cell count is 1.7 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design holds
-  about 21,000 flip-flops (specification, Units);
+The whole sign-off run of the second pass ended FAIL only because the pending rows of mutants and ir no longer
+matched a failure; both rows were removed after it. Open (runs/second_full_pass.rst, `signoff/pending`):
+
+* setup misses by 270 ps at SS (1,365 endpoints), from the queue heads through the round robin into inferred clock
+  gates whose clocks arrive about 280 ps before the heads'. Setup repair after the tree is not in the flow;
+* hold misses by 41 ps at FF in func (513 endpoints, the link's write buffer) and by 41 ps at SS in shift on the
+  reset pin; a hold ECO on the routed database is not in the flow yet (`flow/tcl/eco.tcl` is a draft);
+* 4 pins have a slew over 320 ps at SS, 30 clock pins over 60 ps at TT, and 16 port registers lie up to 61.3 ps
+  from the mean clock arrival at SS against 58.8 ps;
+* the sign-off check that the final netlist matches the RTL fails on two outputs that come through constant opcode
+  bits of the link queues, which synthesis removes;
+* the cell count is 2.2 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
+  holds about 21,000 flip-flops (specification, Units) and the hold repair added 12,660 buffers;
 * the reference model keeps a waiting request from a slot's owner waiting until the owner's grant ends, where the
   specification grants it again; the bench meets that case only with writes of no bytes, where both agree;
-* the counters' saturation at 0xFFFF has no test (65,536 events of one kind);
-* RTL freeze is not declared, since the setup misses call for RTL changes.
+* the counters' saturation at 0xFFFF has no test (65,536 events of one kind).
 
 ## Running
 
@@ -92,6 +92,9 @@ project's own checks (`make project-checks`): the scan shift simulation through 
 workload runs on the final netlist, the four-state simulation, SLVT share, utilization, the power of the three
 workloads, the clock arrival groups at SS and FF, and the IR-drop map pictures. `make project-checks-bad` runs each
 of them once on a bad input. Detailed routing alone needs about 36 GB of memory.
+
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, whose figures the sign-off run's record check
+compares within 2%.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make bench`, `make model` (the Murphi models, outside
 CI), `make check-floorplan`, `make picture`. `TRACKER_ENTRIES=N` and `BUILD=DIR` may be set on the command line.
