@@ -18,10 +18,10 @@ skew and clock-pin slew, and two outputs of the RTL match stay open.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| full-load accept rate | 1000 per 1000 cycles | 1000 | bench `test=workload` (`make bench`) | 8d70b87 |
-| full-load dispatch rate | 1000 per 1000 cycles | 1000 | bench `test=workload` | 8d70b87 |
-| grant latency, uncontended | at most 7 cycles | 6 | bench `test=latency` | 8d70b87 |
-| grant latency, first after idle | at most 9 cycles | 6 | bench `test=latency` | 8d70b87 |
+| full-load accept rate | 1000 per 1000 cycles | 1000 | bench `test=workload` (`make bench`), in the `second_pass` sign-off run | 3ded17e |
+| full-load dispatch rate | 1000 per 1000 cycles | 1000 | bench `test=workload` | 3ded17e |
+| grant latency, uncontended | at most 7 cycles | 6 | bench `test=latency` | 3ded17e |
+| grant latency, first after idle | at most 9 cycles | 6 | bench `test=latency` | 3ded17e |
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 12 runs | bench, every run | 8d70b87 |
 | control outputs known after reset | no X | pass, 601 core cycles | `scripts/four_state.py` | 8d70b87 |
 | core clock 850 MHz at SS with 5% OCV | setup WNS at placement no worse than -59 ps | -71.7 ps (TNS -3.30 ns) with the scan chains and ports of the first pass; -33.0 ps before them | `full_pass`; `te48` (runs/rtl_timing.rst) | ae29fff; a03f273 |
@@ -42,6 +42,7 @@ skew and clock-pin slew, and two outputs of the RTL match stay open.
 | idle standard-cell power | at most 12% of full load | 3.08% (1.49 mW) | `scripts/power.tcl` on the final netlist | 906500d |
 | quarter-load total power | at most 40% of full load | 36.45% with the macros' Liberty power; 50.57% with the stated macro figures added to both loads | `scripts/power.tcl` | 906500d |
 | static IR drop | 2.4% at the full-load power | VDD 1.75% (12.3 mV), VSS 1.93% (13.5 mV) (runs/ir_VDD.png, runs/ir_VSS.png) | `second_pass` sign-off ir | 3ded17e |
+
 Figures come from the runs named, which are recorded in `runs/` (table `runs/runs.csv`). Placement figures are with
 ideal clocks and before timing repair. The SRAM macros have a typical timing view only, so timing through them is an
 estimate derated by 10%.
