@@ -18,3 +18,4 @@ second_pass,clock tree and hold repair,-179.7,-9045,-18.1,,,,906500d,2026-12-20
 second_pass,global route,-240.2,,-41.2,0,,,906500d,2026-12-20
 second_pass,detailed route,,,,0,0,,906500d,2026-12-20
 second_pass,whole sign-off run on the routed database,-269.6,-82000,-41.0,0,0,16490,3ded17e,2026-12-20
+second_pass,whole sign-off run again after the pending rows (OPEN),-269.6,-82000,-41.0,0,0,16490,e7b1229,2026-12-20

@@ -102,8 +102,12 @@ and took 34 min 54 s. The hand-off views and the project's own checks ran beside
     SIGNOFF FAIL barasat_sq (not signed off): 22 passed; failed: mutants, ir; open: rtl, slack, clocks, electrical; ...
 
 mutants and ir failed only on their pending rows, which no longer matched a failure ("nothing fails under the
-pending row ...: remove the row"). Both rows were removed after the run, and with the same results the run would
-end OPEN. No second whole run was made.
+pending row ...: remove the row"). Both rows were removed (9d14900), and a second whole run at e7b1229,
+``signoff run signoff/barasat_sq.toml -j 14`` on the same database, took 32 minutes and ended::
+
+    SIGNOFF OPEN barasat_sq (not signed off): 25 passed; open: rtl, slack, clocks, electrical; ...
+
+with every figure as below and the record check passing (22 of 22 figures within 2% of ``runs/signoff.csv``).
 
 =============== ======== =====================================================================================
 check           result   figures and cause

@@ -57,8 +57,8 @@ RTL freeze was declared at 4adb67e, after the RTL changes that the first full pa
 (runs/second_full_pass.rst). An RTL change after freeze needs a reason from a report, a review or a failing test,
 written in its commit.
 
-The whole sign-off run of the second pass ended FAIL only because the pending rows of mutants and ir no longer
-matched a failure; both rows were removed after it. Open (runs/second_full_pass.rst, `signoff/pending`):
+The whole sign-off run on the second pass's database ends `SIGNOFF OPEN` (25 passed; open: rtl, slack, clocks,
+electrical), run at e7b1229. Open (runs/second_full_pass.rst, `signoff/pending`):
 
 * setup misses by 270 ps at SS (1,365 endpoints), from the queue heads through the round robin into inferred clock
   gates whose clocks arrive about 280 ps before the heads'. Setup repair after the tree is not in the flow;
