@@ -83,10 +83,16 @@ class Case:
         self.records.append((command, lane, after, payload))
         return len(self.records) - 1
 
-    def _step(self, message, lane, after):
+    def _step(self, message, lane, after, copies=1):
         group = self.groups[-1]
-        group.steps.append(Step(message, lane, after))
+        group.steps.append(Step(message, lane, after, copies))
         group.auto_reply = self.auto_reply
+
+    @staticmethod
+    def _copies(copies):
+        """Payload bits that make the bench send a message this many times back to back."""
+        assert 1 <= copies < 1 << 32
+        return 0 if copies == 1 else copies << 176
 
     def _tag(self, requester):
         tag = self.tags[requester]
@@ -119,15 +125,15 @@ class Case:
 
     # messages
 
-    def request(self, slot, requester, lane, after=None, opcode=MEM_RD, base=None, probe=0):
+    def request(self, slot, requester, lane, after=None, opcode=MEM_RD, base=None, probe=0, copies=1):
         index = len(self.records)
         message = Request(index, opcode, self._tag(requester), requester, self.address(slot, base))
-        self._add(REQ, lane, after, message.encode() | probe << 96)
-        self._step(message, lane, after)
+        self._add(REQ, lane, after, message.encode() | probe << 96 | self._copies(copies))
+        self._step(message, lane, after, copies)
         return index
 
     def write(self, slot, requester, lane, enables=FULL_MASK, data=None, opcode=MEM_WR, after=None, base=None,
-              branch=False):
+              branch=False, copies=1):
         """A write; with branch, later outputs of its slot are checked against its observed status."""
         if branch:
             self.branches.add(len(self.records))
@@ -137,18 +143,18 @@ class Case:
         index = len(self.records)
         message = Write(index, opcode, self._tag(requester), requester, self.address(slot, base), enables, data)
         head = header(opcode, message.tag, requester, message.address)
-        self._add(RWD, lane, after, head | enables << 64 | value << 128 | kind << 160)
-        self._step(message, lane, after)
+        self._add(RWD, lane, after, head | enables << 64 | value << 128 | kind << 160 | self._copies(copies))
+        self._step(message, lane, after, copies)
         return index
 
     def conflict(self, slot, requester, lane, after=None):
         return self.write(slot, requester, lane, enables=0, data=0, opcode=BI_CONFLICT, after=after)
 
-    def bi_response(self, slot, requester, lane, after=None, opcode=BI_RSP_I):
+    def bi_response(self, slot, requester, lane, after=None, opcode=BI_RSP_I, copies=1):
         index = len(self.records)
         message = BiResponse(index, opcode, slot, requester)
-        self._add(BIRSP, lane, after, message.encode())
-        self._step(message, lane, after)
+        self._add(BIRSP, lane, after, message.encode() | self._copies(copies))
+        self._step(message, lane, after, copies)
         return index
 
     def reg_write(self, address, value, after=None):
@@ -324,8 +330,10 @@ class Case:
                 low = [min(w.counts[i] for w in worlds) for i in range(4)]
                 high = [max(w.counts[i] for w in worlds) for i in range(4)]
                 payload = 0
+                # the bench compares its counts with these 16-bit bounds modulo 65536
                 for i in range(4):
-                    payload |= low[i] << (32 * i) | high[i] << (32 * i + 16)
+                    assert high[i] - low[i] < 1 << 16
+                    payload |= (low[i] & 0xFFFF) << (32 * i) | (high[i] & 0xFFFF) << (32 * i + 16)
                 command, lane, after, _ = self.records[group.record]
                 self.records[group.record] = (command, lane, after, payload)
         for world in worlds:
@@ -772,6 +780,24 @@ def contention():
         case.write(slot, 2, 2, enables=0, after=AfterGrant(first))
         case.write(slot, 2, 3, enables=0, after=AfterGrant(second))
         case.barrier()
+
+    # the same with bytes: the owner writes its line in two parts and gives it back with the second
+    # Both waiting requests are granted with the merged parts. The first one's writeback keeps the
+    # grant, so the second request is granted again only as a request from the owner, and its
+    # own MemWr completes the line. A recall follows when the retaining write comes last.
+    case.snoop_auto(True)
+    for slot in (440, 448, 456):
+        owner = case.request(slot, 1, 0)
+        case.write(slot, 1, 0, enables=span(0, 15), opcode=MEM_WR_RETAIN, after=AfterGrant(owner))
+        case.barrier()
+        first = case.request(slot, 2, 1)
+        second = case.request(slot, 2, 1)
+        case.barrier()
+        case.write(slot, 1, 0, enables=span(16, 31))
+        case.write(slot, 2, 2, enables=span(32, 47), opcode=MEM_WR_RETAIN, after=AfterGrant(first))
+        case.write(slot, 2, 3, enables=span(48, 63), after=AfterGrant(second))
+        case.barrier()
+    case.snoop_auto(False)
 
     # a write timed into the dispatch of its slot is merged before the waiter of that slot
     # Slot head + 1 is complete behind its queue head, and a request waits for it. The head's
@@ -1471,6 +1497,150 @@ def registers():
     return case
 
 
+def waiting_owner():
+    """Two waiting requests of one requester with other waiting entries between them; a run outside the twelve."""
+    case = Case("waiting_owner")
+    start(case)
+    case.snoop_auto(True)
+
+    # The owner keeps the first part of its line and gives the slot back with the second. With
+    # enough waiting entries between the two requests of requester 2, the second is polled only
+    # after the first has taken the grant. The first one's writeback keeps the grant, so the
+    # second must be granted again as a request from the owner, and its own MemWr ends the grant.
+    for n, gap in enumerate((1, 2, 3, 8)):
+        slot = 64 * n
+        others = [slot + 8 + 2 * k for k in range(gap)]
+        owner = case.request(slot, 1, 0)
+        case.write(slot, 1, 0, enables=span(0, 15), opcode=MEM_WR_RETAIN, after=AfterGrant(owner))
+        for other in others:
+            case.request(other, 5, 4)
+        case.barrier()
+        first = case.request(slot, 2, 1)
+        waiters = [case.request(other, 6, 1) for other in others]
+        second = case.request(slot, 2, 1)
+        case.barrier()
+        release = case.write(slot, 1, 0, enables=span(16, 31))
+        case.write(slot, 2, 2, enables=span(32, 47), opcode=MEM_WR_RETAIN, after=AfterGrant(first))
+        done = case.write(slot, 2, 3, enables=span(48, 63), after=AfterGrant(second))
+        case.deadline(second, 300, release, done)
+        case.barrier()
+        for other in others:
+            case.write(other, 5, 4, enables=0)
+        case.barrier()
+        for other, waiter in zip(others, waiters):
+            case.write(other, 6, 5, enables=0, after=AfterGrant(waiter))
+        case.barrier()
+    case.end()
+    return case
+
+
+def counters():
+    """The event counters driven to 0xFFFF through the ports; a run of its own outside the bench's twelve."""
+    case = Case("counters")
+    start(case)
+    limit = 0xFFFF
+    burst = 4096
+    outside = WINDOW_BASE ^ 0x4000
+    counters = (REG_WINDOW_ERRORS, REG_DISCARDED_WRITES, REG_PROTOCOL_ERRORS)
+
+    # a line that stays complete in its disabled queue takes the discarded writes
+    case.reg_write(REG_QUEUE_ENABLE_LO, 0xFFFF_FFFF & ~(1 << 1))
+    case.barrier()
+    case.write(8, 1, 0)
+    case.barrier()
+
+    # protocol errors from all three channels at once, to two below the limit
+    third = (limit - 2) // 3
+    case.request(16, 1, 0, opcode=0x0, copies=limit - 2 - 2 * third)
+    case.write(17, 1, 1, opcode=0x3, copies=third)
+    case.bi_response(100, 1, 2, copies=third)
+    case.barrier()
+    for address in counters:
+        case.reg_read(address)
+    case.barrier()
+
+    # three more together pass the limit in one step, then more stay at it
+    case.request(16, 1, 0, opcode=0xF)
+    case.write(17, 1, 1, opcode=0x9)
+    case.bi_response(101, 1, 2, opcode=0x2)
+    case.barrier()
+    case.reg_read(REG_PROTOCOL_ERRORS)
+    case.barrier()
+    case.request(16, 1, 0, opcode=0x0, copies=burst)
+    case.write(17, 1, 1, opcode=0x3, copies=burst)
+    case.bi_response(100, 1, 2, copies=burst)
+    case.barrier()
+    case.reg_read(REG_PROTOCOL_ERRORS)
+    case.reg_write(REG_PROTOCOL_ERRORS, 0)
+    case.reg_read(REG_PROTOCOL_ERRORS)
+    case.barrier()
+    case.bi_response(100, 1, 2)
+    case.barrier()
+    case.reg_read(REG_PROTOCOL_ERRORS)
+    case.barrier()
+
+    # writes outside the window to one below the limit, in two runs to keep each barrier short
+    case.write(0, 2, 1, base=outside, enables=span(0, 7), copies=(limit - 1) // 2)
+    case.barrier()
+    case.write(0, 2, 1, base=outside, enables=0, copies=(limit - 1) // 2)
+    case.barrier()
+    case.reg_read(REG_WINDOW_ERRORS)
+    case.barrier()
+
+    # a request and a write outside together count two, past the limit
+    case.request(0, 2, 0, base=outside)
+    case.write(1, 2, 1, base=outside)
+    case.barrier()
+    case.reg_read(REG_WINDOW_ERRORS)
+    case.barrier()
+    case.write(0, 2, 1, base=outside, copies=burst)
+    for slot in range(8):
+        case.request(slot, 2, 0, base=outside)
+    case.barrier()
+    for address in counters:
+        case.reg_read(address)
+    case.reg_write(REG_WINDOW_ERRORS, 0)
+    case.reg_read(REG_WINDOW_ERRORS)
+    case.barrier()
+    case.request(2, 3, 0, base=outside)
+    case.barrier()
+    case.reg_read(REG_WINDOW_ERRORS)
+    case.barrier()
+
+    # writes to the complete line to one below the limit, then past it
+    case.write(8, 3, 1, enables=span(0, 15), copies=(limit - 1) // 2)
+    case.barrier()
+    case.write(8, 3, 1, copies=(limit - 1) // 2)
+    case.barrier()
+    case.reg_read(REG_DISCARDED_WRITES)
+    case.barrier()
+    case.write(8, 3, 1, enables=0)
+    case.barrier()
+    case.reg_read(REG_DISCARDED_WRITES)
+    case.barrier()
+    case.write(8, 3, 1, enables=span(32, 63), copies=burst)
+    case.barrier()
+    for address in counters:
+        case.reg_read(address)
+    case.reg_write(REG_DISCARDED_WRITES, 0)
+    case.reg_read(REG_DISCARDED_WRITES)
+    case.barrier()
+    case.write(8, 3, 1)
+    case.barrier()
+    for address in counters:
+        case.reg_read(address)
+
+    # the line leaves, and the slot takes writes again
+    case.reg_write(REG_QUEUE_ENABLE_LO, 0xFFFF_FFFF)
+    case.barrier()
+    case.write(8, 4, 1, enables=span(0, 31))
+    case.barrier()
+    case.reg_read(REG_DISCARDED_WRITES)
+    case.reg_read(REG_DISPATCH_COUNT)
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": workload,
     "quarter": quarter,
@@ -1484,6 +1654,8 @@ RUNS = {
     "core_reset": core_reset,
     "mgmt_reset": mgmt_reset,
     "registers": registers,
+    "counters": counters,
+    "waiting_owner": waiting_owner,
 }
 
 

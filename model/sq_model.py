@@ -315,11 +315,21 @@ class HomeAgent:
     # waiting requests
 
     def wakeable(self):
-        return [e for e in self.entries if not e.owned and self.slot_free(e.slot)]
+        return [e for e in self.entries if not e.owned and (self.slot_free(e.slot) or self.owns(e.requester, e.slot))]
+
+    def owns(self, requester, s):
+        owner = self.owner(s)
+        return owner is not None and owner.requester == requester
 
     def wake(self, entry):
         entries = [e for e in self.entries if e != entry]
-        entries.append(replace(entry, owned=True))
+        owner = self.owner(entry.slot)
+        # a waiting request from the owner is granted again, and its own entry is freed
+        if owner is not None:
+            entries.remove(owner)
+            entries.append(replace(owner, id=entry.id, tag=entry.tag))
+        else:
+            entries.append(replace(entry, owned=True))
         self.entries = tuple(sorted(entries))
         return [self._grant(entry.id, entry.tag, entry.requester, entry.slot)]
 
@@ -502,10 +512,16 @@ class BeforeDispatch:
 
 @dataclass(frozen=True)
 class Step:
-    """One scripted message: its lane keeps its order, and it waits for its precondition."""
+    """One scripted message: its lane keeps its order, and it waits for its precondition.
+
+    A message with several copies is sent that many times back to back.  The copies are
+    taken as one action, which holds only for messages that change nothing but the event
+    counters, so copies that change more are refused.
+    """
     message: object
     lane: int
     after: object = None
+    copies: int = 1
 
 
 @dataclass
@@ -637,15 +653,30 @@ def _set_count(pairs, s, n):
     return tuple(sorted(table.items()))
 
 
-def _deliver(world, message):
+def _without_counters(agent):
+    other = agent.copy()
+    other.window_errors = other.discarded_writes = other.protocol_errors = 0
+    return other.key()
+
+
+def _counted_copies(agent, message, copies):
+    handler = {Request: agent.request, Write: agent.write, BiResponse: agent.bi_response}[type(message)]
+    if copies == 1:
+        return handler(message)
+    before = _without_counters(agent)
+    outputs = []
+    for _ in range(copies):
+        outputs += handler(message)
+    if _without_counters(agent) != before:
+        raise RuntimeError("copies of message %d change more than the event counters" % message.id)
+    return outputs
+
+
+def _deliver(world, message, copies=1):
     """Applies one message and returns the list of (world, outputs) that may follow."""
     agent = world.agent
-    if isinstance(message, Request):
-        return [(world, agent.request(message))]
-    if isinstance(message, Write):
-        return [(world, agent.write(message))]
-    if isinstance(message, BiResponse):
-        return [(world, agent.bi_response(message))]
+    if isinstance(message, (Request, Write, BiResponse)):
+        return [(world, _counted_copies(agent, message, copies))]
     if isinstance(message, RegisterRead):
         if message.aborted:
             return [(world, [])]
@@ -848,7 +879,7 @@ def explore(worlds, steps, auto_reply=False, watched=frozenset(), limit=400_000,
                 step = lanes[lane][positions[lane]]
                 positions[lane] += 1
                 successor.positions = tuple(positions)
-                branches = _deliver(successor, step.message)
+                branches = _deliver(successor, step.message, step.copies)
             elif kind == "release":
                 result.settled.add(successor.agent.held[0].address & 0x1FF)
                 branches = [(successor, successor.agent.release_held())]

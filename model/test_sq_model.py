@@ -3,7 +3,7 @@ import itertools
 import pytest
 
 from sq_model import (
-    BI_CONFLICT, BI_CONFLICT_ACK, BI_RSP_I, CMP, FULL_MASK, ID_VALUE, MEM_RD, MEM_WR, MEM_WR_RETAIN,
+    BI_CONFLICT, BI_CONFLICT_ACK, BI_RSP_I, CMP, COUNT_NDR, FULL_MASK, ID_VALUE, MEM_RD, MEM_WR, MEM_WR_RETAIN,
     REG_DISCARDED_WRITES, REG_DISPATCH_COUNT, REG_ID, REG_PROTOCOL_ERRORS, REG_QUEUE_ENABLE_HI,
     REG_QUEUE_ENABLE_LO, REG_STATUS, REG_WINDOW_BASE_HI, REG_WINDOW_BASE_LO, REG_WINDOW_ERRORS,
     STATUS_COMPLETE, STATUS_OUTSIDE, STATUS_WRITTEN, TRACKER_ENTRIES, AfterCmp, AfterDispatch, AfterGrant, AfterSnoop,
@@ -193,6 +193,63 @@ def test_request_from_owner_does_not_wait_behind_others():
     again = request(12, 1)
     out = run_in_order(block, [a, b, again])
     assert set(grants(out)) == {a.id, again.id}
+
+
+def test_waiting_request_of_the_owner_is_granted_again_with_merged_bytes():
+    block = agent()
+    run_in_order(block, [request(14, 1)])
+    first, second = request(14, 2), request(14, 2)
+    assert run_in_order(block, [first, second]) == []
+    kept = write(14, 1, enables(0, 15), opcode=MEM_WR_RETAIN)
+    last = write(14, 1, enables(16, 31))
+    out = run_in_order(block, [kept, last])
+    assert grants(out)[first.id].data == merged(kept, last)
+    assert grants(out)[second.id].data == merged(kept, last)
+    assert len(block.entries) == 1
+    assert block.owner(14).requester == 2 and block.owner(14).tag == second.tag
+
+
+def test_owner_granted_again_keeps_the_grant_until_its_own_memwr():
+    block = agent()
+    run_in_order(block, [request(24, 1)])
+    first, second = request(24, 2), request(24, 2)
+    run_in_order(block, [first, second, write(24, 1, enables(0, 7))])
+    assert block.owner(24).requester == 2 and len(block.entries) == 1
+    other = write(24, 3, enables(8, 63) & ~enables(48, 55))
+    run_in_order(block, [other])
+    assert block.owner(24).requester == 2
+    out = run_in_order(block, [write(24, 3, enables(48, 55))])
+    assert [s.requester for s in snoops(out)] == [2]
+
+
+def test_waiting_request_of_the_owner_needs_no_memwr_to_be_granted():
+    block = agent()
+    run_in_order(block, [request(16, 1)])
+    first, second = request(16, 2), request(16, 2)
+    run_in_order(block, [first, second])
+    kept = write(16, 1, enables(0, 15), opcode=MEM_WR_RETAIN)
+    last = write(16, 1, enables(16, 31))
+    retained = write(16, 2, enables(32, 47), opcode=MEM_WR_RETAIN)
+    done = write(16, 2, enables(48, 63))
+    result = allowed(block, [kept, last], [(retained, AfterGrant(first.id))], [(done, AfterGrant(second.id))])
+    # either waiter may take the grant first, and the other is then granted again
+    assert grant_data(result, first) == {merged(kept, last), merged(kept, last, done)}
+    assert grant_data(result, second) == {merged(kept, last), merged(kept, last, retained)}
+    assert result.outcomes[("desc", 0, 2, 0)] == {merged(kept, last, retained, done)}
+    for world in result.worlds:
+        assert world.agent.entries == ()
+
+
+def test_waiting_request_of_the_owner_may_also_wait_for_the_grant_to_end():
+    block = agent()
+    run_in_order(block, [request(17, 1)])
+    first, second = request(17, 2), request(17, 2)
+    run_in_order(block, [first, second])
+    last = write(17, 1, enables(0, 15))
+    given_back = write(17, 2, enables(16, 31))
+    result = allowed(block, [last], [(given_back, AfterGrant(first.id))])
+    assert grant_data(result, second) == {merged(last), merged(last, given_back)}
+    assert {len(world.agent.entries) for world in result.worlds} == {0, 1}
 
 
 # tracker capacity, review case 1
@@ -637,6 +694,24 @@ def test_counters_clear_on_write_and_saturate():
     block.window_errors = 0xFFFF
     run_in_order(block, [write(1, 1, base=0)])
     assert block.register_read(REG_WINDOW_ERRORS) == 0xFFFF
+
+
+def test_copies_of_a_message_count_each_and_stop_at_the_limit():
+    block = agent()
+    block.protocol_errors = 0xFFF0
+    unexpected = request(1, 1, opcode=0x0)
+    outside = write(2, 1, enables(0, 7), base=BASE ^ 0x100)
+    result = explore([World(block)], [Step(unexpected, 0, None, 0x20), Step(outside, 1, None, 3)])
+    world, = result.worlds
+    assert world.agent.protocol_errors == 0xFFFF and world.agent.window_errors == 3
+    assert result.outcomes[("ndr", outside.id)] == {NoData(outside.id, CMP, outside.tag, 1, STATUS_OUTSIDE).encode()}
+    assert world.counts[COUNT_NDR] == 3
+
+
+def test_copies_that_change_a_slot_are_refused():
+    block = agent()
+    with pytest.raises(RuntimeError, match="change more than the event counters"):
+        explore([World(block)], [Step(write(3, 1, enables(0, 7)), 0, None, 2)])
 
 
 def test_dispatch_count():

@@ -1,4 +1,5 @@
-.PHONY: scan-shift four-state activity vt-share utilization power clock-report ir-map project-checks project-checks-bad
+.PHONY: scan-shift four-state activity vt-share utilization power clock-report ir-map project-checks project-checks-bad \
+  extra-runs extra-runs-bad
 
 FINAL_DB ?= $(RESULTS)/6_final.odb
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
@@ -17,6 +18,24 @@ scan-shift:
 
 four-state:
 	python3 scripts/four_state.py
+
+# bench cases on the RTL outside the twelve runs of the sign-off bench, which runs each of its
+# cases on two netlists from four starts and once for each mutant: the event counters driven
+# past 0xFFFF (170,000 cycles), and waiting requests of an owner polled after its first grant
+EXTRA_RUNS ?= counters waiting_owner
+EXTRA_RUN_WORK ?= build/extra_run
+
+extra-runs:
+	status=0; for test in $(EXTRA_RUNS); do \
+	  python3 scripts/extra_run.py --test $$test --work $(EXTRA_RUN_WORK) || status=1; \
+	done; exit $$status
+
+extra-runs-bad:
+	@mkdir -p $(CI_LOG)
+	! python3 scripts/extra_run.py --test counters --patch tests/cases/counters_wrapping.patch \
+	  --work $(EXTRA_RUN_WORK)_bad > $(CI_LOG)/counters_bad.log 2>&1
+	grep -q "register 28 mismatch" $(CI_LOG)/counters_bad.log
+	@echo "counters run fails on its bad input, as it must"
 
 activity:
 	for test in workload quarter idle; do \

@@ -70,9 +70,10 @@ electrical), run at e7b1229. Open (runs/second_full_pass.rst, `signoff/pending`)
   bits of the link queues, which synthesis removes;
 * the cell count is 2.2 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
   holds about 21,000 flip-flops (specification, Units) and the hold repair added 12,660 buffers;
-* the reference model keeps a waiting request from a slot's owner waiting until the owner's grant ends, where the
-  specification grants it again; the bench meets that case only with writes of no bytes, where both agree;
-* the counters' saturation at 0xFFFF has no test (65,536 events of one kind).
+* a waiting request whose requester has since taken the slot's grant is granted again by the reference model, as
+  the interface asks of a request from the owner, but the RTL's waiting poll wakes it only while the first grant is
+  still being decided. With three or more waiting entries between the two requests it waits until the grant ends,
+  so a host that keeps the line until both answers arrive is never answered (extra run `waiting_owner`, which fails).
 
 ## Running
 
@@ -98,7 +99,10 @@ of them once on a bad input. Detailed routing alone needs about 36 GB of memory.
 compares within 2%.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make bench`, `make model` (the Murphi models, outside
-CI), `make check-floorplan`, `make picture`. `TRACKER_ENTRIES=N` and `BUILD=DIR` may be set on the command line.
+CI), `make check-floorplan`, `make picture`, and `make extra-runs`, which runs the testbench on the RTL with the cases
+that the sign-off bench leaves out because of their length or their open result (`counters`, which drives the event
+counters past 0xFFFF in 170,000 cycles, and `waiting_owner`). `TRACKER_ENTRIES=N` and `BUILD=DIR` may be set on the
+command line.
 Build outputs go under `build/`.
 
 ## Tools
