@@ -44,3 +44,10 @@ set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[15]}]
 # repairs that hold path too instead of cutting it as the functional mode does
 unset_path_exceptions -hold -from [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+
+# with test_mode free, core_rst_n also reaches every reset flop through the synchronizer
+# bypass, which only shift uses. That path gets the shift budget, and only the
+# synchronizer's first stage keeps the functional bound. Under the functional bound the
+# bypass read some 380 ps short and kept hold repair off the synchronizer's input.
+set_max_delay 10000 -from [get_ports core_rst_n]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.first_stage*/D}]

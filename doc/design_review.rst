@@ -179,3 +179,60 @@ counterexample is kept as a setting of its model, so that ``make -C model/murphi
      - serious
      - the entry is freed by index at write stage 5, as R4 fixed
      - pipeline model (``FREE_AT_MATCH``, a planted fault)
+
+Clock gating in the flow
+------------------------
+
+The clock-gating implementation of the third pass (stage gates cloned by load and area, ICGx5 root and macro gates,
+the ungated loads behind one buffer at the pin) was reviewed against the requirements and the changed specification
+(Clock tree) by working cases through a copy of the built tree with placement parasitics, before routing. The rows are
+its findings and what was done with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - the tree builder moves each root gate to the centre of the net it drives (137 to 202 um from the pin), while
+       its enable OR gate stays at the pin and drives the enable unbuffered: 407 to 645 ps of slew at SS, and the
+       bank 0 enable budget falls to 641 ps
+     - serious
+     - the OR gate is placed beside its gate after the tree and repair_design follows; the specification no longer
+       places the root gates at the pin
+     - sign-off slew and gating setup at SS on the third pass
+   * - C2
+     - clones split by count alone keep registers up to 55 x 131 um apart: 569 clock pins over the 60 ps clock-pin
+       slew limit at TT (worst 156 ps), and clone subtrees up to 154 ps
+     - serious
+     - groups are halved until they hold at most 48 registers within 40 um (width plus height); 184 pins over 60 ps
+       remained at SS on placement parasitics in the trial
+     - sign-off clock-pin slew at TT on the third pass
+   * - C3
+     - chains are stitched by the original gate before cloning, so 2,657 of 20,638 shift links pass between clones
+       of one gate; 826 of 848 shift hold misses at FF were on them
+     - moderate
+     - none in this pass: those links take hold buffers on global-route parasitics; stitching after cloning needs
+       the cloning moved ahead of global placement
+     - sign-off hold in shift at SS and FF; hold-buffer count in the run record
+   * - C4
+     - one macro gate stays 37 um from its macro's clock pin and gives 87 ps of slew at TT
+     - moderate
+     - every macro gate is placed beside its macro's clock pin before the tree
+     - sign-off clock-pin slew at TT
+   * - C5
+     - the step that trimmed the ungated branch's padding looked for it on the pin's net and no longer ran
+     - minor
+     - the step is removed, since the ungated branch is now balanced as a subtree; port registers were within
+       -51.5 to +38.3 ps of the mean at SS against 58.8 ps in the trial
+     - sign-off port-register skew at SS and FF on the third pass
+   * - C6
+     - the specification said clocks are routed on M5 and above (the platform routes them from M4), and the tree's
+       arguments kept an option that this tree builder ignores
+     - minor
+     - the text says M4 and the option is dropped
+     - flow log

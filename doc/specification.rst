@@ -282,16 +282,61 @@ Each reset pin goes through a two-flop ``sq_sync`` in its own domain and is then
 kit's scan flip-flops have no asynchronous reset. ``test_mode`` selects the pin directly. What each reset does at the
 ports is given in the interface document (Resets).
 
+Clock tree
+----------
+
+The tree starts at the ``core_clk`` pin on the south edge. Every load of the pin other than the five root gates (the
+ungated registers and the stage gates of the inbound buffers) is moved behind one buffer beside the pin. The tree
+builder then builds the ungated branch as a subtree and balances it against the root gates' subtrees, rather than
+taking the root gates as deep as the registers across the core. The root gates are ICGx5 cells, which the tree builder
+places at the centre of the net that each drives. The OR gate of each enable (the gate's register or the core reset)
+is placed beside its gate after the tree and takes both inputs from the heads of their buffer trees.
+
+Synthesis infers one stage gate for each register group of eight or more. The flow splits each group by location into
+clones of at most 48 registers within 40 um (width plus height), each placed at the centre of its registers, so that
+the tree below a stage gate is two levels of BUFx12 over short wires. Each macro gate is an ICGx5 placed beside its
+macro's clock pin, which it drives directly. Clock wires are estimated with M5's resistance and routed on M4 and above,
+whose resistance is similar.
+
+A gate is checked like a register whose clock arrives early by the delay of the tree below it. For an enable launched
+by a register at the mean clock arrival, the enable path has the period less the setup uncertainty, the gate's setup
+time and that subtree delay. The subtree delays below are from the slow corner on placement parasitics.
+
+=========================== ================== ============ ==============================================
+gate                        subtree delay      ICG setup    enable budget from the launching clock pin
+=========================== ================== ============ ==============================================
+root gate (ICGx5)           about 300 ps       about 75 ps  about 765 ps, so the enable is a register and
+                                                            one OR gate beside the gate
+stage gate clone (ICGx2)    about 80 ps        about 50 ps  about 1010 ps, the same as a register's D less
+                                                            the clone's two buffer levels
+macro gate (ICGx5)          about 40 ps        about 75 ps  about 1025 ps
+=========================== ================== ============ ==============================================
+
+A launching register that is clocked later than the mean takes its offset from these budgets too.
+
 Scan
 ----
 
 Every flip-flop is replaced by a scan flip-flop in the flow, and 16 chains are stitched after global placement: 15 on
-``core_clk`` and one on ``mgmt_clk``. The flip-flops under one clock gate stay together in a chain, ordered by location,
-so that a shift path crosses between clock branches only where the chain passes from one gate to the next. The core
+``core_clk`` and one on ``mgmt_clk``. The flip-flops under one clock gate stay together in a chain, ordered by location.
+The gates are split into clones after stitching (Clock tree), so a chain also passes between clones of one gate, and
+those shift paths take hold buffers like the paths between gates. The core
 chains hold 1,368 to 1,370 flip-flops each and the management chain 134. The clock gates take ``scan_en`` on their test
 enable. ``scan_in`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low until stitching, and each ``scan_out``
 is the chain's last output gated by ``scan_en``. No chain ends on the first stage of a synchronizer. The scan flip-flop
 has only an inverted output, so a chain returns its input inverted when it holds an odd number of flip-flops.
+
+Power
+-----
+
+Power is taken at the typical corner with extracted parasitics, from the activity of the testbench's full-load,
+quarter-load and idle runs on the final netlist. A macro enters each workload in two ways, and the quarter-load limit
+(40% of full load) must hold in both. With its Liberty power, the macro's clock pin toggles as the simulation gives
+it, so the macro draws clock power only in the cycles in which its own gate is open. With its stated figure (2.0 mW for
+a 256x128 macro, 1.2 mW for the others), which holds for a macro clocked in every cycle, the figure is scaled by the
+share of core clock cycles in which that gate is open in the workload, so a macro that the workload never clocks adds
+nothing. The idle limit (12% of full load) counts standard cells alone. Sign-off's full-load power, which sets the drop
+analysis, adds the unscaled stated figures to the Liberty power of every macro.
 
 Timing budget
 -------------

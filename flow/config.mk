@@ -50,8 +50,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# the gated branches are balanced level by level against the free ones
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -balance_levels
+export CTS_ROOT_GATE = ICGx5_ASAP7_75t_R
+export CTS_STAGE_GATE = ICGx2_ASAP7_75t_R
+export CTS_STAGE_GATE_LOAD = 48
+export CTS_STAGE_GATE_SPAN = 40
+# clock gates are macro sinks to the tree builder, which groups them by four within 168 um
+# unless told otherwise
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 50
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = flow/tcl/route.tcl

@@ -1,9 +1,8 @@
-if {![info exists ::root_gates_moved]} {
+if {![info exists ::clock_tree_prepared]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # root gates to the core_clk pin, side by side in the first two rows, so that the
-  # ungated part of the tree is short. detailed_placement after the tree legalizes them.
+  # root gates
   set clock_net [[$block findBTerm core_clk] getNet]
   set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -19,19 +18,74 @@ if {![info exists ::root_gates_moved]} {
   if {[llength $root_gates] != 5} {
     utl::error FLW 921 "[llength $root_gates] root clock gates on core_clk, not 5"
   }
-  set x [expr {$pin_x - int(2.0 * $dbu)}]
-  set row 0
-  foreach inst $root_gates {
-    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
-    $inst setPlacementStatus PLACED
-    if {$row == 1} { set x [expr {$x + [[$inst getMaster] getWidth]}] }
-    set row [expr {1 - $row}]
-    utl::info FLW 922 "root gate [$inst getName] at the clock pin"
+
+  # root gate enables
+  # A root gate's clock arrives some 300 ps before the registers', so its enable (the gate's
+  # register ORed with the reset) has that much less time. The OR gate drives the enable pin
+  # without the placer's wire buffers and takes both inputs from the heads of their buffer
+  # trees, the reset's deepest among them. It is moved beside its gate after the tree, since
+  # the tree builder moves each gate to the centre of the net it drives.
+  proc unbuffered {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
   }
+  proc remove_unloaded_buffers {block} {
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach inst [$block getInsts] {
+        if {![string match "BUF*" [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+      }
+    }
+  }
+  foreach gate $root_gates {
+    set enable [$gate findITerm ENA]
+    set source [unbuffered [$enable getNet]]
+    $enable disconnect
+    $enable connect $source
+    set logic [[$source getFirstOutput] getInst]
+    foreach iterm [$logic getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set input_source [unbuffered [$iterm getNet]]
+      $iterm disconnect
+      $iterm connect $input_source
+    }
+    utl::info FLW 929 "[$gate getName] enabled by [$logic getName]"
+  }
+  remove_unloaded_buffers $block
+
+  # ungated branch behind a buffer of its own
+  # The tree builder takes every sink of the port's net to one depth, the root gates beside
+  # the pin as deep as the registers across the core. Everything but the root gates moves
+  # behind one buffer at the pin, so that the root gates are clocked first and the ungated
+  # branch is balanced against the gated ones as a subtree.
+  set ungated_loads {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $root_gates} { lappend ungated_loads $iterm }
+  }
+  set ungated_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] ungated_clock_buffer]
+  set ungated_net [odb::dbNet_create $block core_clk_ungated]
+  $ungated_net setSigType CLOCK
+  foreach iterm $ungated_loads {
+    $iterm disconnect
+    $iterm connect $ungated_net
+  }
+  [$ungated_buffer findITerm A] connect $clock_net
+  [$ungated_buffer findITerm Y] connect $ungated_net
+  $ungated_buffer setLocation $pin_x [$core yMin]
+  $ungated_buffer setPlacementStatus PLACED
+  utl::info FLW 928 "[llength $ungated_loads] ungated clock loads behind [$ungated_buffer getName]"
 
   # each macro gate drives its macro clock pin directly, where ICGx1 gave a 400 ps
-  # slew. It is sized up before the tree, so that the tree builder balances the
-  # macro branches with their real delay.
+  # slew. It is sized up and placed at the pin before the tree, so that the tree builder
+  # balances the macro branches with their real delay.
   set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -43,103 +97,102 @@ if {![info exists ::root_gates_moved]} {
       utl::error FLW 923 "[$inst getName] has no clock gate of its own"
     }
     $gate swapMaster $gate_master
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] [expr {$pin_y / $row_height * $row_height}]
+    $gate setPlacementStatus PLACED
   }
-  set ::root_gates_moved 1
+  foreach inst $root_gates { $inst swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_GATE)] }
+
+  # stage gates cloned by load
+  # A stage gate of several hundred registers gets a tree of five levels below it, so its
+  # enable is checked some 200 ps ahead of the registers. Each gate's registers are halved
+  # by location until a group holds at most CTS_STAGE_GATE_LOAD registers within
+  # CTS_STAGE_GATE_SPAN um (width plus height), and each group gets a clone of the gate at
+  # its centre. The span bound keeps the leaf nets short, whose slew the tree builder's own
+  # clustering left at up to 160 ps where a group stretched across a bank.
+  proc split_sinks {sinks load_limit span_limit} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $load_limit && $width + $height <= $span_limit} { return [list $sinks] }
+    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+    set cut [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $load_limit $span_limit] \
+              [split_sinks [lrange $sorted $cut end] $load_limit $span_limit]]
+  }
+
+  set load_limit $::env(CTS_STAGE_GATE_LOAD)
+  set clone_master [[ord::get_db] findMaster $::env(CTS_STAGE_GATE)]
+  set stage_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    if {$inst in $root_gates} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getInst] isBlock]} { set sinks {}; break }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks]} { lappend stage_gates [list $inst $output $sinks] }
+  }
+
+  set clones 0
+  foreach entry $stage_gates {
+    lassign $entry gate output sinks
+    set groups [split_sinks $sinks $load_limit [expr {int($::env(CTS_STAGE_GATE_SPAN) * $dbu)}]]
+    $gate swapMaster $clone_master
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $clone_master "[$gate getName]_clone$index"]
+        set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+        foreach pin {CLK ENA SE} { [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        [$inst findITerm GCLK] connect $net
+        foreach sink $group {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $net
+        }
+        incr clones
+      }
+      set xs [lmap sink $group { lindex $sink 1 }]
+      set ys [lmap sink $group { lindex $sink 2 }]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / $row_height * $row_height + [$core yMin] % $row_height}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+  }
+  utl::info FLW 927 "[llength $stage_gates] stage gates, $clones clones of at most $load_limit registers within $::env(CTS_STAGE_GATE_SPAN) um"
+
+  # the clones' enables fan out across their registers' area
+  estimate_parasitics -placement
+  repair_design
+
+  set ::clock_tree_prepared 1
   return
 }
 
-# ungated branch near the mean
-# The tree builder pads the ungated registers (root gate enables, reset synchronizers, the
-# link's port registers) to the latest gated branch, about 85 ps after the mean at the slow
-# corner. That costs the paths from these registers into clock gate enables, and takes the
-# port registers outside their skew bound, so buffers of the padding chain are taken out
-# until the branch arrives near the mean.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# root gate enables beside their gates
 set block [ord::get_db_block]
-
-proc single_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] == 1} { return [lindex $loads 0] }
-  return ""
+foreach gate [$block getInsts] {
+  if {![string match "u_gate_*" [$gate getName]] || ![string match "ICG*" [[$gate getMaster] getName]]} continue
+  set logic [[[[$gate findITerm ENA] getNet] getFirstOutput] getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  $logic setLocation $gate_x [expr {$gate_y + int(0.27 * [$block getDbUnitsPerMicron])}]
+  $logic setPlacementStatus PLACED
+  utl::info FLW 930 "[$logic getName] placed beside [$gate getName]"
 }
-
-set padding {}
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  set chain {}
-  set load $iterm
-  while {$load ne "" && [string match "delaybuf_*" [[$load getInst] getName]]} {
-    lappend chain [$load getInst]
-    set load [single_load [[[$load getInst] findITerm Y] getNet]]
-  }
-  if {[llength $chain] > [llength $padding]} {
-    set padding $chain
-    set branch_root [$load getInst]
-  }
-}
-if {[llength $padding] < 2} {
-  utl::error FLW 924 "no padding chain on core_clk"
-}
-
-set ungated {}
-set front [list $branch_root]
-while {[llength $front]} {
-  set next {}
-  foreach inst $front {
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set sink [$iterm getInst]
-      set master [[$sink getMaster] getName]
-      if {[string match "BUF*" $master]} {
-        lappend next $sink
-      } elseif {[$sink isBlock] == 0 && ![string match "ICG*" $master]} {
-        dict set ungated [string map {\\ {}} [$sink getName]] 1
-      }
-    }
-  }
-  set front $next
-}
-
-lassign [::clock_arrival::measure core_clk] name pins means
-set mean [dict get $means slow]
-set branch_times {}
-dict for {pin corners} $pins {
-  if {[dict exists $ungated [string map {\\ {}} [get_name [$pin instance]]]]} {
-    lappend branch_times [dict get $corners slow]
-  }
-}
-if {![llength $branch_times]} {
-  utl::error FLW 925 "no register arrival found below [$branch_root getName]"
-}
-set branch_mean [expr {[tcl::mathop::+ {*}$branch_times] / [llength $branch_times]}]
-proc arrival_at {inst} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/A] vertices] 0] rise]
-  return [dict get $times core_clk slow]
-}
-set step [expr {([arrival_at $branch_root] - [arrival_at [lindex $padding 0]]) / [llength $padding]}]
-# the routed tree has read this branch about 40 ps later against the mean than this
-# estimate, so the branch is aimed 30 ps before the mean
-set target [expr {$mean - 30e-12}]
-set count [expr {min([llength $padding] - 1, max(0, round(($branch_mean - $target) / $step)))}]
-utl::info FLW 926 [format "ungated branch: %d registers at %.1f ps against the mean of %.1f ps, %d of %d padding buffers of %.1f ps removed" \
-  [llength $branch_times] [expr {$branch_mean * 1e12}] [expr {$mean * 1e12}] $count [llength $padding] [expr {$step * 1e12}]]
-
-# each removed buffer's load moves to the clock port's net
-set port_net [[$block findBTerm core_clk] getNet]
-foreach inst [lrange $padding 0 [expr {$count - 1}]] {
-  set output [[$inst findITerm Y] getNet]
-  set load [single_load $output]
-  $load disconnect
-  $load connect $port_net
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
+detailed_placement
+source flow/tcl/setup.tcl
+set ::clock_tree_built 1
 estimate_parasitics -placement
+repair_design
 
 # port budgets follow the mean clock arrival, so the constraints are read again before repair
 read_sdc $::env(FLOW_SDC)
@@ -149,11 +202,9 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
-# hold only. Setup repair took about 10 s a move here and stalled near -108 ps on clock
-# gate enables, which sizing alone does not mend, so setup is left to the routed ECO.
-# the platform bars every xp cell, the hold buffers (HB) among them, which leaves
-# only full-size buffers of about 12 ps each for hold at the fast corner
-unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold -max_buffer_percent 40
+# setup only, since hold is repaired on global-route parasitics. Setup repair runs about
+# 13 s a move at this size, so it is bounded, and the rest is left to global routing and
+# the routed ECO.
+repair_timing_helper -setup -max_iterations 100
 detailed_placement
 check_placement -verbose

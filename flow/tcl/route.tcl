@@ -1,9 +1,16 @@
-# slew and load repair on global-route parasitics
-# The flow's own repair after global routing also repairs timing, which is too slow at this
-# size, so only repair_design runs here. The margin covers the step to detailed routes, after
-# which high-fanout select nets read up to 420 ps against the 320 ps limit.
+# repair on global-route parasitics
+# The flow's own repair after global routing takes every endpoint, which is too slow at this
+# size, so setup repair is bounded here. The slew margin covers the step to detailed routes,
+# after which high-fanout select nets read up to 420 ps against the 320 ps limit.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
+repair_timing_helper -setup -max_iterations 60
+
+# hold on global-route parasitics
+# the platform bars every xp cell, the hold buffers (HB) among them, which leaves
+# only full-size buffers of about 12 ps each for hold at the fast corner
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
