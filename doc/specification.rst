@@ -275,6 +275,11 @@ Clock gating is done at three levels.
 * Below the root gates every register group is gated by its own stage valid, inferred in synthesis.
 * Each macro has its own gate, opened only in the cycles of its accesses.
 
+With every message answered and no request waiting, the root gates of the home engine, the banks and the dispatcher
+are closed within 8 cycles of the last activity at the ports, and the outbound gate closes once its queues are empty.
+The home engine's gate then costs the first request a cycle at decode, so its grant is on the pins 6 cycles after the
+request instead of 5. The testbench takes 16 quiet cycles as idle and checks that latency.
+
 While a synchronized reset is asserted it holds every root and stage gate open, so that logic behind a closed gate is
 reset too.
 

@@ -475,6 +475,26 @@ def latency():
         case.request(slot, 1, 0, probe=PROBE_IDLE)
         case.barrier()
 
+    # first requests after idle while every other tracker entry holds a grant, twice, so that
+    # each entry is held during one of them
+    held = list(range(128, 128 + TRACKER_ENTRIES - 4))
+    for slot in held:
+        case.request(slot, 5, 0)
+    case.barrier()
+    case.wait(400)
+    case.request(5, 1, 0, probe=PROBE_IDLE)
+    case.barrier()
+    case.write(1, 1, 1, enables=0)
+    case.barrier()
+    case.wait(400)
+    case.request(6, 1, 0, probe=PROBE_IDLE)
+    case.barrier()
+    for slot in (3, 4, 5, 6):
+        case.write(slot, 1, 1, enables=0)
+    for slot in held:
+        case.write(slot, 5, 1, enables=0)
+    case.barrier()
+
     # busy block: uncached lines stream through queues 32 to 47 while probes hit other queues
     case.write(65, 2, 1, enables=span(8, 15))
     case.write(67, 2, 1, enables=span(0, 63) & ~span(0, 0))
