@@ -39,7 +39,7 @@ YOSYS_INPUTS = sha256sum $(RTL_FILES) flow/tcl/synth.tcl; \
   sed '/^\# timing corners/,$$$$d' flow/config.mk; echo '$(TRACKER_ENTRIES) $(DONT_USE_CELLS)'
 SYNTH_INPUTS = cat $(STAMPS)/yosys.hash; sha256sum constraints/flow.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = cat $(STAMPS)/synth.hash; sed '/^\# placement/,$$$$d' flow/config.mk; \
-  sha256sum flow/tcl/setup.tcl flow/tcl/floorplan.tcl flow/tcl/scan.tcl flow/tcl/pdn.tcl
+  sha256sum flow/tcl/setup.tcl flow/tcl/floorplan.tcl flow/tcl/scan.tcl flow/tcl/stage_gates.tcl flow/tcl/pdn.tcl
 GLOBAL_PLACE_INPUTS = cat $(STAMPS)/floorplan.hash; sed '/^\# clock tree/,$$$$d' flow/config.mk
 PLACE_INPUTS = cat $(STAMPS)/global_place.hash
 

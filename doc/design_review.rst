@@ -183,8 +183,8 @@ counterexample is kept as a setting of its model, so that ``make -C model/murphi
 Clock gating in the flow
 ------------------------
 
-The clock-gating implementation of the third pass (stage gates cloned by load and area, ICGx5 root and macro gates,
-the ungated loads behind one buffer at the pin) was reviewed against the requirements and the changed specification
+The clock-gating implementation of the third pass (stage gates cloned by load, ICGx5 root and macro gates, the
+ungated loads behind one buffer at the pin) was reviewed against the requirements and the changed specification
 (Clock tree) by working cases through a copy of the built tree with placement parasitics, before routing. The rows are
 its findings and what was done with them.
 
@@ -216,8 +216,10 @@ its findings and what was done with them.
      - chains are stitched by the original gate before cloning, so 2,657 of 20,638 shift links pass between clones
        of one gate; 826 of 848 shift hold misses at FF were on them
      - moderate
-     - none in this pass: those links take hold buffers on global-route parasitics; stitching after cloning needs
-       the cloning moved ahead of global placement
+     - the gates are cloned after global placement, just before stitching, so the chains follow the clones. Hold
+       repair after the tree then started from -62.9 ns of TNS and reached -96 ps, against -92.1 ns and a stall at
+       -4.3 ns on global-route parasitics with the clones made at the tree, where adjacent flops of one chain sat
+       under clones 120 ps apart
      - sign-off hold in shift at SS and FF; hold-buffer count in the run record
    * - C4
      - one macro gate stays 37 um from its macro's clock pin and gives 87 ps of slew at TT

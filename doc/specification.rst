@@ -297,9 +297,10 @@ taking the root gates as deep as the registers across the core. The root gates a
 places at the centre of the net that each drives. The OR gate of each enable (the gate's register or the core reset)
 is placed beside its gate after the tree and takes both inputs from the heads of their buffer trees.
 
-Synthesis infers one stage gate for each register group of eight or more. The flow splits each group by location into
-clones of at most 48 registers within 40 um (width plus height), each placed at the centre of its registers, so that
-the tree below a stage gate is two levels of BUFx12 over short wires. Each macro gate is an ICGx5 placed beside its
+Synthesis infers one stage gate for each register group of eight or more. After global placement, and before the scan
+chains are stitched, the flow splits each group by location into clones of at most 48 registers within 40 um (width
+plus height), each placed at the centre of its registers, so that the tree below a stage gate is two levels of BUFx12
+over short wires. Each macro gate is an ICGx5 placed beside its
 macro's clock pin, which it drives directly. Clock wires are estimated with M5's resistance and routed on M4 and above,
 whose resistance is similar.
 
@@ -323,9 +324,9 @@ Scan
 ----
 
 Every flip-flop is replaced by a scan flip-flop in the flow, and 16 chains are stitched after global placement: 15 on
-``core_clk`` and one on ``mgmt_clk``. The flip-flops under one clock gate stay together in a chain, ordered by location.
-The gates are split into clones after stitching (Clock tree), so a chain also passes between clones of one gate, and
-those shift paths take hold buffers like the paths between gates. The core
+``core_clk`` and one on ``mgmt_clk``. The flip-flops under one clock gate stay together in a chain, ordered by location,
+so that a shift path crosses between clock branches only where the chain passes from one gate to the next. The stage
+gates are split into clones (Clock tree) just before stitching, so the chains follow the clones. The core
 chains hold 1,368 to 1,370 flip-flops each and the management chain 134. The clock gates take ``scan_en`` on their test
 enable. ``scan_in`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low until stitching, and each ``scan_out``
 is the chain's last output gated by ``scan_en``. No chain ends on the first stage of a synchronizer. The scan flip-flop

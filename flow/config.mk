@@ -41,6 +41,10 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/tcl/scan.tcl
+# stage gates cloned by load and area ahead of scan stitching
+export STAGE_GATE = ICGx2_ASAP7_75t_R
+export STAGE_GATE_LOAD = 48
+export STAGE_GATE_SPAN = 40
 
 # clock tree
 export PRE_CTS_TCL = flow/tcl/clock.tcl
@@ -51,9 +55,6 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ROOT_GATE = ICGx5_ASAP7_75t_R
-export CTS_STAGE_GATE = ICGx2_ASAP7_75t_R
-export CTS_STAGE_GATE_LOAD = 48
-export CTS_STAGE_GATE_SPAN = 40
 # clock gates are macro sinks to the tree builder, which groups them by four within 168 um
 # unless told otherwise
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \

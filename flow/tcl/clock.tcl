@@ -103,74 +103,7 @@ if {![info exists ::clock_tree_prepared]} {
   }
   foreach inst $root_gates { $inst swapMaster [[ord::get_db] findMaster $::env(CTS_ROOT_GATE)] }
 
-  # stage gates cloned by load
-  # A stage gate of several hundred registers gets a tree of five levels below it, so its
-  # enable is checked some 200 ps ahead of the registers. Each gate's registers are halved
-  # by location until a group holds at most CTS_STAGE_GATE_LOAD registers within
-  # CTS_STAGE_GATE_SPAN um (width plus height), and each group gets a clone of the gate at
-  # its centre. The span bound keeps the leaf nets short, whose slew the tree builder's own
-  # clustering left at up to 160 ps where a group stretched across a bank.
-  proc split_sinks {sinks load_limit span_limit} {
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $load_limit && $width + $height <= $span_limit} { return [list $sinks] }
-    set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
-    set cut [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $load_limit $span_limit] \
-              [split_sinks [lrange $sorted $cut end] $load_limit $span_limit]]
-  }
-
-  set load_limit $::env(CTS_STAGE_GATE_LOAD)
-  set clone_master [[ord::get_db] findMaster $::env(CTS_STAGE_GATE)]
-  set stage_gates {}
-  foreach inst [$block getInsts] {
-    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
-    if {$inst in $root_gates} continue
-    set output [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getInst] isBlock]} { set sinks {}; break }
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
-    }
-    if {[llength $sinks]} { lappend stage_gates [list $inst $output $sinks] }
-  }
-
-  set clones 0
-  foreach entry $stage_gates {
-    lassign $entry gate output sinks
-    set groups [split_sinks $sinks $load_limit [expr {int($::env(CTS_STAGE_GATE_SPAN) * $dbu)}]]
-    $gate swapMaster $clone_master
-    set index 0
-    foreach group $groups {
-      if {$index == 0} {
-        set inst $gate
-      } else {
-        set inst [odb::dbInst_create $block $clone_master "[$gate getName]_clone$index"]
-        set net [odb::dbNet_create $block "[$output getName]_clone$index"]
-        foreach pin {CLK ENA SE} { [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        [$inst findITerm GCLK] connect $net
-        foreach sink $group {
-          [lindex $sink 0] disconnect
-          [lindex $sink 0] connect $net
-        }
-        incr clones
-      }
-      set xs [lmap sink $group { lindex $sink 1 }]
-      set ys [lmap sink $group { lindex $sink 2 }]
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / $row_height * $row_height + [$core yMin] % $row_height}]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr index
-    }
-  }
-  utl::info FLW 927 "[llength $stage_gates] stage gates, $clones clones of at most $load_limit registers within $::env(CTS_STAGE_GATE_SPAN) um"
-
-  # the clones' enables fan out across their registers' area
+  # the enables' nets changed above
   estimate_parasitics -placement
   repair_design
 
@@ -202,9 +135,17 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
-# setup only, since hold is repaired on global-route parasitics. Setup repair runs about
-# 13 s a move at this size, so it is bounded, and the rest is left to global routing and
-# the routed ECO.
+# setup, then hold
+# Setup repair runs about 13 s a move at this size, so it is bounded, and the rest is left
+# to global routing and the routed ECO. Hold is repaired here on placement parasitics,
+# where a buffer takes about 0.1 s, and what is left on global-route parasitics afterwards,
+# where a buffer took 1 s. Hold repair is bounded too: from 19,309 endpoints it reached
+# -96 ps of TNS in 2,600 moves, and then added some 700 buffers every 1,000 moves with
+# no gain.
+# the platform bars every xp cell, the hold buffers (HB) among them, which leaves
+# only full-size buffers of about 12 ps each for hold at the fast corner
 repair_timing_helper -setup -max_iterations 100
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold -max_iterations 2600 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

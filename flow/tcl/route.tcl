@@ -6,11 +6,9 @@ global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing_helper -setup -max_iterations 60
 
-# hold on global-route parasitics
-# the platform bars every xp cell, the hold buffers (HB) among them, which leaves
-# only full-size buffers of about 12 ps each for hold at the fast corner
+# what is left of hold on global-route parasitics, bounded
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold -max_buffer_percent 40
+repair_timing_helper -hold -max_iterations 1000 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing

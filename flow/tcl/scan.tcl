@@ -92,6 +92,8 @@ if {!$placed} {
   return
 }
 
+source flow/tcl/stage_gates.tcl
+
 # chains after global placement, 15 on core_clk and one on mgmt_clk
 set flops {}
 set domain [dict create]
