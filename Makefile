@@ -154,7 +154,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run
 
-signoff: final
+signoff: eco
 	status=0; \
 	$(MAKE) -j1 handoff || status=1; \
 	$(MAKE) -j1 signoff-run || status=1; \

@@ -1,9 +1,10 @@
-.PHONY: cts grt route final
+.PHONY: cts grt route final eco
 
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
+eco: $(STAMPS)/eco.done
 
 CTS_INPUTS = cat $(STAMPS)/place.hash; sed -n '/^\# clock tree/,/^\# global route/p' flow/config.mk; \
   sha256sum flow/tcl/clock.tcl flow/tcl/setup.tcl constraints/flow.sdc constraints/func.sdc
@@ -11,11 +12,13 @@ GRT_INPUTS = cat $(STAMPS)/cts.hash; sed -n '/^\# global route/,/^\# detailed ro
   sha256sum flow/tcl/route.tcl
 ROUTE_INPUTS = cat $(STAMPS)/grt.hash; sed -n '/^\# detailed route/,/^\# finishing/p' flow/config.mk
 FINAL_INPUTS = cat $(STAMPS)/route.hash; sed -n '/^\# finishing/,$$$$p' flow/config.mk
+ECO_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco.tcl constraints/func.sdc constraints/shift.sdc
 
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),$(STAMPS)/place.hash))
 $(eval $(call stage_hash,grt,$(GRT_INPUTS),$(STAMPS)/cts.hash))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),$(STAMPS)/grt.hash))
 $(eval $(call stage_hash,final,$(FINAL_INPUTS),$(STAMPS)/route.hash))
+$(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/final.hash))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -37,4 +40,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	touch $@
+
+# timing ECO on the routed database, finished by ORFS as a flow variant of its own
+ECO_RESULTS := $(BUILD)/results/asap7/barasat_sq/eco
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
+	rm -f $(ECO_RESULTS)/*
+	$(call ORFS_RUN,flow/tcl/eco.tcl,7_eco) FLOW_VARIANT=eco ECO_SOURCE=$(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/barasat_sq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/barasat_sq/base/6_final.odb"
-gds = "build/flow/results/asap7/barasat_sq/base/6_final.gds"
+odb = "build/flow/results/asap7/barasat_sq/eco/6_final.odb"
+gds = "build/flow/results/asap7/barasat_sq/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,19 +1,194 @@
-# timing repair on the routed database with sign-off's parasitics, one round
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(FLOW_SDC)
+read_db $::env(ECO_SOURCE)
 source flow/tcl/setup.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# the platform bars every xp cell, the hold buffers (HB) among them
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+
+# both modes carry the specification's uncertainty and 5% derates, and the flow's
+# extraction reads as sign-off's, so the margins only cover the rerouted nets, the
+# typical corner and flat timing at the top
+set setup_margin 0
+set hold_margin 10
+set hold_cell HB4xp67_ASAP7_75t_R
+
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
 }
 
+# OpenSTA holds one set of constraints, so a change of mode clears the timer and reads
+# the parasitics and the mode's constraints again. The port budgets' helper keeps its
+# own record of referenced input delays, which goes with them.
+# The resizer estimates the nets that it changes from placement, because its trees from
+# the global routes of a routed database can miss pins (RSZ-0074). Every other net keeps
+# its extracted parasitics.
+proc load_mode {mode spef} {
+  sta::clear_sta
+  if {[namespace exists ::clock_arrival]} { set ::clock_arrival::referenced {} }
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  est::set_parasitics_src placement
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  set ::mode $mode
+}
+
+proc report_figures {stage} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts [format "FIGURE eco %s %s %s %s wns_ps %.1f tns_ps %.1f" $stage $::mode $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  puts "FIGURE eco $stage $::mode endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
+}
+
+# hold endpoints that repair_timing leaves (RSZ-0064) get delay cells at the pin
+proc mend_hold {margin cell} {
+  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  set ends [lmap path $paths { get_property $path endpoint }]
+  set added 0
+  foreach pin $ends {
+    set name [get_full_name $pin]
+    for {set i 0} {$i < 4 && [get_property $pin slack_min] < $margin} {incr i} {
+      if {[get_property $pin slack_max] < 2 * $margin} break
+      set tag "eco_hold_${::mode}_$added"
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $tag -net_name ${tag}_net
+      incr added
+    }
+    puts [format "eco hold mend %s: %.1f ps after %d cells" $name [get_property $pin slack_min] $i]
+  }
+  return $added
+}
+
+define_process_corner -ext_model_index 0 X
+
+# before
+extract $::env(RESULTS_DIR)/7_eco_before.spef
+load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
+report_figures before
+load_mode shift $::env(RESULTS_DIR)/7_eco_before.spef
+report_figures before
+
+# what the repair may change
 remove_fillers
-global_route -start_incremental
-repair_timing -setup -hold -hold_margin 10
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+
+# shift mode: hold only
+# The shift repair comes first, on the extracted parasitics, because a change of mode
+# reads the extraction again, which knows none of the nets that a repair has made. It
+# touches only the reset and scan port paths, which the functional repair leaves alone.
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+set mended [mend_hold $hold_margin $hold_cell]
+report_figures midway
+
+# functional mode: slew and load, setup, then hold
+load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 50 -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+incr mended [mend_hold $hold_margin $hold_cell]
+report_figures midway
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
-global_route -end_incremental
-detailed_route
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# new, resized and moved cells and every net whose pins changed lose their wires
+set rerouted [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells $name]} {
+    if {[string match "BUF*" $master] || [string match "HB*" $master]} { incr added }
+  } elseif {[dict get $cells $name] eq [list $master {*}[$inst getLocation]]} {
+    continue
+  } elseif {[lindex [dict get $cells $name] 0] ne $master} {
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set now [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  if {![dict exists $pins $name] || [dict get $pins $name] ne $now} { dict set rerouted $name $net }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "FIGURE eco cells buffers_added $added resized $resized hold_mended $mended nets_rerouted [dict size $rerouted]"
+
+# incremental global routing on the routed database stopped in repair_timing on a net
+# whose wires miss a pin (GRT-0703), so the design is routed globally after the repair,
+# and the detailed router's first passes take only the nets without wires
+global_route -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+
+# DRT-1231 (a pin without access point) can stop an ECO's detailed_route on nets that
+# the ECO never touched. Those nets lose their wires too and the router runs again.
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set stuck [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {![string match "*DRT-1231*" $message] || ![llength $stuck] || $attempt == 3} {
+    utl::error FLW 931 "ECO detailed route stopped: $message"
+  }
+  foreach {line pin} $stuck {
+    set split [string last / $pin]
+    if {$split < 0} {
+      set net [[$block findBTerm $pin] getNet]
+    } else {
+      set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    }
+    utl::warn FLW 932 "DRT-1231 at $pin, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+puts "FIGURE eco route attempts $attempt violations [drt::detailed_route_num_drvs]"
+if {![design_is_routed]} { utl::error FLW 933 "ECO leaves unrouted nets" }
+
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# after
+extract $::env(RESULTS_DIR)/7_eco_after.spef
+load_mode func $::env(RESULTS_DIR)/7_eco_after.spef
+report_figures after
+load_mode shift $::env(RESULTS_DIR)/7_eco_after.spef
+report_figures after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
