@@ -139,13 +139,13 @@ write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 # Setup repair runs about 13 s a move at this size, so it is bounded, and the rest is left
 # to global routing and the routed ECO. Hold is repaired here on placement parasitics,
 # where a buffer takes about 0.1 s, and what is left on global-route parasitics afterwards,
-# where a buffer took 1 s. Hold repair is bounded too: from 19,309 endpoints it reached
-# -96 ps of TNS in 2,600 moves, and then added some 700 buffers every 1,000 moves with
-# no gain.
+# where a buffer took 1 s. Hold repair is bounded by its buffer count, since it ignores
+# -max_iterations: from 19,309 endpoints and -62.9 ns it reached -98 ps with about 2,700
+# buffers, and then added some 850 buffers every 1,000 moves with no gain.
 # the platform bars every xp cell, the hold buffers (HB) among them, which leaves
 # only full-size buffers of about 12 ps each for hold at the fast corner
 repair_timing_helper -setup -max_iterations 100
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold -max_iterations 2600 -max_buffer_percent 40
+repair_timing_helper -hold -max_buffer_percent 3
 detailed_placement
 check_placement -verbose

@@ -8,7 +8,7 @@ repair_timing_helper -setup -max_iterations 60
 
 # what is left of hold on global-route parasitics, bounded
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold -max_iterations 1000 -max_buffer_percent 5
+repair_timing_helper -hold -max_buffer_percent 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
