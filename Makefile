@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(RTL_FILES)" TRACKER_ENTRIES=$(TRACKER_ENTRIES)
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place ci-flow early check-floorplan picture routed-picture model bench clean FORCE
+.PHONY: synth floorplan place ci-flow early check-floorplan picture routed-picture picture-units model bench clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -80,7 +80,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/global_place.done
 ci-flow: $(STAMPS)/global_place.done
 	status=0; for sdc in constraints/flow.sdc constraints/func.sdc constraints/shift.sdc; do \
 	  $(call ORFS_RUN,flow/tcl/ci_check.tcl,3_ci_check_$$(basename $$sdc .sdc)) CHECK_SDC=$$sdc || status=1; \
-	done; exit $$status
+	done; mkdir -p $(CI_STATUS); echo $$status >$(CI_STATUS)/flow; exit $$status
 
 early: $(STAMPS)/global_place.done
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb
@@ -99,6 +99,13 @@ picture: $(STAMPS)/place.done
 routed-picture: $(STAMPS)/final.done
 	$(PYTHON_EXE) flow/routed_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed.png
 
+# the final database with its macros, its cells by the unit in their names, and its pins
+UNIT_BOXES := $(BUILD)/objects/asap7/barasat_sq/base/6_final.units
+
+picture-units: $(STAMPS)/final.done
+	$(call ORFS_RUN,flow/tcl/unit_boxes.tcl,unit_boxes) UNITS_DB=$(RESULTS)/6_final.odb UNITS_BOXES=$(UNIT_BOXES)
+	$(PYTHON_EXE) flow/unit_picture.py $(UNIT_BOXES) runs/units.png
+
 model:
 	$(MAKE) -C model/murphi
 
@@ -113,30 +120,57 @@ clean:
 # ORFS stages are run with -j1, since its do- targets of one call race under a parallel make.
 CI_CORES ?= 6
 CI_LOG := build/ci
+CI_STATUS := $(CI_LOG)/status
 
-.PHONY: ci ci-function ci-layout
+# each check writes its exit status to $(CI_STATUS) for .ci/run to count. A failed check
+# lets the ones after it run and fails its lane at the end, and -k keeps the other lane going.
+CI_FUNCTION_CHECKS := signoff model four-state four-state-bad counters counters-bad
+CI_LAYOUT_CHECKS := flow early floorplan floorplan-bad constraints-bad
+ci_verdict = for check in $(1); do test "$$(cat $(CI_STATUS)/$$check)" = 0 || exit 1; done
+
+.PHONY: ci ci-function ci-layout listed-misses
 
 ci:
-	@mkdir -p $(CI_LOG)
-	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	@rm -rf $(CI_STATUS)
+	@mkdir -p $(CI_STATUS)
+	$(MAKE) -j2 -k --output-sync=target ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci
-	python3 -m pytest -q model/test_sq_model.py
-	python3 scripts/four_state.py
-	! python3 scripts/four_state.py --patch tests/cases/four_state_unreset_request.patch --work build/four_state_bad > $(CI_LOG)/four_state_bad.log 2>&1
-	grep -q "reg_ack" $(CI_LOG)/four_state_bad.log
-	@echo "four-state check fails on its bad input, as it must"
+	@mkdir -p $(CI_STATUS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci; \
+	  echo $$? >$(CI_STATUS)/signoff
+	python3 -m pytest -q model/test_sq_model.py; echo $$? >$(CI_STATUS)/model
+	python3 scripts/four_state.py; echo $$? >$(CI_STATUS)/four-state
+	! python3 scripts/four_state.py --patch tests/cases/four_state_unreset_request.patch --work build/four_state_bad > $(CI_LOG)/four_state_bad.log 2>&1 \
+	  && grep -q "reg_ack" $(CI_LOG)/four_state_bad.log \
+	  && echo "four-state check fails on its bad input, as it must"; echo $$? >$(CI_STATUS)/four-state-bad
+	$(MAKE) -j1 extra-runs EXTRA_RUNS=counters; echo $$? >$(CI_STATUS)/counters
+	$(MAKE) -j1 extra-runs-bad; echo $$? >$(CI_STATUS)/counters-bad
+	$(MAKE) -j1 listed-misses
+	@$(call ci_verdict,$(CI_FUNCTION_CHECKS))
+
+# a listed miss must still fail as signoff/pending records it. Its status is "miss", which
+# .ci/run counts apart; a pass or any other failure counts as a failed check.
+listed-misses:
+	@mkdir -p $(CI_STATUS)
+	if $(MAKE) -j1 extra-runs EXTRA_RUNS=waiting_owner > $(CI_LOG)/waiting_owner.log 2>&1; then \
+	  echo "waiting_owner passes: remove it from signoff/pending"; echo 1 >$(CI_STATUS)/waiting_owner; \
+	elif grep -q "BENCH FAIL at cycle 1965 .*grant for record 57" $(CI_LOG)/waiting_owner.log; then \
+	  echo "waiting_owner fails as listed"; echo miss >$(CI_STATUS)/waiting_owner; \
+	else \
+	  tail -5 $(CI_LOG)/waiting_owner.log; echo 1 >$(CI_STATUS)/waiting_owner; \
+	fi
 
 ci-layout: ci-flow
-	$(MAKE) -j1 early
-	$(MAKE) -j1 check-floorplan
-	! $(MAKE) -j1 check-floorplan PLACED_DB=tests/cases/floorplan/mirrored_d0.def > $(CI_LOG)/floorplan_bad.log 2>&1
-	grep -q "FLOORPLAN FAIL: .*not MY" $(CI_LOG)/floorplan_bad.log
-	@echo "floorplan check fails on its bad input, as it must"
-	! $(call ORFS_RUN,flow/tcl/ci_check.tcl,3_ci_check_bad) CHECK_SDC=tests/cases/constraints/unmatched.sdc > $(CI_LOG)/constraints_bad.log 2>&1
-	grep -q "CI-FLOW FAIL: .*STA-0349" $(CI_LOG)/constraints_bad.log
-	@echo "constraint check fails on its bad input, as it must"
+	$(MAKE) -j1 early; echo $$? >$(CI_STATUS)/early
+	$(MAKE) -j1 check-floorplan; echo $$? >$(CI_STATUS)/floorplan
+	! $(MAKE) -j1 check-floorplan PLACED_DB=tests/cases/floorplan/mirrored_d0.def > $(CI_LOG)/floorplan_bad.log 2>&1 \
+	  && grep -q "FLOORPLAN FAIL: .*not MY" $(CI_LOG)/floorplan_bad.log \
+	  && echo "floorplan check fails on its bad input, as it must"; echo $$? >$(CI_STATUS)/floorplan-bad
+	! $(call ORFS_RUN,flow/tcl/ci_check.tcl,3_ci_check_bad) CHECK_SDC=tests/cases/constraints/unmatched.sdc > $(CI_LOG)/constraints_bad.log 2>&1 \
+	  && grep -q "CI-FLOW FAIL: .*STA-0349" $(CI_LOG)/constraints_bad.log \
+	  && echo "constraint check fails on its bad input, as it must"; echo $$? >$(CI_STATUS)/constraints-bad
+	@$(call ci_verdict,$(CI_LAYOUT_CHECKS))
 
 # clock tree, routing and finishing stages
 -include flow/backend.mk
