@@ -112,6 +112,8 @@ module sq_link_out (
   // queues
   // The queues are packed vectors, not memories. Synthesis drops the constant lanes of a
   // memory and renumbers the rest, so its flop names would no longer match the RTL bits.
+  // The opcode and reserved fields are the same in every message and go straight to the
+  // ports, so those bits of an entry are never written.
   logic [3:0][47:0]  ndr_queue;
   logic [3:0][559:0] drs_queue;
   logic [3:0][79:0]  bisnp_queue;
@@ -134,13 +136,19 @@ module sq_link_out (
   assign drs_send = drs_credits != 6'd0 && (!drs_empty || drs_push);
   assign bisnp_send = bisnp_credits != 6'd0 && (!bisnp_empty || bisnp_push);
 
-  always_ff @(posedge gated_clock) begin
-    if (ndr_push)
-      ndr_queue[ndr_write_pointer[1:0]] <= ndr_message;
-    if (drs_push)
-      drs_queue[drs_write_pointer[1:0]] <= drs_message;
-    if (bisnp_push)
-      bisnp_queue[bisnp_write_pointer[1:0]] <= bisnp_message;
+  // Icarus cannot elaborate a part select after a variable index, so each entry is
+  // written in a process of its own.
+  for (genvar entry = 0; entry < 4; entry++) begin : queue_entry
+    always_ff @(posedge gated_clock) begin
+      if (ndr_push && ndr_write_pointer[1:0] == 2'(entry))
+        ndr_queue[entry][25:0] <= ndr_message[25:0];
+      if (drs_push && drs_write_pointer[1:0] == 2'(entry)) begin
+        drs_queue[entry][536:516] <= drs_message[536:516];
+        drs_queue[entry][511:0] <= drs_message[511:0];
+      end
+      if (bisnp_push && bisnp_write_pointer[1:0] == 2'(entry))
+        bisnp_queue[entry][63:4] <= bisnp_message[63:4];
+    end
   end
 
   always_ff @(posedge gated_clock) begin
@@ -180,14 +188,34 @@ module sq_link_out (
     end
   end
 
+  logic [47:0]  ndr_next;
+  logic [559:0] drs_next;
+  logic [79:0]  bisnp_next;
+
+  assign ndr_next = ndr_empty ? ndr_message : ndr_queue[ndr_read_pointer[1:0]];
+  assign drs_next = drs_empty ? drs_message : drs_queue[drs_read_pointer[1:0]];
+  assign bisnp_next = bisnp_empty ? bisnp_message : bisnp_queue[bisnp_read_pointer[1:0]];
+
   always_ff @(posedge gated_clock) begin
     if (ndr_send)
-      s2m_ndr_data <= ndr_empty ? ndr_message : ndr_queue[ndr_read_pointer[1:0]];
-    if (drs_send)
-      s2m_drs_data <= drs_empty ? drs_message : drs_queue[drs_read_pointer[1:0]];
+      s2m_ndr_data[25:0] <= ndr_next[25:0];
+    if (drs_send) begin
+      s2m_drs_data[536:516] <= drs_next[536:516];
+      s2m_drs_data[511:0] <= drs_next[511:0];
+    end
     if (bisnp_send)
-      s2m_bisnp_data <= bisnp_empty ? bisnp_message : bisnp_queue[bisnp_read_pointer[1:0]];
+      s2m_bisnp_data[63:4] <= bisnp_next[63:4];
   end
+
+  // fixed fields
+  // The home agent drives these bits as constants, so they are not registered. Synthesis
+  // removes a register that always loads the same value, and the netlist would then lack
+  // a flop that the RTL has.
+  assign s2m_ndr_data[47:26] = ndr_message[47:26];
+  assign s2m_drs_data[559:537] = drs_message[559:537];
+  assign s2m_drs_data[515:512] = drs_message[515:512];
+  assign s2m_bisnp_data[79:64] = bisnp_message[79:64];
+  assign s2m_bisnp_data[3:0] = bisnp_message[3:0];
 
   assign busy = ndr_places != 3'd4 || drs_places != 3'd4 || bisnp_places != 3'd4
              || s2m_ndr_valid || s2m_drs_valid || s2m_bisnp_valid;
