@@ -23,8 +23,7 @@ if {!$estimate} { set spef [existing [input POWER_SPEF 6_final.spef]] }
 set sdc [existing [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/func.sdc"}]]
 set scope [expr {[info exists ::env(VCD_SCOPE)] ? $::env(VCD_SCOPE) : "barasat_sq_tb/dut"}]
 
-# the stated power of each macro in the locked limits is added to the Liberty power of
-# every instance, as sign-off does for its own power figure
+# stated macro figures from the limits
 set limits [existing [expr {[info exists ::env(POWER_LIMITS)] ? $::env(POWER_LIMITS) : "signoff/barasat_sq.limits.toml"}]]
 set channel [open $limits]
 set text [read $channel]
@@ -54,34 +53,41 @@ if {![info exists ::env(POWER_WORKLOAD)]} {
   }
 
   foreach {workload variable} $workloads {
-    foreach part {standard_cell_mw macro_mw macro_liberty_mw total_mw} {
+    foreach part {standard_cell_mw macro_liberty_mw macro_stated_scaled_mw total_liberty_mw total_stated_mw} {
       set name ${workload}_$part
       if {![dict exists $figures $name] || ![string is double -strict [dict get $figures $name]]} {
         fail "the $workload session gave no $name"
       }
     }
   }
-  if {[dict get $figures full_standard_cell_mw] <= 0 || [dict get $figures full_total_mw] <= 0} {
-    fail "full-load power is zero"
+  foreach part {standard_cell_mw total_liberty_mw total_stated_mw} {
+    if {[dict get $figures full_$part] <= 0} { fail "full-load $part is zero" }
   }
 
-  # the idle limit counts standard cells alone. The stated macro figures are full-load
-  # figures for the drop analysis and do not follow the accesses, so the quarter-load
-  # ratio takes each macro's Liberty power from its activity; the ratio with the stated
-  # figures added is printed beside it.
-  set idle [expr {100.0 * [dict get $figures idle_standard_cell_mw] / [dict get $figures full_standard_cell_mw]}]
-  set quarter [expr {100.0 * ([dict get $figures quarter_standard_cell_mw] + [dict get $figures quarter_macro_liberty_mw]) /
-    ([dict get $figures full_standard_cell_mw] + [dict get $figures full_macro_liberty_mw])}]
-  set quarter_stated [expr {100.0 * [dict get $figures quarter_total_mw] / [dict get $figures full_total_mw]}]
+  # the idle limit counts standard cells alone. The quarter-load limit is judged twice,
+  # with the macros' Liberty power and with their stated figures, each following the
+  # cycles in which the macro's clock gate was open.
+  proc percent {figures workload part} {
+    expr {100.0 * [dict get $figures ${workload}_$part] / [dict get $figures full_$part]}
+  }
+  set idle [percent $figures idle standard_cell_mw]
+  set quarter_liberty [percent $figures quarter total_liberty_mw]
+  set quarter_stated [percent $figures quarter total_stated_mw]
   puts [format "FIGURE power_idle_standard_cell_pct %.2f" $idle]
-  puts [format "FIGURE power_quarter_total_pct %.2f" $quarter]
-  puts [format "FIGURE power_quarter_total_stated_macros_pct %.2f" $quarter_stated]
+  puts [format "FIGURE power_quarter_liberty_pct %.2f" $quarter_liberty]
+  puts [format "FIGURE power_quarter_stated_pct %.2f" $quarter_stated]
 
   set failures {}
   if {$idle > 12.0} { lappend failures [format "idle standard-cell power is %.2f%% of full load, over 12%%" $idle] }
-  if {$quarter > 40.0} { lappend failures [format "quarter-load total power is %.2f%% of full load, over 40%%" $quarter] }
+  if {$quarter_liberty > 40.0} {
+    lappend failures [format "quarter-load power with the macros' Liberty power is %.2f%% of full load, over 40%%" $quarter_liberty]
+  }
+  if {$quarter_stated > 40.0} {
+    lappend failures [format "quarter-load power with the stated macro figures is %.2f%% of full load, over 40%%" $quarter_stated]
+  }
   if {[llength $failures]} { fail [join $failures "; "] }
-  puts [format "POWER PASS: idle %.2f%% (at most 12%%), quarter load %.2f%% (at most 40%%)" $idle $quarter]
+  puts [format "POWER PASS: idle %.2f%% (at most 12%%), quarter load %.2f%% with Liberty macros and %.2f%% with stated macros (at most 40%%)" \
+    $idle $quarter_liberty $quarter_stated]
   exit 0
 }
 
@@ -129,17 +135,45 @@ set total [lindex $groups 3]
 set macro_group [lindex $groups 19]
 set pad [lindex $groups 23]
 
+# macros: Liberty power with the clock that the simulation gave each one, and the stated
+# full-load figure scaled by the share of core cycles in which its clock gate was open
 set macro_liberty 0.0
 set macro_stated 0.0
 set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} continue
-  if {![dict exists $stated $master]} { fail "[$inst getName] is a $master, which has no stated power" }
-  set macro_liberty [expr {$macro_liberty + [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]}]
-  set macro_stated [expr {$macro_stated + [dict get $stated $master] * 1e-3}]
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name [$inst getName]
+  set type [$master getName]
+  if {![dict exists $stated $type]} { fail "$name is a $type, which has no stated power" }
+
+  set clock_terms {}
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] eq "CLOCK"} { lappend clock_terms [$term getName] }
+  }
+  if {[llength $clock_terms] != 1} { fail "$name has [llength $clock_terms] clock pins" }
+  set clock_pin [get_pins $name/[lindex $clock_terms 0]]
+  set activity [get_property $clock_pin activity]
+  set density [lindex $activity 0]
+  set origin [lindex $activity 2]
+  if {$origin ne "vcd"} { fail "the clock pin of $name takes its activity from $origin, not from the VCD" }
+  set clocks [get_property $clock_pin clocks]
+  if {[llength $clocks] != 1} { fail "$name is reached by [llength $clocks] clocks" }
+  set root_density [lindex [get_property [lindex [get_property [lindex $clocks 0] sources] 0] activity] 0]
+  if {!($root_density > 0)} { fail "the root of [get_full_name [lindex $clocks 0]] has no activity" }
+
+  # a gated clock toggles twice in every cycle that its gate is open
+  set enabled [expr {$density / $root_density}]
+  if {$enabled > 1.01} { fail [format "the clock of %s toggles %.3f times as often as its root" $name $enabled] }
+  set liberty [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]] 3]
+  set scaled [expr {[dict get $stated $type] * 1e-3 * $enabled}]
+  puts [format "macro %-26s %-16s enabled %6.2f%%  Liberty %.3f mW  stated %.3f mW" \
+    $name $type [expr {100.0 * $enabled}] [expr {$liberty * 1e3}] [expr {$scaled * 1e3}]]
+  set macro_liberty [expr {$macro_liberty + $liberty}]
+  set macro_stated [expr {$macro_stated + $scaled}]
   incr macro_count
 }
+if {$macro_count == 0} { fail "no macro in $database" }
 if {abs($macro_liberty - $macro_group) > 1e-3 * max($macro_group, 1e-9)} {
   fail [format "macro instances sum to %.4g W, the macro group to %.4g W" $macro_liberty $macro_group]
 }
@@ -153,9 +187,9 @@ foreach {name value} [list \
   clock_mw [lindex $groups 15] \
   sequential_mw [lindex $groups 7] \
   macro_liberty_mw $macro_liberty \
-  macro_stated_mw $macro_stated \
-  macro_mw [expr {$macro_liberty + $macro_stated}] \
-  total_mw [expr {$standard + $macro_liberty + $macro_stated}]] {
+  macro_stated_scaled_mw $macro_stated \
+  total_liberty_mw [expr {$standard + $macro_liberty}] \
+  total_stated_mw [expr {$standard + $macro_stated}]] {
   puts [format "FIGURE power_%s_%s %.3f" $workload $name [expr {$value * 1e3}]]
 }
 puts "FIGURE power_${workload}_macros $macro_count"
