@@ -141,11 +141,14 @@ write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 # where a buffer takes about 0.1 s, and what is left on global-route parasitics afterwards,
 # where a buffer took 1 s. Hold repair is bounded by its buffer count, since it ignores
 # -max_iterations: from 19,309 endpoints and -62.9 ns it reached -98 ps with about 2,700
-# buffers, and then added some 850 buffers every 1,000 moves with no gain.
+# buffers, and then added some 850 buffers every 1,000 moves with no gain. Reaching the
+# bound stops it with RSZ-0060, which is an error, so the rest of the stage goes on.
 # the platform bars every xp cell, the hold buffers (HB) among them, which leaves
 # only full-size buffers of about 12 ps each for hold at the fast corner
 repair_timing_helper -setup -max_iterations 100
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold -max_buffer_percent 3
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  utl::warn FLW 931 "hold repair after the tree stopped: $message"
+}
 detailed_placement
 check_placement -verbose

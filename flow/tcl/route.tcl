@@ -8,7 +8,9 @@ repair_timing_helper -setup -max_iterations 60
 
 # what is left of hold on global-route parasitics, bounded
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold -max_buffer_percent 2
+if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
+  utl::warn FLW 932 "hold repair on global-route parasitics stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
