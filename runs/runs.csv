@@ -19,3 +19,6 @@ second_pass,global route,-240.2,,-41.2,0,,,906500d,2026-12-20
 second_pass,detailed route,,,,0,0,,906500d,2026-12-20
 second_pass,whole sign-off run on the routed database,-269.6,-82000,-41.0,0,0,16490,3ded17e,2026-12-20
 second_pass,whole sign-off run again after the pending rows (OPEN),-269.6,-82000,-41.0,0,0,16490,e7b1229,2026-12-20
+third_pass,after the tree and repair (placement parasitics),-10.5,-25,-35.8,,,,40f2244,2026-12-21
+third_pass,global route before repair,-163.2,-89334,-34.5,0,,,40f2244,2026-12-21
+third_pass,global route after setup repair,-51.1,-1465,-34.5,0,,,40f2244,2026-12-21

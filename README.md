@@ -7,12 +7,16 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Routed layout, M2 to M7: bank 0 along the top, bank 1 along the bottom, link pins west, descriptor pins east](runs/routed.png)
+![Final layout of the second pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The design is not signed off. The RTL is frozen at 4adb67e. The second full pass has been taken to a routed GDS with
-no router violation and judged by one whole sign-off run (runs/second_full_pass.rst): DRC, LVS, routing, IR drop,
-power, gate-level simulation, equivalence and mutants pass, while setup at SS, hold, four slew pins, port-register
-skew and clock-pin slew, and two outputs of the RTL match stay open.
+The design is not signed off. The RTL was frozen at 4adb67e; one change after freeze (f4d37c1) drives the link
+queues' fixed fields at the ports, and with it the sign-off rtl check proves all 1,246 outputs and 20,790 next states
+of the second pass's final netlist equal to the RTL. The last routed
+database is the second pass's (runs/second_full_pass.rst, whole sign-off run `SIGNOFF OPEN`): DRC, LVS, routing,
+IR drop, power, gate-level simulation and equivalence pass there, while setup at SS, hold, four slew pins,
+port-register skew and clock-pin slew, and two outputs of the RTL match stay open. The third pass rebuilds the clock
+tree and the timing repair (runs/third_pass_clock_tree.rst) and has been taken to global route only. The picture is
+`make picture-units` on the second pass's final database; `runs/routed.png` shows its metal layers.
 
 ## Targets and results
 
@@ -23,14 +27,17 @@ skew and clock-pin slew, and two outputs of the RTL match stay open.
 | grant latency, uncontended | at most 7 cycles | 6 | bench `test=latency` | 3ded17e |
 | grant latency, first after idle | at most 9 cycles | 6 | bench `test=latency` | 3ded17e |
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 12 runs | bench, every run | 8d70b87 |
+| status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
 | control outputs known after reset | no X | pass, 601 core cycles | `scripts/four_state.py` | 8d70b87 |
 | core clock 850 MHz at SS with 5% OCV | setup WNS at placement no worse than -59 ps | -71.7 ps (TNS -3.30 ns) with the scan chains and ports of the first pass; -33.0 ps before them | `full_pass`; `te48` (runs/rtl_timing.rst) | ae29fff; a03f273 |
 | placed cells | about 50,000 planned | 84,007 cells after synthesis at `TRACKER_ENTRIES` 48; 110,857 routed, with the tree and 12,660 hold buffers | `second_pass` whole sign-off run, `scripts/utilization.tcl` | 3ded17e |
 | outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.81% at the floorplan, 59.17% routed | `second_pass`, `scripts/utilization.tcl` | 906500d |
 | SLVT share | at most 32% of cells | 5.28% of 110,857 cells, final database | `second_pass`, `scripts/vt_share.tcl` | 906500d |
 | protocol and pipeline models | no error | pass (21.8 M and 4.6 M states) | `make model` (doc/models.rst) | dc35b56 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `second_pass` whole sign-off run | 3ded17e |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (survivors 5 and 14 change nothing the interface fixes; 17 was proved equivalent in an earlier draw) | `make ci-function` (sign-off mutants) | f4d37c1 |
 | coverage | 90% of lines and of branches | pass (sign-off coverage check, 3 of 3 items); 100% of lines and 99.2% of branches at ae29fff | `second_pass` whole sign-off run; `make ci` | 3ded17e; ae29fff |
+| clock tree at SS (third pass, after the tree, placement parasitics) | about 350 ps aimed | mean 560.7 ps, registers 485.8 to 646.4 ps, port registers within 51.0 ps and macros within 43.0 ps of the mean; FF mean 334.8 ps (second pass routed: 641.1 ps, 230.8 ps apart) | `third_pass`, `scripts/clock_report.tcl` (runs/third_pass_clock_tree.rst) | 40f2244 |
+| setup, func, SS, global route (third pass) | no violation at sign-off | -51.1 ps, 51 endpoints, TNS -1.46 ns after repair (-163.2 ps before) | `third_pass` global route | 40f2244 |
 | setup, func, SS, extracted | no violation | -269.6 ps, 1,365 endpoints, TNS -82.0 ns | `second_pass` whole sign-off run | 3ded17e |
 | hold, func, SS / TT / FF, extracted | no violation | -8.1 / -28.1 / -40.8 ps (513 endpoints at FF) | `second_pass` whole sign-off run | 3ded17e |
 | hold, shift, SS | no violation | -41.0 ps, `core_rst_n` to the reset synchronizer | `second_pass` whole sign-off run | 3ded17e |
@@ -40,7 +47,7 @@ skew and clock-pin slew, and two outputs of the RTL match stay open.
 | scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts in simulation of the final netlist | `scripts/scan_shift.py` | 906500d |
 | full-load power | | 94.0 mW (sign-off); cells 48.3 mW, macros 24.5 mW from Liberty and 20.8 mW stated | `second_pass` sign-off power, `scripts/power.tcl` | 3ded17e |
 | idle standard-cell power | at most 12% of full load | 3.08% (1.49 mW) | `scripts/power.tcl` on the final netlist | 906500d |
-| quarter-load total power | at most 40% of full load | 36.45% with the macros' Liberty power; 50.57% with the stated macro figures added to both loads | `scripts/power.tcl` | 906500d |
+| quarter-load total power | at most 40% of full load | 36.45% with the macros' Liberty power; 35.68% with the stated figures scaled by each macro's enabled cycles (specification, Power) | `scripts/power.tcl` on the second pass's final netlist | 0f50d0f |
 | static IR drop | 2.4% at the full-load power | VDD 1.75% (12.3 mV), VSS 1.93% (13.5 mV) (runs/ir_VDD.png, runs/ir_VSS.png) | `second_pass` sign-off ir | 3ded17e |
 
 Figures come from the runs named, which are recorded in `runs/` (table `runs/runs.csv`). Placement figures are with
@@ -55,40 +62,51 @@ swap, 16 chains and hold repair after the tree, the hand-off targets, and the pr
 
 RTL freeze was declared at 4adb67e, after the RTL changes that the first full pass called for
 (runs/second_full_pass.rst). An RTL change after freeze needs a reason from a report, a review or a failing test,
-written in its commit.
+written in its commit; f4d37c1 is the one such change so far.
 
 The whole sign-off run on the second pass's database ends `SIGNOFF OPEN` (25 passed; open: rtl, slack, clocks,
-electrical), run at e7b1229. Open (runs/second_full_pass.rst, `signoff/pending`):
+electrical), run at e7b1229. The third pass (runs/third_pass_clock_tree.rst) changes the clock tree and the repair
+that follows it and was judged at the tree and at global route; it has not been routed. Open (`signoff/pending`):
 
-* setup misses by 270 ps at SS (1,365 endpoints), from the queue heads through the round robin into inferred clock
-  gates whose clocks arrive about 280 ps before the heads'. Setup repair after the tree is not in the flow;
-* hold misses by 41 ps at FF in func (513 endpoints, the link's write buffer) and by 41 ps at SS in shift on the
-  reset pin; a hold ECO on the routed database is not in the flow yet (`flow/tcl/eco.tcl` is a draft);
+* setup misses by 270 ps at SS on the second pass (1,365 endpoints), from the queue heads into inferred clock gates
+  whose clocks arrived about 280 ps before the heads'. The third pass clones the gates next to their registers and
+  repairs setup after the tree and at global route;
+* hold misses by 41 ps at FF in func (513 endpoints) and by 41 ps at SS in shift on the reset pin on the second
+  pass. The third pass repairs hold after the tree and at global route, but the repair stalls at about -96 ps of
+  total slack on shift paths that pass from one root gate's registers to another's, up to 113 ps apart at FF;
 * 4 pins have a slew over 320 ps at SS, 30 clock pins over 60 ps at TT, and 16 port registers lie up to 61.3 ps
-  from the mean clock arrival at SS against 58.8 ps;
-* the sign-off check that the final netlist matches the RTL fails on two outputs that come through constant opcode
-  bits of the link queues, which synthesis removes;
+  from the mean clock arrival at SS against 58.8 ps (second pass);
+* the clock tree's insertion is about 560 ps at SS on placement parasitics in the third pass, against 656 ps in the
+  second and an aim of about 350 ps;
+* the routed ECO (`make eco`) has run its repair on a copy of the second pass's database but not its detailed route,
+  which needs the route stage's memory; the hand-off views and the project's checks still read the database
+  before the ECO;
 * the cell count is 2.2 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
-  holds about 21,000 flip-flops (specification, Units) and the hold repair added 12,660 buffers;
+  holds about 21,000 flip-flops (specification, Units) and the hold repair added 12,660 buffers on the second pass;
 * a waiting request whose requester has since taken the slot's grant is granted again by the reference model, as
   the interface asks of a request from the owner, but the RTL's waiting poll wakes it only while the first grant is
   still being decided. With three or more waiting entries between the two requests it waits until the grant ends,
-  so a host that keeps the line until both answers arrive is never answered (extra run `waiting_owner`, which fails).
+  so a host that keeps the line until both answers arrive is never answered (extra run `waiting_owner`, which fails
+  and is listed). The specification's own wake rule describes what the RTL does, so the two documents disagree;
+* two mutants survive that no port shows (the home gate's enable pin stuck at 1 while its register still falls,
+  and the bridge repeating an access within one request).
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs, side by side:
 
-* `signoff run signoff/barasat_sq.toml --only lock,design,bench,coverage,mutants`, the model's unit tests (pytest)
-  and the four-state simulation;
+* `signoff run signoff/barasat_sq.toml --only lock,design,bench,coverage,mutants`, the model's unit tests (pytest),
+  the four-state simulation and the `counters` run, and the listed miss `waiting_owner`, which must still fail as
+  recorded;
 * the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed
   database, and the floorplan check.
 
-Each check of the project's own is also run once on a bad input from `tests/cases/`, where it must fail. In a clean
-clone `.ci/run` took 28 minutes at ae29fff.
+Each check of the project's own is also run once on a bad input from `tests/cases/`, where it must fail. Each check
+writes its status to `build/ci/status/`, and `.ci/run` prints the passed, failed and listed counts from those files.
+In a clean clone `.ci/run` took 28 minutes at ae29fff.
 
-`make signoff` runs the flow from committed files to GDS (`make final`, with `make cts`, `make grt` and `make route`
-on the way), writes the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and both mode
+`make signoff` runs the flow from committed files to GDS and the routed ECO (`make eco`, with `make cts`,
+`make grt`, `make route` and `make final` on the way), writes the hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and both mode
 constraints, into `build/handoff/`), runs `signoff run signoff/barasat_sq.toml` with every check, and then the
 project's own checks (`make project-checks`): the scan shift simulation through every chain and the gate-level
 workload runs on the final netlist, the four-state simulation, SLVT share, utilization, the power of the three
