@@ -22,3 +22,4 @@ second_pass,whole sign-off run again after the pending rows (OPEN),-269.6,-82000
 third_pass,after the tree and repair (placement parasitics),-10.5,-25,-35.8,,,,40f2244,2026-12-21
 third_pass,global route before repair,-163.2,-89334,-34.5,0,,,40f2244,2026-12-21
 third_pass,global route after setup repair,-51.1,-1465,-34.5,0,,,40f2244,2026-12-21
+third_pass,global route at the end of the stage (setup and hold repaired),-61.0,-1531,7.8,0,,,40f2244,2026-12-21

@@ -136,22 +136,22 @@ Hold on global-route parasitics, at the 20 ps margin, then started from 13,143 e
         0 |  0 |  0 |  0 | +0.0% | -34.506 | -2504.910 | capture0[68]$_DFF_P_/SI
       100 |  0 | 145 |  0 | +0.1% | -12.358 |  -864.725 | u_link_in.write_port[632]$_DFF_P_/D
 
-The repair reached no hold miss (TNS 0) after 380 moves and 211 buffers, and then went on toward the 20 ps margin,
-reaching +15.6 ps of worst slack by 1,370 moves and 1,143 buffers and then adding buffers with no gain, as after the
-tree. It was still running, toward its bound of 2% of the instances, when this record was written, so the global
-route database, its final figures and the total hold-buffer count of the pass are not in this record. The hold
-margin of 20 ps is the second pass's: its routed hold misses (-40.8 ps at FF) came after a repair on placement
-parasitics only, and a margin taken from a routed result of this tree has yet to be set.
+The repair reached no hold miss (TNS 0) after 380 moves and 211 buffers, went on toward the 20 ps margin to +15.6 ps
+of worst slack by 1,370 moves, and then added buffers with no gain, as after the tree, until its bound stopped it
+(2,137 hold buffers, RSZ-0060, caught as FLW-0932). The stage took 2,225 s for ``route.tcl`` alone. Its figures on
+global-route parasitics, one session with both corners::
 
-=========================================== ============ ============ ============ ============
-stage (func, SS, flow constraints)          setup WNS    setup TNS    endpoints    hold buffers
-=========================================== ============ ============ ============ ============
-second pass, after the tree and repair      -179.7 ps    -9.0 ns                   12,660
-second pass, global route                   -240.2 ps                              (none added)
-third pass, after the tree and repair       -10.5 ps     -0.03 ns     3            3,047
-third pass, global route, before repair     -163.2 ps    -89.3 ns     1,369
-third pass, global route, after setup repair -51.1 ps     -1.46 ns     51
-=========================================== ============ ============ ============ ============
+    FIGURE grt slow setup wns_ps -61.0 tns_ps -1530.7
+    FIGURE grt slow hold wns_ps 17.7 tns_ps 0.0
+    FIGURE grt fast setup wns_ps 304.1 tns_ps 0.0
+    FIGURE grt fast hold wns_ps 7.8 tns_ps 0.0
+    FIGURE grt slow core_clk registers count 20520 min_ps 496.2 max_ps 663.3 skew_ps 167.1 off_mean_ps 85.5 mean_ps 581.7
+    FIGURE grt slow core_clk port_registers count 1864 min_ps 533.0 max_ps 622.2 skew_ps 89.2 off_mean_ps 48.7 mean_ps 581.7
+    FIGURE grt fast core_clk registers count 20520 min_ps 298.2 max_ps 406.6 skew_ps 108.5 off_mean_ps 56.7 mean_ps 349.9
+    FIGURE grt inserted rebuffer 111 clkbuf 4648 clkload 1559 delaybuf 258 hold 7426
+
+The hold margin of 20 ps is the second pass's: its routed hold misses (-40.8 ps at FF) came after a repair on
+placement parasitics only, and a margin taken from a routed result of this tree has yet to be set.
 
 RTL check
 ---------

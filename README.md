@@ -37,7 +37,7 @@ tree and the timing repair (runs/third_pass_clock_tree.rst) and has been taken t
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (survivors 5 and 14 change nothing the interface fixes; 17 was proved equivalent in an earlier draw) | `make ci-function` (sign-off mutants) | f4d37c1 |
 | coverage | 90% of lines and of branches | pass (sign-off coverage check, 3 of 3 items); 100% of lines and 99.2% of branches at ae29fff | `second_pass` whole sign-off run; `make ci` | 3ded17e; ae29fff |
 | clock tree at SS (third pass, after the tree, placement parasitics) | about 350 ps aimed | mean 560.7 ps, registers 485.8 to 646.4 ps, port registers within 51.0 ps and macros within 43.0 ps of the mean; FF mean 334.8 ps (second pass routed: 641.1 ps, 230.8 ps apart) | `third_pass`, `scripts/clock_report.tcl` (runs/third_pass_clock_tree.rst) | 40f2244 |
-| setup, func, SS, global route (third pass) | no violation at sign-off | -51.1 ps, 51 endpoints, TNS -1.46 ns after repair (-163.2 ps before) | `third_pass` global route | 40f2244 |
+| setup and hold, global route (third pass) | no violation at sign-off | setup SS -61.0 ps, TNS -1.53 ns (-163.2 ps before repair); hold SS +17.7 ps, FF +7.8 ps; 7,426 hold buffers by the flow's count | `third_pass` global route | 40f2244 |
 | setup, func, SS, extracted | no violation | -269.6 ps, 1,365 endpoints, TNS -82.0 ns | `second_pass` whole sign-off run | 3ded17e |
 | hold, func, SS / TT / FF, extracted | no violation | -8.1 / -28.1 / -40.8 ps (513 endpoints at FF) | `second_pass` whole sign-off run | 3ded17e |
 | hold, shift, SS | no violation | -41.0 ps, `core_rst_n` to the reset synchronizer | `second_pass` whole sign-off run | 3ded17e |
