@@ -11,6 +11,12 @@ LOGS := $(BUILD)/logs/asap7/barasat_sq/base
 REPORTS := $(BUILD)/reports/asap7/barasat_sq/base
 SIGNOFF_CONFIG := signoff/barasat_sq.toml
 
+# the database that is measured and handed over: the routed ECO's, or the flow's own
+# final database with FINAL_VARIANT=base
+FINAL_VARIANT ?= eco
+FINAL_RESULTS = $(BUILD)/results/asap7/barasat_sq/$(FINAL_VARIANT)
+FINAL_STAMP = $(STAMPS)/$(if $(filter eco,$(FINAL_VARIANT)),eco,final).done
+
 # the platform sets DONT_USE_CELLS outright, so the list is passed here, with DFFHQx4,
 # which has no scan twin
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -96,14 +102,14 @@ picture: $(STAMPS)/place.done
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/objects/asap7/barasat_sq/base/3_place.boxes runs/placed.png
 
 # signal metals M2 to M7 of the final GDS
-routed-picture: $(STAMPS)/final.done
-	$(PYTHON_EXE) flow/routed_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed.png
+routed-picture: $(FINAL_STAMP)
+	$(PYTHON_EXE) flow/routed_picture.py $(FINAL_RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/routed.png
 
 # the final database with its macros, its cells by the unit in their names, and its pins
 UNIT_BOXES := $(BUILD)/objects/asap7/barasat_sq/base/6_final.units
 
-picture-units: $(STAMPS)/final.done
-	$(call ORFS_RUN,flow/tcl/unit_boxes.tcl,unit_boxes) UNITS_DB=$(RESULTS)/6_final.odb UNITS_BOXES=$(UNIT_BOXES)
+picture-units: $(FINAL_STAMP)
+	$(call ORFS_RUN,flow/tcl/unit_boxes.tcl,unit_boxes) UNITS_DB=$(FINAL_RESULTS)/6_final.odb UNITS_BOXES=$(UNIT_BOXES)
 	$(PYTHON_EXE) flow/unit_picture.py $(UNIT_BOXES) runs/units.png
 
 model:
@@ -175,6 +181,7 @@ ci-layout: ci-flow
 # clock tree, routing and finishing stages
 -include flow/backend.mk
 
+
 # layout targets that sign-off does not measure
 include scripts/checks.mk
 
@@ -198,4 +205,4 @@ signoff: eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D variant=$(FINAL_VARIANT) $(SIGNOFF_FLAGS)

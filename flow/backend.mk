@@ -1,5 +1,8 @@
 .PHONY: cts grt route final eco
 
+# the router's result depends on its thread count, so routing runs at a fixed count
+ROUTE_CORES ?= 12
+
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
@@ -33,7 +36,7 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
@@ -47,7 +50,7 @@ ECO_RESULTS := $(BUILD)/results/asap7/barasat_sq/eco
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	rm -f $(ECO_RESULTS)/*
-	$(call ORFS_RUN,flow/tcl/eco.tcl,7_eco) FLOW_VARIANT=eco ECO_SOURCE=$(RESULTS)/6_final.odb
+	$(call ORFS_RUN,flow/tcl/eco.tcl,7_eco) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco ECO_SOURCE=$(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds

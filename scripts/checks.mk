@@ -1,8 +1,8 @@
 .PHONY: scan-shift four-state activity vt-share utilization power clock-report ir-map project-checks project-checks-bad \
   extra-runs extra-runs-bad
 
-FINAL_DB ?= $(RESULTS)/6_final.odb
-FINAL_SPEF ?= $(RESULTS)/6_final.spef
+FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 ACTIVITY ?= build/activity
 FULL_VCD ?= $(ACTIVITY)/workload.vcd
 QUARTER_VCD ?= $(ACTIVITY)/quarter.vcd
@@ -11,7 +11,7 @@ VCD_SCOPE ?= barasat_sq_tb/dut
 IR_FOLDER ?= build/signoff/barasat_sq/ir
 IR_PICTURES ?= runs
 
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) --work build/scan_shift

@@ -1,10 +1,14 @@
 include = "signoff/barasat_sq.limits.toml"
 design = "design.json"
 
+# the ECO's database, or the flow's own final one with -D variant=base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/barasat_sq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/barasat_sq/eco/6_final.odb"
-gds = "build/flow/results/asap7/barasat_sq/eco/6_final.gds"
+odb = "build/flow/results/asap7/barasat_sq/$variant/6_final.odb"
+gds = "build/flow/results/asap7/barasat_sq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -93,6 +97,11 @@ names = [
   "m2s_req_data[95]", "reg_addr[0]", "reg_addr[1]"
 ]
 reason = "bits that the block does not use: the requester and reserved bits of a back-invalidate response, whose recall is cleared by its tag alone, the reserved bits 95:64 of a request, and the byte offset of the word-aligned register address"
+
+# the bench's first-after-idle check must see the home gate's cycle
+[[fault]]
+patch = "tests/cases/home_gate_open.patch"
+fails = "bench"
 
 [power]
 # the sustained full-load window that the workload run measures
