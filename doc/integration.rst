@@ -1,8 +1,34 @@
 Integration notes
 =================
 
-Barasat-SQ abuts the CXL link layer on its west edge and the transport engine on its east edge. Four copies serve the
-DPU's four host ports, each with its own window, clocks and resets.
+Barasat-SQ sits between the CXL link layer of one host port, which abuts its west edge, and the transport engine,
+which abuts its east edge. The register port, the clocks, the resets and the scan ports are on the south edge, and the
+north edge has no pins. The DPU carries four copies, one for each host port.
+
+The block is not signed off. Its last routed database is that of the second full pass (run ``second_pass``), and the
+third pass (run ``third_pass``) has been taken to global routing only. Every figure that a later run will renew names
+its run, and that run replaces its rows in the tables below.
+
+Pins
+----
+
+================ ===== ===== ===== =========================================
+group            edge  layer pins  span along the edge (um)
+================ ===== ===== ===== =========================================
+link channels    west  M4    1,484 1.260 to 247.308
+descriptor port  east  M4    520   3.948 to 145.452
+register port    south M5    83    0.780 to 72.108
+clocks           south M5    2     19.980 (``core_clk``), 39.180 (``mgmt_clk``)
+resets           south M5    2     69.420 (``mgmt_rst_n``), 70.476 (``core_rst_n``)
+scan             south M5    34    0.972 to 69.516
+================ ===== ===== ===== =========================================
+
+The table is taken from the pin centres in the final DEF of run ``second_pass``, measured from the south-west corner
+of the die (y on the west and east edges, x on the south edge). Each pin is 0.084 by 0.024 um on M4 or 0.024 by
+0.084 um on M5, and neighbouring pins are at least 0.096 um apart. The flow fixes the edge of each group in the
+floorplan and places the pins after a first global placement, next to their port registers, so the positions move
+from run to run. In run ``third_pass`` every group has the same edge, layer and count, and the ends of each span lie
+within 10 um of the table. The top should take the positions from the abstract of the run that it integrates.
 
 Link layer
 ----------
@@ -13,48 +39,222 @@ The link layer delivers the six channels unpacked, as described in the interface
   back-invalidate response credits;
 * be able to send within four cycles of a credit pulse if the full rate of one line per cycle is wanted, because the
   inbound buffers are sized for that credit loop;
-* give the block no more than 63 outbound credits per channel;
-* reset its credit state with ``core_rst_n``. A core reset of the block is a link reset: messages in flight are lost,
-  the block returns its full inbound count after the reset, and its outbound counters restart from zero.
+* keep no more than 63 credits outstanding at the block on each outbound channel. The block's counter stops at 63, and
+  a further pulse is lost until the next core reset;
+* reset its credit state with ``core_rst_n`` (see Resets).
 
-The link ports are timed with 470 ps of input and output delay against the mean clock arrival at the port registers,
-so the link layer's own launch and capture flops must sit close to the west edge.
+A credit pulse on ``s2m_*_credit`` is registered at the port before it reaches the counter, so a message that waits
+for it is on the pins at the second rising edge after the edge that samples the pulse.
 
 Transport engine
 ----------------
 
-``dispatch_ready`` acts in the cycle in which it is sampled (interface document, Descriptor port). It has 590 ps of input
-delay and drives about 520 load enables at the east edge, so it must come straight from a flip-flop in the transport
-engine. ``dispatch_data`` and ``dispatch_queue`` leave from registers with 590 ps of output delay.
+``dispatch_ready`` acts in the cycle in which it is sampled (interface document, Descriptor port). It drives the load
+enables of the 519 bits of the descriptor port register and the read pointer of the descriptor queue, so it must come
+straight from a flip-flop in the transport engine near the east edge. ``dispatch_valid``, ``dispatch_data`` and
+``dispatch_queue`` leave from that port register.
 
-Management
-----------
+Register port
+-------------
 
-The register port is a level request with a one-cycle acknowledge on ``mgmt_clk`` (interface document, Register port).
-Software sets the window base before the host is given the window, and may disable a queue at any time without losing a
+The register port is a level request with a one-cycle acknowledge on ``mgmt_clk`` (interface document, Register
+port). With both clocks at speed, ``reg_ack`` rises at the fifth ``mgmt_clk`` edge after ``reg_req``, against the 16
+cycles that the interface document allows. Software sets the window base before the host is given the window, and
+again after every core reset, which returns it to zero. It may disable a queue at any time without losing a
 descriptor.
 
-Clocks, resets and test
------------------------
+Port budgets
+------------
 
-``core_clk`` runs at 850 MHz and ``mgmt_clk`` at 100 MHz, with no phase relation. Each reset may be asserted alone,
-asynchronously, and must be held for at least three cycles of its clock. ``scan_en`` and ``test_mode`` are 0 in
-functional mode. In test, both clocks run at 100 MHz, ``test_mode`` is 1 and the 16 chains shift with ``scan_en`` at 1:
-chains 0 to 14 on ``core_clk`` and chain 15 on ``mgmt_clk``. Chain outputs are inverted relative to a plain shift
-register when the kit's scan flip-flop has only an inverted output; the chain description from the flow gives the
-polarity of each cell.
+In the functional mode (``func.sdc``) every signal port but the resets and the test controls is timed against the clock
+of its port registers:
 
-Power
------
+=============== ============== ======== =========== ============ ========== ======
+interface       ports          clock    input delay output delay driver     load
+=============== ============== ======== =========== ============ ========== ======
+link channels   ``m2s_*``,     core_clk 0 to 470 ps 0 to 470 ps  BUFx4      4 fF
+                ``s2m_*``
+descriptor port ``dispatch_*`` core_clk 0 to 590 ps 0 to 590 ps  BUFx4      8 fF
+register port   ``reg_*``      mgmt_clk 0 to 4.5 ns 0 to 4.5 ns  BUFx2      4 fF
+=============== ============== ======== =========== ============ ========== ======
 
-VDD and VSS arrive from bumps that alternate on a 50 um grid over the block. The block's grid carries M8 and M9 for power
-only and expects the bumps' feed points on its M9 straps. Signals use M1 to M7.
+The drivers are the kit's ``BUFx4_ASAP7_75t_R`` and ``BUFx2_ASAP7_75t_R``, and ``BUFx4_ASAP7_75t_R`` also drives the
+clock, reset and test inputs. Each delay counts from the mean clock arrival at the block's registers of that clock
+(see Clock insertion delay). The maximum is the share of the period that the top may take. An input must settle at
+the pin within 470 ps of that arrival (590 ps, 4.5 ns), and an output leaves 470 ps from the pin to the capturing
+register of the top, setup included. The minimum of 0 is the hold side. An input must not change at the pin before
+that arrival, and the top may not require an output to hold beyond it. The rest of each period, less the
+uncertainty, is left to the block (specification, Timing budget).
+
+The block was closed with these margins, which the outside budgets do not include:
+
+* clock uncertainty of 35 ps for setup on ``core_clk`` and 300 ps on ``mgmt_clk``, and 8 ps for hold on both;
+* derates of 5% on cells and nets, early and late, and 10% on the SRAM macros, which have a typical view only.
+
+The resets are asynchronous in the functional mode. Inside the block each is bounded by one period of its clock
+up to its synchronizer and has no hold check, so the top owes them no timing.
+
+In scan shift (``shift.sdc``) both clocks have a period of 10 ns, and every input and output is timed from 0 to 5 ns
+against one of them, with BUFx4 drivers and 4 fF loads. The link channels, the descriptor port,
+``core_rst_n``, ``scan_en``, ``test_mode`` and chains 0 to 14 are on ``core_clk``. The register port, ``mgmt_rst_n``
+and chain 15 are on ``mgmt_clk``.
+
+Clock insertion delay
+---------------------
+
+``core_clk`` runs at 850 MHz (1176 ps) and ``mgmt_clk`` at 100 MHz, with no phase relation. The only crossing between
+them is the register bridge, which is constrained inside the block. The top balances its registers at the ports
+to the mean register arrival below, or takes the difference out of the port budgets.
+
+=========== ============ ======== ====== ========= ==================== ==========================
+run         parasitics   clock    corner mean (ps) registers, earliest  port registers, farthest
+                                                   to latest (ps)       from the mean (ps)
+=========== ============ ======== ====== ========= ==================== ==========================
+second_pass extracted    core_clk SS     641.1     530.9 to 761.6       61.3
+second_pass extracted    core_clk FF     379.7     311.0 to 485.2       41.8
+second_pass extracted    mgmt_clk SS     136.0     134.9 to 137.3       1.3 (all 134 registers)
+second_pass extracted    mgmt_clk FF     79.6      76.2 to 82.4         3.4 (all 134 registers)
+third_pass  global route core_clk SS     581.7     496.2 to 663.3       48.7
+third_pass  global route core_clk FF     349.9     298.2 to 406.6       not recorded
+=========== ============ ======== ====== ========= ==================== ==========================
+
+The second pass's rows come from ``scripts/clock_report.tcl`` on its final database, one corner a session, and the
+third pass's from its global-route stage, with both corners in one session. Both time the clocks with ``func.sdc``,
+which the flow's constraints include, and so count the BUFx4 that it puts on the clock ports.
+
+The timing models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Because they are
+written without the drivers and derates of ``func.sdc`` (see Hand-off views), their figures differ from the arrivals
+above. The views of run ``second_pass`` hold, for the rising edge:
+
+=========== ======== ====== ============ ============
+run         clock    corner minimum (ps) maximum (ps)
+=========== ======== ====== ============ ============
+second_pass core_clk SS     483.3        738.0
+second_pass core_clk FF     292.9        480.3
+second_pass mgmt_clk SS     119.8        128.8
+second_pass mgmt_clk FF     69.5         78.4
+=========== ======== ====== ============ ============
+
+Resets
+------
+
+``core_rst_n`` and ``mgmt_rst_n`` are active low and may be asserted and removed at any time, each alone and in any
+order. Each pin passes two flip-flops of its clock (``sq_sync``) and is then applied synchronously, so the clock
+must run while the pin is low, and the pin must stay low across at least two rising edges so that the synchronizer
+sees it whatever its first sample resolves to. The testbench holds ``core_rst_n`` low for 8 to 60 cycles and
+``mgmt_rst_n`` for 1 to 6 cycles. At power-up the register port answers once both resets have ended, because an access
+is carried out in the core domain.
+
+The cycle counts below follow from the RTL (``sq_sync``, then the port registers of ``sq_link_in``, ``sq_link_out``,
+``sq_dispatch`` and ``sq_bridge``), with edges counted from the first rising edge of the pin's clock after the pin
+changes:
+
+=============================================================== =======================================
+event                                                           rising edge
+=============================================================== =======================================
+every valid and credit output at 0 after ``core_rst_n`` falls   3rd ``core_clk`` edge, and from then on
+first pulse on each ``m2s_*_credit`` after ``core_rst_n`` rises 3rd ``core_clk`` edge
+first counted ``s2m_*_credit`` pulse after ``core_rst_n`` rises 3rd ``core_clk`` edge
+``reg_ack`` and ``reg_rdata`` at 0 after ``mgmt_rst_n`` falls   3rd ``mgmt_clk`` edge, and from then on
+``reg_ack`` of an access raised before ``mgmt_rst_n`` rises     7th ``mgmt_clk`` edge
+either reset with ``test_mode`` at 1                            1st edge, since the pin bypasses
+                                                                the synchronizer
+=============================================================== =======================================
+
+After the core reset ends the block returns its full inbound count as one pulse per cycle on each channel, 8 pulses
+on ``m2s_req_credit`` and on ``m2s_rwd_credit`` and 4 on ``m2s_birsp_credit``, from the third edge on. An entry that
+is freed meanwhile returns its pulse at once and the owed ones follow, so the count stays within the entries.
+Outbound pulses that arrive before the third edge are lost, so the link layer should give its outbound credits once it
+has seen the first inbound pulse. The testbench's ``core_reset`` run checks the inbound count and that no message
+leaves without an outbound credit, with a reset in mid-traffic and messages in the first cycles after it.
+
+What each reset alone does at the ports:
+
+=================== ============================================= ===============================================
+ports               ``core_rst_n`` alone                          ``mgmt_rst_n`` alone
+=================== ============================================= ===============================================
+``m2s_*``           Messages on the pins and in the buffers are   unaffected
+                    lost. No credit is returned in reset, then
+                    8, 8 and 4 as above.
+``s2m_*``           No valid. The credit counters restart from    unaffected
+                    zero.
+``dispatch_*``      No valid, and ``dispatch_ready`` is ignored.  unaffected
+                    Complete lines not yet dispatched are dropped
+                    with every slot state.
+``reg_*``           An access waits for the end of the reset and  ``reg_ack`` and ``reg_rdata`` are 0. An access
+                    is carried out on the reset values. One       in progress gets no acknowledge, and whether
+                    already carried out is acknowledged with its  its write took effect is not defined.
+                    old result (interface document, Resets).
+configuration       Window base, queue enables and counters       unaffected
+                    return to their reset values.
+=================== ============================================= ===============================================
+
+A core reset is a link reset. The link layer's credit state must be reset by the same ``core_rst_n``. It then holds no
+inbound credit until the block's pulses arrive, and it gives the block its outbound credits again, since the block's
+counters start from zero.
+
+Test
+----
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is held at 0, as ``func.sdc`` assumes.
+Each ``scan_out[i]`` is the last flip-flop of chain ``i`` gated by ``scan_en``, so it stays at 0. In scan shift both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` opens every clock gate through its test
+enable, and ``test_mode`` makes the reset pins act directly, so they are timed as data inputs in shift. Capture, with
+``test_mode`` at 1 and ``scan_en`` at 0, is timed by neither constraint file.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and stays on one clock. The kit's scan flip-flop has only an
+inverted output, so a chain returns its input inverted when it holds an odd number of flip-flops, and its polarity
+can change with every run. From ``scripts/scan_shift.py`` on the final netlist of run ``second_pass``, which shifted
+every chain and compared it:
+
+================ ======== ====================== ========
+chains           clock    flip-flops             scan_out
+================ ======== ====================== ========
+0, 7             core_clk 1,367 each             inverted
+1                core_clk 1,370                  true
+2 to 6, 8 to 14  core_clk 1,368 each             true
+15               mgmt_clk 134                    true
+================ ======== ====================== ========
+
+The chains hold all 20,654 flip-flops, and no inverter stands between two of them. The longest chain takes 1,370
+shift cycles, 13.7 us at 100 MHz.
+
+Power grid and bumps
+--------------------
+
+The block's grid ends in two layers that carry power only, each with pairs of 2 um straps every 10 um and a gap of
+2.4 um within a pair (``flow/tcl/pdn.tcl``). Strap centres in die coordinates, from the final DEF of run
+``second_pass``:
+
+===== ========== ===================== ===================== ==================================
+layer direction  VDD                   VSS                   extent
+===== ========== ===================== ===================== ==================================
+M8    horizontal y = 1.865 + 10j um,   y = 6.265 + 10j um,   x = 1.8 to 201.8 um
+                 25 straps             25 straps
+M9    vertical   x = 6.372 + 10i um,   x = 10.772 + 10i um,  the height of the core
+                 20 straps             20 straps
+===== ========== ===================== ===================== ==================================
+
+The straps are aligned to VDD and VSS bumps that alternate on a 50 um grid over the block. The grid is centred on the
+core, and a bump line within 10 um of the core edge moves in by half a pitch (floorplan document, Power grid). This
+puts the bump columns at x = 28.572 + 50i um (i = 0 to 3) and the rows at y = 24.065 + 50j um (j = 0 to 4), with VDD
+where i + j is even, so there are 10 bumps of each net. Under each bump line a strap pair is centred on the bump, on M8
+for a row and on M9 for a column, with VDD 2.2 um below or west of the bump's centre and VSS 2.2 um above or east of
+it. Sign-off feeds each bump as three points on the M9 strap of its net under the 16 um pad, at the bump's y and 6 um
+either side (``power.sources`` in the sign-off configuration).
+
+Fed so, the static drop at the full-load power of run ``second_pass`` was 1.75% (12.3 mV) on VDD and 1.93% (13.5 mV)
+on VSS, against 2.4%. The drop above the bumps adds to these, so against the same limit the top has 0.65 points on
+VDD and 0.47 on VSS left at that power. A top that feeds the block elsewhere than at these bumps changes the figures.
 
 Hand-off views
 --------------
 
-The block is handed over as the views below. ``make handoff`` writes them to ``build/handoff/`` once the final stage of
-the flow has run. All but the two constraint files come from the final routed database.
+The block is handed over as the views below. ``make handoff`` writes them to ``build/handoff/`` once the routed ECO
+(``make eco``) has run, and all but the two constraint files come from its database. ``FINAL_VARIANT=base`` takes the
+flow's own final database instead. The abstract and the two timing models are also committed in ``views/``, each
+with a first line that names its generator, and the sign-off run's rebuilt check holds them equal to the ones just
+built.
 
 =================== ==========================================================
 file                contents
@@ -63,7 +263,7 @@ barasat_sq.gds      layout, as streamed by the flow
 barasat_sq.lef      abstract with outline, signal pins, supply pins and obstructions
 barasat_sq_ss.lib   timing model at SS, 0.63 V and 100 C (library ``barasat_sq_ss``)
 barasat_sq_ff.lib   timing model at FF, 0.77 V and 0 C (library ``barasat_sq_ff``)
-barasat_sq.v        final netlist without filler, decap and tap cells
+barasat_sq.v        final netlist without physical-only cells (fill, decap and tap)
 barasat_sq.spef     parasitics extracted from the final layout
 func.sdc            functional mode constraints
 shift.sdc           scan shift constraints
@@ -72,14 +272,14 @@ shift.sdc           scan shift constraints
 Abstract
 ~~~~~~~~
 
-The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. The outline is 207.144 by 248.13 um. The 2,125
-signal pins lie on M4 along the west and east edges and on M5 along the south edge. VDD and VSS are pins on the M9
-straps, 2 um wide, one pair every 10 um and running the height of the core, and the bumps land on them directly.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. The outline is 207.144 by 248.13 um. The
+2,125 signal pins lie on M4 along the west and east edges and on M5 along the south edge. VDD and VSS are pins on the
+M9 straps (see Power grid and bumps).
 
-Every layer that holds a shape in the block is obstructed over the bounding box of those shapes, which spans the
-outline except a strip 0.81 um high along the north edge. These layers are M1 to M9 and the threshold-voltage implant
-layers, so the top routes nothing across the block. M8 has no pin but stays obstructed,
-because the block's own M8 straps occupy it.
+Every layer that holds a shape in the block is obstructed over the bounding box of those shapes, which in run
+``second_pass`` spans the outline except a strip 0.56 um high along the north edge. These layers are M1 to M9 and the
+threshold-voltage implant layers, so the top routes nothing across the block. M8 has no pin but stays obstructed,
+because the block's M8 straps occupy it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -88,7 +288,8 @@ Each model is written by ``write_timing_model`` in an OpenROAD session that load
 loaded, the fast view would take the slow corner's clock-to-output times and hide hold misses at the top. A session
 reads the final database, the Liberty of its corner (the kit's SS or FF cells, and the typical view of the SRAM macros
 in both), the functional constraints with the clock tree marked as built, and then the SPEF. Both sessions read the one
-SPEF of the flow, since the kit has a single set of extraction rules.
+SPEF of the flow, since the kit has a single set of extraction rules. Arcs through the macros rest on their typical
+view and are estimates.
 
 Because the clocks are propagated, the models contain the block's own insertion delay. They hold:
 
@@ -98,8 +299,9 @@ Because the clocks are propagated, the models contain the block's own insertion 
 
 No input reaches an output without a register, so there are no combinational arcs. The scan ports are held by case
 analysis in the functional mode and have no arcs. The inputs that the block ignores (reserved header bits and
-``reg_addr[1:0]``) and the outputs that it drives to zero have none either. VDD and VSS appear as input pins without timing. The
-shift mode has no model, and shift timing at the top must be run flat with ``shift.sdc``.
+``reg_addr[1:0]``) and the outputs that it ties to a constant (fixed opcode, tag and reserved bits) have none either.
+VDD and VSS appear as input pins without timing. The shift mode has no model, and shift timing at the top must be run
+flat with ``shift.sdc``.
 
 Three kinds of setting in ``func.sdc`` are kept out of the models, so that the top applies its own:
 
@@ -119,11 +321,60 @@ Constraints
 source ``/opt/signoff/sdc.tcl``, which sets the input and output delays against the mean clock arrival at the port
 registers. That file must be readable wherever the constraints are read.
 
+Port timing of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-check`` reads the abstract and each timing model as the top would, with the block as one instance, and
+times the same ports on the block's own database and SPEF at the same corner. Both sessions apply one set of port
+constraints (the clocks of ``func.sdc`` without uncertainty or derate, zero input and output delay, no driver, no
+input slew and a 4 fF load). Input setup and hold must agree within 0.5 ps, and clock-to-output within 1% of its
+value. An output's hold is compared at its latest arrival, because the model holds only that one, and the gap to the
+block's earliest arrival is printed as ``output_hold_spread_ps``. ``make view-check-bad`` writes an SS model with the
+drivers of ``func.sdc`` left in, which the check must reject.
+
 Writing the views
 ~~~~~~~~~~~~~~~~~
 
 ``make handoff`` depends on the final stage. It runs three OpenROAD sessions, for the abstract and for each corner, and
-copies the layout, netlist, parasitics and constraints. The timing models can also be written from an earlier database
-with estimated parasitics, for example from the clock tree stage with ``HANDOFF_SOURCE=4_cts`` and
-``HANDOFF_PARASITICS=placement``. Their clock latencies then differ from those of the routed block, and a top that was
-balanced to them must be balanced again to the final views.
+copies the layout, netlist, parasitics and constraints. ``HANDOFF_SOURCE`` and ``HANDOFF_PARASITICS`` select another
+database of the flow and estimated parasitics for the timing models, for example ``4_cts`` with ``placement``. Their
+clock latencies then differ from those of the routed block, and a top that was balanced to them must be balanced
+again to the final views.
+
+Open items
+----------
+
+=================================== =================================================== ====================
+item                                figure                                              run
+=================================== =================================================== ====================
+whole sign-off run                  ``SIGNOFF OPEN``, 25 passed, open: rtl, slack,      second_pass
+                                    clocks, electrical. The rtl check has passed since,
+                                    run alone against the RTL at f4d37c1
+setup, func, SS                     -269.6 ps, 1,365 endpoints, TNS -82.0 ns            second_pass
+setup, func, SS, global route       -61.0 ps, TNS -1.53 ns                              third_pass
+hold, func                          -8.1 ps at SS, -28.1 ps at TT, -40.8 ps at FF       second_pass
+                                    (513 endpoints, TNS -4.09 ns)
+hold, func, global route            +17.7 ps at SS, +7.8 ps at FF                       third_pass
+hold, shift, SS                     -41.0 ps from ``core_rst_n`` to its synchronizer    second_pass
+slew at SS                          4 pins over 320 ps, worst 346.7 ps                  second_pass
+port registers at SS                16 of 1,864 beyond 58.8 ps of the mean, worst       second_pass
+                                    61.3 ps
+clock-pin slew at TT                30 pins of the link's write buffer up to 184 ps,    second_pass
+                                    against 60 ps
+clock insertion at SS               641.1 ps routed, about 350 ps aimed                 second_pass
+clock insertion at SS, global route 581.7 ps                                            third_pass
+routed ECO (``make eco``)           repair run on a copy of the database, detailed      second_pass
+                                    route not run, and the views come from the database
+                                    before it
+repeated request of an owner        no data response for requester 2, tag 9             extra run
+                                    (BENCH FAIL at cycle 1965), with three waiting      ``waiting_owner``
+                                    requests between its two requests
+mutants                             27 of 30, one proved equivalent, two surviving      ``make ci-function``
+                                    that no port shows                                  at f4d37c1
+cell count                          110,857 routed with 12,660 hold buffers, about      second_pass
+                                    50,000 planned
+=================================== =================================================== ====================
+
+The repeated request matters to a host. One that asks again for a line that it already owns, and keeps the line
+until both answers arrive, is never answered when three or more waiting requests lie between its two requests. With
+one or two in between it is granted again.

@@ -61,7 +61,7 @@ ir-map:
 # every check runs, whatever the one before it gave
 project-checks:
 	status=0; \
-	for check in scan-shift four-state activity vt-share utilization power clock-report ir-map; do \
+	for check in scan-shift four-state activity vt-share utilization power clock-report ir-map view-check; do \
 	  $(MAKE) -j1 $$check || { status=1; echo "project check $$check failed"; }; \
 	done; \
 	exit $$status
@@ -89,4 +89,5 @@ project-checks-bad:
 	python3 tests/cases/netlist/break_netlist.py dispatch_data $(FINAL_NETLIST) build/activity_bad/dispatch_data.v
 	! python3 scripts/activity.py build/activity_bad/dispatch_data.v --test workload --work build/activity_bad > $(CI_LOG)/activity_bad.log 2>&1
 	grep -q "BENCH FAIL" $(CI_LOG)/activity_bad.log
+	$(MAKE) -j1 view-check-bad
 	@echo "project checks fail on their bad inputs, as they must"

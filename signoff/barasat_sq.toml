@@ -98,6 +98,15 @@ names = [
 ]
 reason = "bits that the block does not use: the requester and reserved bits of a back-invalidate response, whose recall is cleared by its tag alone, the reserved bits 95:64 of a request, and the byte offset of the word-aligned register address"
 
+# hand-off views, written by make handoff from the final database
+[[rebuilt]]
+committed = "views/barasat_sq.lef"
+built = "build/handoff/barasat_sq.lef"
+
+[[rebuilt]]
+committed = "views/barasat_sq_*.lib"
+built = "build/handoff/barasat_sq_*.lib"
+
 # the bench's first-after-idle check must see the home gate's cycle
 [[fault]]
 patch = "tests/cases/home_gate_open.patch"

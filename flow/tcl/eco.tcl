@@ -50,6 +50,15 @@ proc report_figures {stage} {
   puts "FIGURE eco $stage $::mode endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
 }
 
+# the hold repair can go on adding buffers that gain nothing at its tail, so it is bounded
+# by a share of the instances, and the resizer's error at that bound ends the repair only
+proc hold_repair {mode setup_margin hold_margin} {
+  if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+      -max_buffer_percent 2 -verbose} message]} {
+    utl::warn FLW 934 "$mode hold repair stopped: $message"
+  }
+}
+
 # hold endpoints that repair_timing leaves (RSZ-0064) get delay cells at the pin
 proc mend_hold {margin cell} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
@@ -93,7 +102,7 @@ foreach net [$block getNets] {
 # The shift repair comes first, on the extracted parasitics, because a change of mode
 # reads the extraction again, which knows none of the nets that a repair has made. It
 # touches only the reset and scan port paths, which the functional repair leaves alone.
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+hold_repair shift $setup_margin $hold_margin
 set mended [mend_hold $hold_margin $hold_cell]
 report_figures midway
 
@@ -101,7 +110,7 @@ report_figures midway
 load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 50 -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+hold_repair func $setup_margin $hold_margin
 incr mended [mend_hold $hold_margin $hold_cell]
 report_figures midway
 

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/$::env(HANDOFF_SOURCE).odb
+read_db $::env(HANDOFF_RESULTS)/$::env(HANDOFF_SOURCE).odb
 
 # each layer that holds a shape is obstructed over the whole block, M8 and M9 included,
 # so the top reaches the block only through its pins
