@@ -195,10 +195,19 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run
 
-signoff: eco
+# The three hand-off sessions run side by side, and the project checks beside the
+# sign-off run, except the IR-drop pictures, which are drawn from its results.
+signoff: $(FINAL_STAMP)
 	status=0; \
-	$(MAKE) -j1 handoff || status=1; \
-	$(MAKE) -j1 signoff-run || status=1; \
+	$(MAKE) -j3 handoff || status=1; \
+	$(MAKE) -j2 -k --output-sync=target signoff-run project-checks-all \
+	  PROJECT_CHECKS="$(filter-out ir-map,$(PROJECT_CHECKS))" || status=1; \
+	$(MAKE) -j1 ir-map || status=1; \
+	exit $$status
+
+.PHONY: project-checks-all
+project-checks-all:
+	status=0; \
 	$(MAKE) -j1 project-checks || status=1; \
 	$(MAKE) -j1 project-checks-bad || status=1; \
 	exit $$status

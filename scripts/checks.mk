@@ -59,9 +59,11 @@ ir-map:
 	$(PYTHON_EXE) scripts/ir_map.py --ir $(IR_FOLDER) --out $(IR_PICTURES)
 
 # every check runs, whatever the one before it gave
+PROJECT_CHECKS ?= scan-shift four-state activity vt-share utilization power clock-report ir-map view-check
+
 project-checks:
 	status=0; \
-	for check in scan-shift four-state activity vt-share utilization power clock-report ir-map view-check; do \
+	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) -j1 $$check || { status=1; echo "project check $$check failed"; }; \
 	done; \
 	exit $$status

@@ -59,6 +59,35 @@ proc hold_repair {mode setup_margin hold_margin} {
   }
 }
 
+# Sign-off bounds clock-pin slew at TT, which the ECO does not load. At SS the same pins
+# read about 1.3 times their TT slew, so pins over the SS bound get the next larger
+# driver. Drivers other than the tree's buffers are only reported.
+proc clock_slew_repair {bound} {
+  set larger {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  set drivers [dict create]
+  set slow 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $bound} continue
+    incr slow
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![dict exists $larger $master]} {
+      puts "eco clock slew: $name ($master) is not resized"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */[dict get $larger $master]] 0]
+    incr resized
+  }
+  puts "FIGURE eco clock_pins_over_bound $slow drivers [dict size $drivers] resized $resized"
+}
+
 # hold endpoints that repair_timing leaves (RSZ-0064) get delay cells at the pin
 proc mend_hold {margin cell} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
@@ -97,6 +126,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
+
+# clock pins first, so that the repairs see the final clock arrivals
+set clock_slew_bound 72
+clock_slew_repair $clock_slew_bound
 
 # shift mode: hold only
 # The shift repair comes first, on the extracted parasitics, because a change of mode
@@ -198,6 +231,11 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract $::env(RESULTS_DIR)/7_eco_after.spef
 load_mode func $::env(RESULTS_DIR)/7_eco_after.spef
 report_figures after
+set over 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_slew_bound} { incr over }
+}
+puts "FIGURE eco after clock_pins_over_bound $over"
 load_mode shift $::env(RESULTS_DIR)/7_eco_after.spef
 report_figures after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
