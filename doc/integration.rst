@@ -5,8 +5,9 @@ Barasat-SQ sits between the CXL link layer of one host port, which abuts its wes
 which abuts its east edge. The register port, the clocks, the resets and the scan ports are on the south edge, and the
 north edge has no pins. The DPU carries four copies, one for each host port.
 
-The block is not signed off. Its last routed database is that of the second full pass (run ``second_pass``), and the
-third pass (run ``third_pass``) has been taken to global routing only. Every figure that a later run will renew names
+The block is not signed off. Its last whole sign-off run is that of the second full pass (run ``second_pass``). The
+third pass (run ``third_pass``) has been routed, and only sign-off's timing checks and the view check have been run
+on its final database, before the routed ECO. Every figure that a later run will renew names
 its run, and that run replaces its rows in the tables below.
 
 Pins
@@ -352,6 +353,13 @@ whole sign-off run                  ``SIGNOFF OPEN``, 25 passed, open: rtl, slac
                                     run alone against the RTL at f4d37c1
 setup, func, SS                     -269.6 ps, 1,365 endpoints, TNS -82.0 ns            second_pass
 setup, func, SS, global route       -61.0 ps, TNS -1.53 ns                              third_pass
+setup, func, SS, routed             -122.3 ps, 714 endpoints, TNS -9.92 ns, before the  third_pass
+                                    ECO
+hold, routed                        -3.9 ps at SS, -5.6 ps at FF, at most 5 endpoints   third_pass
+slew, routed                        51 pins over 320 ps at SS (worst 375.3 ps), 33 at   third_pass
+                                    TT and FF
+timing models against the block     up to 12.4 ps (SS) and 14.4 ps (FF) optimistic at   third_pass
+                                    ``s2m_drs_data`` outputs (``make view-check``)
 hold, func                          -8.1 ps at SS, -28.1 ps at TT, -40.8 ps at FF       second_pass
                                     (513 endpoints, TNS -4.09 ns)
 hold, func, global route            +17.7 ps at SS, +7.8 ps at FF                       third_pass
@@ -363,9 +371,8 @@ clock-pin slew at TT                30 pins of the link's write buffer up to 184
                                     against 60 ps
 clock insertion at SS               641.1 ps routed, about 350 ps aimed                 second_pass
 clock insertion at SS, global route 581.7 ps                                            third_pass
-routed ECO (``make eco``)           repair run on a copy of the database, detailed      second_pass
-                                    route not run, and the views come from the database
-                                    before it
+routed ECO (``make eco``)           repair run on a copy of the second pass's database,  second_pass
+                                    detailed route not run; not run on the third pass
 repeated request of an owner        no data response for requester 2, tag 9             extra run
                                     (BENCH FAIL at cycle 1965), with three waiting      ``waiting_owner``
                                     requests between its two requests

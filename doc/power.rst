@@ -8,7 +8,7 @@ the traffic, and each macro draws clock power only in the cycles of its own acce
 
 The figures below come from the final routed database of the second pass (run ``second_pass``, record Second full
 pass), built at 906500d. The ``make power`` figures were taken on it with ``scripts/power.tcl`` as of 0f50d0f. The third
-pass has not been routed and has no power figures.
+pass has been routed, but its power has not been measured.
 
 Workloads
 ---------

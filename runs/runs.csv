@@ -23,3 +23,5 @@ third_pass,after the tree and repair (placement parasitics),-10.5,-25,-35.8,,,,4
 third_pass,global route before repair,-163.2,-89334,-34.5,0,,,40f2244,2026-12-21
 third_pass,global route after setup repair,-51.1,-1465,-34.5,0,,,40f2244,2026-12-21
 third_pass,global route at the end of the stage (setup and hold repaired),-61.0,-1531,7.8,0,,,40f2244,2026-12-21
+third_pass,detailed route (0 violations; 4 h 31 min at 12 threads),,,,,0,,787a6fe,2026-12-21
+third_pass,final database (sign-off slack --only; ECO not run),-122.3,-9917,-5.6,,,,787a6fe,2026-12-21

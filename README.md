@@ -7,16 +7,20 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Final layout of the second pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Final layout of the third pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The design is not signed off. The RTL was frozen at 4adb67e; one change after freeze (f4d37c1) drives the link
-queues' fixed fields at the ports, and with it the sign-off rtl check proves all 1,246 outputs and 20,790 next states
-of the second pass's final netlist equal to the RTL. The last routed
-database is the second pass's (runs/second_full_pass.rst, whole sign-off run `SIGNOFF OPEN`): DRC, LVS, routing,
-IR drop, power, gate-level simulation and equivalence pass there, while setup at SS, hold, four slew pins,
-port-register skew and clock-pin slew, and two outputs of the RTL match stay open. The third pass rebuilds the clock
-tree and the timing repair (runs/third_pass_clock_tree.rst) and has been taken to global route only. The picture is
-`make picture-units` on the second pass's final database; `runs/routed.png` shows its metal layers.
+The block is not signed off, and no release has been made. The RTL was frozen at 4adb67e; one change after freeze
+(f4d37c1) drives the link queues' fixed fields at the ports, and with it the sign-off rtl check proves all 1,246
+outputs and 20,790 next states of the second pass's final netlist equal to the RTL.
+
+The newest routed database is the third pass's (runs/third_pass_route.rst), with the rebuilt clock tree and timing
+repair (runs/third_pass_clock_tree.rst), routed with no violation at 787a6fe. Sign-off's timing checks run alone on
+its final database, before the routed ECO, give setup -122.3 ps at SS (714 endpoints) and hold -3.9 ps at SS and
+-5.6 ps at FF, against -269.6 ps and -40.8 ps on the second pass, with 51 pins over the slew limit at SS. The ECO
+stage, the hand-off views from the ECO's database, the whole sign-off run and release 1.0 are the next steps on it.
+The last whole sign-off run is the second pass's (runs/second_full_pass.rst, `SIGNOFF OPEN`), where DRC, LVS,
+routing, IR drop, power, gate-level simulation and equivalence pass. The picture is `make picture-units` on the third
+pass's final database; `runs/routed.png` shows the second pass's metal layers.
 
 ## Targets and results
 
@@ -38,6 +42,12 @@ tree and the timing repair (runs/third_pass_clock_tree.rst) and has been taken t
 | coverage | 90% of lines and of branches | pass (sign-off coverage check, 3 of 3 items); 100% of lines and 99.2% of branches at ae29fff | `second_pass` whole sign-off run; `make ci` | 3ded17e; ae29fff |
 | clock tree at SS (third pass, after the tree, placement parasitics) | about 350 ps aimed | mean 560.7 ps, registers 485.8 to 646.4 ps, port registers within 51.0 ps and macros within 43.0 ps of the mean; FF mean 334.8 ps (second pass routed: 641.1 ps, 230.8 ps apart) | `third_pass`, `scripts/clock_report.tcl` (runs/third_pass_clock_tree.rst) | 40f2244 |
 | setup and hold, global route (third pass) | no violation at sign-off | setup SS -61.0 ps, TNS -1.53 ns (-163.2 ps before repair); hold SS +17.7 ps, FF +7.8 ps; 7,426 hold buffers by the flow's count | `third_pass` global route | 40f2244 |
+| setup, func, SS, extracted (third pass, before the ECO) | no violation | -122.3 ps, 714 endpoints, TNS -9.92 ns | `third_pass`, `signoff run --only slack,clocks,electrical -D variant=base` (runs/third_pass_route.rst) | 787a6fe |
+| hold, func and shift, extracted (third pass, before the ECO) | no violation | SS -3.9 ps (1 endpoint), TT met, FF -5.6 ps (4 endpoints in func, 5 in shift) | `third_pass`, same run | 787a6fe |
+| slew, extracted (third pass, before the ECO) | 320 ps | 51 pins over at SS (worst 375.3 ps), 33 at TT and FF (worst 350.7 ps at TT) | `third_pass`, same run | 787a6fe |
+| clock-pin slew at TT (third pass) | 60 ps | at most 30.2 ps, no pin over | `third_pass`, project session on the flow's extraction (runs/third_pass_route.rst) | 787a6fe |
+| routing (third pass) | no violation | 0 router violations after 8 passes, 4 h 31 min at 12 threads, 42.5 GB | `third_pass` | 787a6fe |
+| hand-off models against the block's own port timing | within 1% or 0.5 ps | fails: 24 output checks at SS, 122 at FF, up to 12.4 ps and 14.4 ps optimistic on `s2m_drs_data` | `make view-check FINAL_VARIANT=base` (runs/third_pass_route.rst) | 787a6fe |
 | setup, func, SS, extracted | no violation | -269.6 ps, 1,365 endpoints, TNS -82.0 ns | `second_pass` whole sign-off run | 3ded17e |
 | hold, func, SS / TT / FF, extracted | no violation | -8.1 / -28.1 / -40.8 ps (513 endpoints at FF) | `second_pass` whole sign-off run | 3ded17e |
 | hold, shift, SS | no violation | -41.0 ps, `core_rst_n` to the reset synchronizer | `second_pass` whole sign-off run | 3ded17e |
@@ -65,31 +75,35 @@ RTL freeze was declared at 4adb67e, after the RTL changes that the first full pa
 written in its commit; f4d37c1 is the one such change so far.
 
 The whole sign-off run on the second pass's database ends `SIGNOFF OPEN` (25 passed; open: rtl, slack, clocks,
-electrical), run at e7b1229. The third pass (runs/third_pass_clock_tree.rst) changes the clock tree and the repair
-that follows it and was judged at the tree and at global route; it has not been routed. Open (`signoff/pending`):
+electrical), run at e7b1229; the rtl check has passed since, run alone. Open, each with its row in
+`signoff/pending` where it is a sign-off check or one of the project's:
 
-* setup misses by 270 ps at SS on the second pass (1,365 endpoints), from the queue heads into inferred clock gates
-  whose clocks arrived about 280 ps before the heads'. The third pass clones the gates next to their registers and
-  repairs setup after the tree and at global route;
-* hold misses by 41 ps at FF in func (513 endpoints) and by 41 ps at SS in shift on the reset pin on the second
-  pass. The third pass repairs hold after the tree and at global route, but the repair stalls at about -96 ps of
-  total slack on shift paths that pass from one root gate's registers to another's, up to 113 ps apart at FF;
-* 4 pins have a slew over 320 ps at SS, 30 clock pins over 60 ps at TT, and 16 port registers lie up to 61.3 ps
-  from the mean clock arrival at SS against 58.8 ps (second pass);
-* the clock tree's insertion is about 560 ps at SS on placement parasitics in the third pass, against 656 ps in the
-  second and an aim of about 350 ps;
-* the routed ECO (`make eco`) has run its repair on a copy of the second pass's database but not its detailed route,
-  which needs the route stage's memory; the hand-off views and the project's checks still read the database
-  before the ECO;
-* the cell count is 2.2 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
-  holds about 21,000 flip-flops (specification, Units) and the hold repair added 12,660 buffers on the second pass;
+* setup misses by 122.3 ps at SS on the third pass's final database (714 endpoints), on paths of up to 22 cells from
+  the home engine's booking registers into the link's request selection;
+* hold misses by 3.9 ps at SS and 5.6 ps at FF (at most 5 endpoints) on the same database;
+* 51 pins over the 320 ps slew limit at SS and 33 at TT and FF, the worst on the scan enable of one stage gate's
+  clones and the scan inputs of the outbound queues;
+* the routed ECO (`make eco`), which repairs these three classes, has not run end to end, and its clock-slew step
+  has not run at all. The hand-off views, the project checks and `make signoff` read its database by default;
+* the clocks check on the third pass (port-register skew, clock-pin slew) is recorded in runs/third_pass_route.rst;
+  the second pass missed it with 16 port registers up to 61.3 ps from the mean against 58.8 ps;
+* the hand-off Liberty models are optimistic by up to 12.4 ps at SS and 14.4 ps at FF on the data response outputs
+  against the block's own timing (`make view-check`, which fails), and give the late arrival for output hold;
+* capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints;
+* the clock tree's insertion is about 580 ps at SS against an aim of about 350 ps, and the root gates stand where
+  the tree builder moved them, not beside the clock pin as planned;
+* the cell count is about 2.1 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the
+  design holds about 21,000 flip-flops (specification, Units);
 * a waiting request whose requester has since taken the slot's grant is granted again by the reference model, as
   the interface asks of a request from the owner, but the RTL's waiting poll wakes it only while the first grant is
   still being decided. With three or more waiting entries between the two requests it waits until the grant ends,
   so a host that keeps the line until both answers arrive is never answered (extra run `waiting_owner`, which fails
   and is listed). The specification's own wake rule describes what the RTL does, so the two documents disagree;
 * two mutants survive that no port shows (the home gate's enable pin stuck at 1 while its register still falls,
-  and the bridge repeating an access within one request).
+  and the bridge repeating an access within one request);
+* in an Icarus run with traffic and zero-delay macro models, made while writing the integration notes, the bank's
+  record macro read back partly unknown and an assertion in `sq_link_out` fired; the same case in Verilator did not.
+  A race between the gated clock and data in the zero-delay simulation is the likely cause, which has not been shown.
 
 ## Running
 
