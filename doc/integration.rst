@@ -115,12 +115,17 @@ second_pass extracted    core_clk SS     641.1     530.9 to 761.6       61.3
 second_pass extracted    core_clk FF     379.7     311.0 to 485.2       41.8
 second_pass extracted    mgmt_clk SS     136.0     134.9 to 137.3       1.3 (all 134 registers)
 second_pass extracted    mgmt_clk FF     79.6      76.2 to 82.4         3.4 (all 134 registers)
+third_pass  extracted    core_clk SS     544.4     not recorded         57.4
+third_pass  extracted    core_clk FF     328.6     not recorded         34.2
+third_pass  extracted    mgmt_clk SS     122.7     not recorded         8.6 (81 port registers)
+third_pass  extracted    mgmt_clk FF     71.7      not recorded         4.9 (81 port registers)
 third_pass  global route core_clk SS     581.7     496.2 to 663.3       48.7
 third_pass  global route core_clk FF     349.9     298.2 to 406.6       not recorded
 =========== ============ ======== ====== ========= ==================== ==========================
 
-The second pass's rows come from ``scripts/clock_report.tcl`` on its final database, one corner a session, and the
-third pass's from its global-route stage, with both corners in one session. Both time the clocks with ``func.sdc``,
+The second pass's rows come from ``scripts/clock_report.tcl`` on its final database, one corner a session. The third
+pass's extracted rows are sign-off's clocks check on its final database before the ECO (runs/third_pass_route.rst),
+and its global-route rows come from that stage, with both corners in one session. Both time the clocks with ``func.sdc``,
 which the flow's constraints include, and so count the BUFx4 that it puts on the clock ports.
 
 The timing models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Because they are
@@ -371,6 +376,9 @@ clock-pin slew at TT                30 pins of the link's write buffer up to 184
                                     against 60 ps
 clock insertion at SS               641.1 ps routed, about 350 ps aimed                 second_pass
 clock insertion at SS, global route 581.7 ps                                            third_pass
+clock insertion at SS, routed       544.4 ps, before the ECO                            third_pass
+clock-pin slew at TT, routed        1 pin at 67.3 ps (``u_home.write2_line[110]``);     third_pass
+                                    port registers within 57.4 ps of the mean at SS
 routed ECO (``make eco``)           repair run on a copy of the second pass's database,  second_pass
                                     detailed route not run; not run on the third pass
 repeated request of an owner        no data response for requester 2, tag 9             extra run

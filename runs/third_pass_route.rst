@@ -56,7 +56,8 @@ Timing on the final database
 ----------------------------
 
 ``signoff run signoff/barasat_sq.toml --only slack,clocks,electrical -D variant=base`` at 787a6fe read the flow's
-final database (the ECO stage not run), extracted it and timed both modes at SS, TT and FF.
+final database (the ECO stage not run), extracted it and timed both modes at SS, TT and FF (slack 255 s, clocks
+1,274 s, electrical 254 s, at -j 6).
 
 ============================ ============================= =============================
 figure                       second pass (whole run,       third pass (--only run,
@@ -94,10 +95,23 @@ Slew grew. At TT and FF the worst pins are the test-enable inputs of the clones 
 No repair follows detailed routing in the flow. The routed ECO stage (``make eco``) repairs exactly these three
 classes on extracted parasitics, and it is the next step on this database.
 
-Clock-pin slew, measured by the project's own session at TT on the flow's extraction of the final database
-(``extract_parasitics`` with the kit's rules, ``func.sdc``), is at most 30.2 ps, on the clock inputs of clones, with
-no pin over 60 ps. The ECO's clock-slew step was tried on the same database in a session whose extraction did not reach its SS
-corner, so that trial says nothing about the step, which has still not run.
+The clocks check passes every port-register bound and fails on one clock pin::
+
+    fail slew/func/TT: 67.255 ps (at most 60), u_home.write2_line[110]$_DFF_P_/CLK; 1 of 20654 pins over
+    port_skew/func/SS/core_clk pass 0.057406 ns (at most 0.0588), u_link_in.write_port[230]$_DFF_P_/CLK at 0.487, mean 0.5444; 0 of 1864 port registers over
+
+============================================ ===================== =====================
+figure                                       second pass (routed)  third pass (routed)
+============================================ ===================== =====================
+register clock mean, SS / TT / FF (ps)       641.1 / 473.2 / 379.7 544.4 / 406.0 / 328.6
+port registers, farthest from the mean, SS   61.3 ps, 16 over      57.4 ps, none over
+clock pins over 60 ps at TT                  30, worst 184 ps      1, 67.3 ps
+============================================ ===================== =====================
+
+A session of the project's own at TT, on the flow's extraction of the same database, read at most 30.2 ps on any
+clock pin. Sign-off's own extraction gives the figure above, and the cause of the difference was not looked into.
+The ECO's clock-slew step, which acts on pins over 72 ps at SS, has not run; it was tried once in a session whose
+extraction did not reach its SS corner, so that trial says nothing about it.
 
 Hand-off views and the view check
 ---------------------------------

@@ -16,7 +16,8 @@ outputs and 20,790 next states of the second pass's final netlist equal to the R
 The newest routed database is the third pass's (runs/third_pass_route.rst), with the rebuilt clock tree and timing
 repair (runs/third_pass_clock_tree.rst), routed with no violation at 787a6fe. Sign-off's timing checks run alone on
 its final database, before the routed ECO, give setup -122.3 ps at SS (714 endpoints) and hold -3.9 ps at SS and
--5.6 ps at FF, against -269.6 ps and -40.8 ps on the second pass, with 51 pins over the slew limit at SS. The ECO
+-5.6 ps at FF, against -269.6 ps and -40.8 ps on the second pass, with 51 pins over the slew limit at SS and one
+clock pin over its limit at TT, while every port register now lies within its bound of the mean. The ECO
 stage, the hand-off views from the ECO's database, the whole sign-off run and release 1.0 are the next steps on it.
 The last whole sign-off run is the second pass's (runs/second_full_pass.rst, `SIGNOFF OPEN`), where DRC, LVS,
 routing, IR drop, power, gate-level simulation and equivalence pass. The picture is `make picture-units` on the third
@@ -45,7 +46,9 @@ pass's final database; `runs/routed.png` shows the second pass's metal layers.
 | setup, func, SS, extracted (third pass, before the ECO) | no violation | -122.3 ps, 714 endpoints, TNS -9.92 ns | `third_pass`, `signoff run --only slack,clocks,electrical -D variant=base` (runs/third_pass_route.rst) | 787a6fe |
 | hold, func and shift, extracted (third pass, before the ECO) | no violation | SS -3.9 ps (1 endpoint), TT met, FF -5.6 ps (4 endpoints in func, 5 in shift) | `third_pass`, same run | 787a6fe |
 | slew, extracted (third pass, before the ECO) | 320 ps | 51 pins over at SS (worst 375.3 ps), 33 at TT and FF (worst 350.7 ps at TT) | `third_pass`, same run | 787a6fe |
-| clock-pin slew at TT (third pass) | 60 ps | at most 30.2 ps, no pin over | `third_pass`, project session on the flow's extraction (runs/third_pass_route.rst) | 787a6fe |
+| clock-pin slew at TT (third pass, before the ECO) | 60 ps | 67.3 ps on 1 of 20,654 pins (`u_home.write2_line[110]`) | `third_pass`, same sign-off run | 787a6fe |
+| port registers within 5% of the period of the mean (third pass, before the ECO) | 58.8 ps | 57.4 ps at SS, 37.7 ps at TT, 34.2 ps at FF; none over | `third_pass`, same sign-off run | 787a6fe |
+| clock insertion, register mean (third pass, routed) | about 350 ps aimed at SS | SS 544.4 ps, TT 406.0 ps, FF 328.6 ps; 163.9 ps between registers | `third_pass`, same sign-off run | 787a6fe |
 | routing (third pass) | no violation | 0 router violations after 8 passes, 4 h 31 min at 12 threads, 42.5 GB | `third_pass` | 787a6fe |
 | hand-off models against the block's own port timing | within 1% or 0.5 ps | fails: 24 output checks at SS, 122 at FF, up to 12.4 ps and 14.4 ps optimistic on `s2m_drs_data` | `make view-check FINAL_VARIANT=base` (runs/third_pass_route.rst) | 787a6fe |
 | setup, func, SS, extracted | no violation | -269.6 ps, 1,365 endpoints, TNS -82.0 ns | `second_pass` whole sign-off run | 3ded17e |
@@ -85,12 +88,12 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
   clones and the scan inputs of the outbound queues;
 * the routed ECO (`make eco`), which repairs these three classes, has not run end to end, and its clock-slew step
   has not run at all. The hand-off views, the project checks and `make signoff` read its database by default;
-* the clocks check on the third pass (port-register skew, clock-pin slew) is recorded in runs/third_pass_route.rst;
-  the second pass missed it with 16 port registers up to 61.3 ps from the mean against 58.8 ps;
+* one clock pin of 20,654 has 67.3 ps of slew at TT against 60 ps on the third pass; the port registers now lie
+  within 57.4 ps of the mean at SS against 58.8 ps, where the second pass had 16 beyond it;
 * the hand-off Liberty models are optimistic by up to 12.4 ps at SS and 14.4 ps at FF on the data response outputs
   against the block's own timing (`make view-check`, which fails), and give the late arrival for output hold;
 * capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints;
-* the clock tree's insertion is about 580 ps at SS against an aim of about 350 ps, and the root gates stand where
+* the clock tree's insertion is 544.4 ps at SS (routed) against an aim of about 350 ps, and the root gates stand where
   the tree builder moved them, not beside the clock pin as planned;
 * the cell count is about 2.1 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the
   design holds about 21,000 flip-flops (specification, Units);
