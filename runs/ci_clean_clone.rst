@@ -30,3 +30,9 @@ constrained, sdc; 87,972 timed endpoints). The placement that the floorplan chec
 The third run, at cf252b1, passed in 24 minutes (``ci: 9 passed, 0 failed``, exit 0), with the same figures: bench 16
 of 16, mutants open at 24 of 30 and 17 of 20 (956 s at 6 threads), ``FLOORPLAN PASS: 20660 flops on 16 chains``, and
 each project check failing on its bad input.
+
+At ca1a38e a clean clone beside the locked limits, with an empty ``HOME``, printed ``ci: 11 passed, 0 failed, 1
+listed misses`` in 24 minutes: lock, design, bench (16 of 16), coverage and mutants (889 s), the model tests, the
+four-state check and its bad case, the counters run and its bad case, the flow through global placement with its
+constraint checks, ``signoff run --early``, the floorplan check and its bad cases, and ``waiting_owner`` failing
+as listed.
