@@ -134,7 +134,7 @@ CI_FUNCTION_CHECKS := signoff model four-state four-state-bad counters counters-
 CI_LAYOUT_CHECKS := flow early floorplan floorplan-bad constraints-bad
 ci_verdict = for check in $(1); do test "$$(cat $(CI_STATUS)/$$check)" = 0 || exit 1; done
 
-.PHONY: ci ci-function ci-layout listed-misses
+.PHONY: ci ci-function ci-layout
 
 ci:
 	@rm -rf $(CI_STATUS)
@@ -152,20 +152,7 @@ ci-function:
 	  && echo "four-state check fails on its bad input, as it must"; echo $$? >$(CI_STATUS)/four-state-bad
 	$(MAKE) -j1 extra-runs EXTRA_RUNS=counters; echo $$? >$(CI_STATUS)/counters
 	$(MAKE) -j1 extra-runs-bad; echo $$? >$(CI_STATUS)/counters-bad
-	$(MAKE) -j1 listed-misses
 	@$(call ci_verdict,$(CI_FUNCTION_CHECKS))
-
-# a listed miss must still fail as signoff/pending records it. Its status is "miss", which
-# .ci/run counts apart; a pass or any other failure counts as a failed check.
-listed-misses:
-	@mkdir -p $(CI_STATUS)
-	if $(MAKE) -j1 extra-runs EXTRA_RUNS=waiting_owner > $(CI_LOG)/waiting_owner.log 2>&1; then \
-	  echo "waiting_owner passes: remove it from signoff/pending"; echo 1 >$(CI_STATUS)/waiting_owner; \
-	elif grep -q "BENCH FAIL at cycle 1965 .*grant for record 57" $(CI_LOG)/waiting_owner.log; then \
-	  echo "waiting_owner fails as listed"; echo miss >$(CI_STATUS)/waiting_owner; \
-	else \
-	  tail -5 $(CI_LOG)/waiting_owner.log; echo 1 >$(CI_STATUS)/waiting_owner; \
-	fi
 
 ci-layout: ci-flow
 	$(MAKE) -j1 early; echo $$? >$(CI_STATUS)/early

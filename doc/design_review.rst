@@ -88,9 +88,9 @@ reading of the plan and its requirements, also before any RTL existed.
        that its owner wrote back half-way never gets it; the same for a request that meets a partial write in flight
        and for an owner that dropped its copy clean and asks again
      - serious
-     - a waiting entry is woken whenever its slot has no owner, no flag and no access in flight (one waiting entry
-       checked per cycle); a request from the owner is granted again at once
-     - ``test=contention``; protocol model
+     - a waiting entry is woken whenever its slot has no flag, no access in flight and no owner other than its own
+       requester (one waiting entry checked per cycle); a request from the owner, new or waiting, is granted again
+     - ``test=contention``, ``test=waiting_owner``; protocol model
    * - R13
      - forwarding between consecutive partials: P1 touches word 0, P2 word 1, and P2 takes P1's forwarded word 1, which
        P1 never read, overwriting valid bytes 16 to 23

@@ -381,15 +381,8 @@ clock-pin slew at TT, routed        1 pin at 67.3 ps (``u_home.write2_line[110]`
                                     port registers within 57.4 ps of the mean at SS
 routed ECO (``make eco``)           repair run on a copy of the second pass's database,  second_pass
                                     detailed route not run; not run on the third pass
-repeated request of an owner        no data response for requester 2, tag 9             extra run
-                                    (BENCH FAIL at cycle 1965), with three waiting      ``waiting_owner``
-                                    requests between its two requests
 mutants                             27 of 30, one proved equivalent, two surviving      ``make ci-function``
                                     that no port shows                                  at f4d37c1
 cell count                          110,857 routed with 12,660 hold buffers, about      second_pass
                                     50,000 planned
 =================================== =================================================== ====================
-
-The repeated request matters to a host. One that asks again for a line that it already owns, and keeps the line
-until both answers arrive, is never answered when three or more waiting requests lie between its two requests. With
-one or two in between it is granted again.

@@ -202,7 +202,8 @@ Grant. A MemRd for a slot that is free or partial, with no owner, no write to it
 is granted. The requester becomes the owner and receives a data response with the slot's bytes written so far and zeros
 in every other byte. The response is on the pins 5 cycles after the request when the block is busy, and at most 7 cycles
 after it when the request is the first after idle. A request that must wait takes a tracker entry and is granted when its
-slot becomes free (no owner, not complete, not in recall, no write in progress).
+slot becomes free (no owner, not complete, not in recall, no write in progress). A waiting request from the slot's
+owner is granted again once the slot is not complete, not in recall and has no write in progress.
 
 Write. A write merges its enabled bytes into the slot and is answered by Cmp with status 0. A MemWr from the owner ends
 the grant. When the slot holds all 64 bytes after a write, the line is complete and the grant, if any, ends. The write

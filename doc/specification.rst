@@ -139,8 +139,8 @@ data. A request with an unexpected opcode is discarded at decode.
 Waiting requests
 ~~~~~~~~~~~~~~~~
 
-A waiting entry is woken when its slot is free: not complete, not in recall, no ``owned`` entry for it, and no write or
-dispatch read of it in flight. The tracker checks one entry per cycle, in index order, and marks it ``woken`` if it is waiting and its slot is free.
+A waiting entry is woken when its slot is free for it: not complete, not in recall, no ``owned`` entry for it of
+another requester, and no write or dispatch read of it in flight. The tracker checks one entry per cycle, in index order, and marks it ``woken`` if it is waiting and its slot is free.
 A woken entry re-enters decode through a single register, and the check pauses while that register is occupied. A
 woken entry that is held at decode for its slot (a write to it at decode or in flight, a dispatch pick or read of it,
 or its grant read's bank cycle taken) goes back to waiting and frees the register, so that a stream of writes to one

@@ -1091,6 +1091,11 @@ def recall():
     case.barrier()
     case.reg_read(REG_WINDOW_ERRORS)
     case.reg_read(REG_STATUS)
+    case.barrier()
+
+    # an owner's second request, polled after its first has taken the grant, is granted again
+    case.snoop_auto(True)
+    owner_asks_again(case, 256)
     case.end()
     return case
 
@@ -1517,18 +1522,14 @@ def registers():
     return case
 
 
-def waiting_owner():
-    """Two waiting requests of one requester with other waiting entries between them; a run outside the twelve."""
-    case = Case("waiting_owner")
-    start(case)
-    case.snoop_auto(True)
-
+def owner_asks_again(case, base):
+    """Two waiting requests of one requester with other waiting entries between them."""
     # The owner keeps the first part of its line and gives the slot back with the second. With
     # enough waiting entries between the two requests of requester 2, the second is polled only
     # after the first has taken the grant. The first one's writeback keeps the grant, so the
     # second must be granted again as a request from the owner, and its own MemWr ends the grant.
     for n, gap in enumerate((1, 2, 3, 8)):
-        slot = 64 * n
+        slot = base + 64 * n
         others = [slot + 8 + 2 * k for k in range(gap)]
         owner = case.request(slot, 1, 0)
         case.write(slot, 1, 0, enables=span(0, 15), opcode=MEM_WR_RETAIN, after=AfterGrant(owner))
@@ -1550,8 +1551,6 @@ def waiting_owner():
         for other, waiter in zip(others, waiters):
             case.write(other, 6, 5, enables=0, after=AfterGrant(waiter))
         case.barrier()
-    case.end()
-    return case
 
 
 def counters():
@@ -1675,7 +1674,6 @@ RUNS = {
     "mgmt_reset": mgmt_reset,
     "registers": registers,
     "counters": counters,
-    "waiting_owner": waiting_owner,
 }
 
 

@@ -128,7 +128,7 @@ module sq_tracker #(
   logic [7:0]             polled_requester;
   logic [11:0]            polled_tag;
   logic                   polled_taken;
-  logic [ENTRIES-1:0]     poll_own_vector;
+  logic [ENTRIES-1:0]     poll_other_vector;
   logic                   poll_waiting;
   logic                   poll_ready;
   logic                   poll_advance;
@@ -136,12 +136,15 @@ module sq_tracker #(
   assign poll_slot = polled_slot;
   assign poll_waiting = polled_taken && entry_state[poll_pointer] == WAITING;
 
+  // A slot owned by the polled entry's own requester does not keep the entry waiting: the
+  // request stage grants it again and frees the entry.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      poll_own_vector[i] = entry_state[i] == OWNED && entry_slot[i] == polled_slot;
+      poll_other_vector[i] = entry_state[i] == OWNED && entry_slot[i] == polled_slot
+                          && entry_requester[i] != polled_requester;
   end
 
-  assign poll_ready = poll_waiting && poll_slot_free && !(|poll_own_vector);
+  assign poll_ready = poll_waiting && poll_slot_free && !(|poll_other_vector);
   assign poll_advance = !(poll_ready && reentry_valid);
 
   always_ff @(posedge clock) begin

@@ -19,10 +19,10 @@ scan-shift:
 four-state:
 	python3 scripts/four_state.py
 
-# bench cases on the RTL outside the twelve runs of the sign-off bench, which runs each of its
+# bench cases on the RTL outside the thirteen runs of the sign-off bench, which runs each of its
 # cases on two netlists from four starts and once for each mutant: the event counters driven
-# past 0xFFFF (170,000 cycles), and waiting requests of an owner polled after its first grant
-EXTRA_RUNS ?= counters waiting_owner
+# past 0xFFFF (170,000 cycles)
+EXTRA_RUNS ?= counters
 EXTRA_RUN_WORK ?= build/extra_run
 
 extra-runs:

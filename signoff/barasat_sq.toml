@@ -112,6 +112,11 @@ built = "build/handoff/barasat_sq_*.lib"
 patch = "tests/cases/home_gate_open.patch"
 fails = "bench"
 
+# the recall run's owner that asks again must be answered
+[[fault]]
+patch = "tests/cases/waiting_poll_owner.patch"
+fails = "bench"
+
 [power]
 # the sustained full-load window that the workload run measures
 workload = "test=workload"

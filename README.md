@@ -69,13 +69,15 @@ estimate derated by 10%.
 
 ## Status
 
-Closed: the specification (doc/), the reference model and the self-checking testbench with its twelve runs, the two
+Closed: the specification (doc/), the reference model and the self-checking testbench with its thirteen runs, the two
 Murphi models, the whole RTL at full size, the constraints of both modes, the flow from synthesis to GDS with scan
 swap, 16 chains and hold repair after the tree, the hand-off targets, and the project's own sign-off scripts.
 
 RTL freeze was declared at 4adb67e, after the RTL changes that the first full pass called for
 (runs/second_full_pass.rst). An RTL change after freeze needs a reason from a report, a review or a failing test,
-written in its commit; f4d37c1 is the one such change so far.
+written in its commit. There are two so far: f4d37c1 (fixed fields at the ports) and the waiting poll's wake rule,
+which now wakes a waiting request of the slot's own owner, as the interface asks (run `waiting_owner`, which failed
+before and is now one of the sign-off bench's runs).
 
 The whole sign-off run on the second pass's database ends `SIGNOFF OPEN` (25 passed; open: rtl, slack, clocks,
 electrical), run at e7b1229; the rtl check has passed since, run alone. Open, each with its row in
@@ -97,11 +99,6 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
   the tree builder moved them, not beside the clock pin as planned;
 * the cell count is about 2.1 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the
   design holds about 21,000 flip-flops (specification, Units);
-* a waiting request whose requester has since taken the slot's grant is granted again by the reference model, as
-  the interface asks of a request from the owner, but the RTL's waiting poll wakes it only while the first grant is
-  still being decided. With three or more waiting entries between the two requests it waits until the grant ends,
-  so a host that keeps the line until both answers arrive is never answered (extra run `waiting_owner`, which fails
-  and is listed). The specification's own wake rule describes what the RTL does, so the two documents disagree;
 * two mutants survive that no port shows (the home gate's enable pin stuck at 1 while its register still falls,
   and the bridge repeating an access within one request);
 * in an Icarus run with traffic and zero-delay macro models, made while writing the integration notes, the bank's
@@ -113,8 +110,7 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs, side by side:
 
 * `signoff run signoff/barasat_sq.toml --only lock,design,bench,coverage,mutants`, the model's unit tests (pytest),
-  the four-state simulation and the `counters` run, and the listed miss `waiting_owner`, which must still fail as
-  recorded;
+  the four-state simulation and the `counters` run;
 * the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed
   database, and the floorplan check.
 
@@ -139,7 +135,7 @@ compares within 2%.
 Other targets: `make synth`, `make floorplan`, `make place`, `make bench`, `make model` (the Murphi models, outside
 CI), `make check-floorplan`, `make picture`, and `make extra-runs`, which runs the testbench on the RTL with the cases
 that the sign-off bench leaves out because of their length or their open result (`counters`, which drives the event
-counters past 0xFFFF in 170,000 cycles, and `waiting_owner`). `TRACKER_ENTRIES=N` and `BUILD=DIR` may be set on the
+counters past 0xFFFF in 170,000 cycles). `TRACKER_ENTRIES=N` and `BUILD=DIR` may be set on the
 command line.
 Build outputs go under `build/`.
 
