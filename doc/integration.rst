@@ -225,6 +225,18 @@ chains           clock    flip-flops             scan_out
 The chains hold all 20,654 flip-flops, and no inverter stands between two of them. The longest chain takes 1,370
 shift cycles, 13.7 us at 100 MHz.
 
+Simulation models
+-----------------
+
+The RTL instantiates the kit's clock gate ``ICGx1_ASAP7_75t_R`` and the macros ``fakeram_256x128``,
+``fakeram_256x64`` and ``fakeram7_256x32``. The behavioural models of these macros in the ASAP7 platform write the
+bitwise OR of the new word and the stored one. The block needs a write that replaces the word, because a merging write
+reads the old line and writes back the merged one. A simulation with traffic must therefore use macro models whose
+write is ``mem[addr_in] <= wd_in``. With the platform's models, a four-state simulator reads unknown bits from a word
+written once, since the array starts unknown, and a two-state simulator reads wrong data once a word is written a
+second time. The project's gate-level runs (``scripts/netlist_sim.py``) make that change on a run-time copy of the
+kit's models.
+
 Power grid and bumps
 --------------------
 

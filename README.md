@@ -39,7 +39,7 @@ pass's final database; `runs/routed.png` shows the second pass's metal layers.
 | outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.81% at the floorplan, 59.17% routed | `second_pass`, `scripts/utilization.tcl` | 906500d |
 | SLVT share | at most 32% of cells | 5.28% of 110,857 cells, final database | `second_pass`, `scripts/vt_share.tcl` | 906500d |
 | protocol and pipeline models | no error | pass (21.8 M and 4.6 M states) | `make model` (doc/models.rst) | dc35b56 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (survivors 5 and 14 change nothing the interface fixes; 17 was proved equivalent in an earlier draw) | `make ci-function` (sign-off mutants) | f4d37c1 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (survivors 5 and 14 change nothing the interface fixes; survivor 17 is equivalent by a Yosys equivalence proof of `sq_dispatch` run here, since the one-hot pick leaves the changed bit unused) | `signoff run --only mutants` (28 min at -j 4) | 2d0698a |
 | coverage | 90% of lines and of branches | pass (sign-off coverage check, 3 of 3 items); 100% of lines and 99.2% of branches at ae29fff | `second_pass` whole sign-off run; `make ci` | 3ded17e; ae29fff |
 | clock tree at SS (third pass, after the tree, placement parasitics) | about 350 ps aimed | mean 560.7 ps, registers 485.8 to 646.4 ps, port registers within 51.0 ps and macros within 43.0 ps of the mean; FF mean 334.8 ps (second pass routed: 641.1 ps, 230.8 ps apart) | `third_pass`, `scripts/clock_report.tcl` (runs/third_pass_clock_tree.rst) | 40f2244 |
 | setup and hold, global route (third pass) | no violation at sign-off | setup SS -61.0 ps, TNS -1.53 ns (-163.2 ps before repair); hold SS +17.7 ps, FF +7.8 ps; 7,426 hold buffers by the flow's count | `third_pass` global route | 40f2244 |
@@ -99,11 +99,9 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
   the tree builder moved them, not beside the clock pin as planned;
 * the cell count is about 2.1 times the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the
   design holds about 21,000 flip-flops (specification, Units);
-* two mutants survive that no port shows (the home gate's enable pin stuck at 1 while its register still falls,
-  and the bridge repeating an access within one request);
-* in an Icarus run with traffic and zero-delay macro models, made while writing the integration notes, the bank's
-  record macro read back partly unknown and an assertion in `sq_link_out` fired; the same case in Verilator did not.
-  A race between the gated clock and data in the zero-delay simulation is the likely cause, which has not been shown.
+* two mutants survive that no port shows: the home gate's enable pin stuck at 1 while its register still falls
+  (only the idle power would show it, and the bench sees only the ports) and the bridge's busy flag stuck at 0,
+  which repeats an idempotent register access twice within the interface's 16 management cycles.
 
 ## Running
 
