@@ -86,12 +86,15 @@ Dispatch pipeline and Bank reservation):
   counter value 3 for reads; tracker match carrying the entry index; transport; full, first partial or read for a
   merge; merge, write back, flags updated and the entry freed by index;
 * dispatch pick, booked after the grant read, that clears ``complete``; bank read; capture that sets ``recall``;
-* BIRspI applied in its decode cycle, and the waiting poll that checks one entry per cycle in index order.
+* BIRspI applied in its decode cycle, and the waiting poll that checks one entry per cycle in index order. An
+  ``owned`` entry of the polled entry's own requester does not keep it waiting, as in the RTL at 2d0698a, and such a
+  woken request is granted again at the tracker stage, which frees its entry.
 
 The two slots share the bank, so every booking conflict between them is reachable. Dispatch picks whenever a head is
 complete, not in recall and its bank cycle is free, which is ``dispatch_ready`` held at 1 with room in the descriptor
 queue. Host 1 is the only writer (owner or uncached, MemWr full or either half, up to two writes outstanding per slot),
-and both hosts request. The host rules of the message model hold here too.
+and both hosts request, each with up to two requests outstanding per slot. A second request of a host can therefore
+wait while its first takes the grant. The host rules of the message model hold here too.
 
 ================================================ ======================================================================
 check                                            how
@@ -104,14 +107,14 @@ exact flags                                      ``partial`` and ``complete`` at
                                                  stage 2 equal what decode read; one write per slot in the pipeline
 bank                                             at most one access per cycle, and only in a booked cycle
 writes drain                                     a write at decode is accepted within 8 cycles, with every entry in use
-waiting request granted                          a waiting request whose slot has been free for 12 cycles (no owner,
-                                                 not complete, not in recall, no write to it at decode or in the
-                                                 pipeline) is an error
+waiting request granted                          a waiting request whose slot has been free for 12 cycles (no owner
+                                                 other than its own requester, not complete, not in recall, no write to
+                                                 it at decode or in the pipeline) is an error
 ================================================ ======================================================================
 
 Covers confirm that both entries are owned while a write is in the pipeline (the second review's case of granted lines
-plus an ungranted write, at this size), that a woken request reads a partial slot, and that a merging write reaches
-stage 5.
+plus an ungranted write, at this size), that a woken request reads a partial slot, that a woken request of the owner
+reaches the tracker stage, and that a merging write reaches stage 5.
 
 The model leaves out line data (only which halves are written), MemWrRetain (the recall comes only from a line
 completed by a non-owner), the other bank, the inbound buffers beyond one entry per channel, the outbound queues and
@@ -134,29 +137,45 @@ Writer's decisions
 Results
 -------
 
-These figures are from ``make model`` on this machine with four threads and all settings as committed. The machine was
-shared, so the times vary between runs (the message model took 169 s alone and 195 s in this run).
+Both models were run with all settings as committed, the pipeline model following the RTL at 2d0698a, on this
+machine while a layout run shared it. On two threads (``make -C model/murphi all THREADS=2``) the protocol model took
+647 s and the pipeline model 510 s. On the four threads of ``make model`` the pipeline model took 246 s, and the
+protocol model, whose counts are unchanged, took 195 s before the change. The pipeline model as it was before the
+change took 325 s on two threads (4,634,860 states).
 
-========== =========== ============= ========== ========
-model      states      rules fired   time (s)   result
-========== =========== ============= ========== ========
-protocol   21,766,352  96,075,772    195        no error
-pipeline   4,634,860   18,870,280    92         no error
-========== =========== ============= ========== ========
+========== =========== ============= =============== ========
+model      states      rules fired   time, 4 threads result
+========== =========== ============= =============== ========
+protocol   21,766,352  96,075,772    195             no error
+pipeline   6,068,680   25,491,812    246             no error
+========== =========== ============= =============== ========
 
-The broken settings give these errors (``make -C model/murphi counterexamples``, each found in under two minutes):
+The message model has the same counts as with the previous wake rule. A host there has at most one request
+outstanding per slot, so a waiting request of the owner never arises. The growth of the pipeline model comes from the
+second request that a host may have outstanding for a slot.
 
-========================== ========= ===========================================================
-counterexample             model     error
-========================== ========= ===========================================================
-``HOST_WAITS_FOR_CMP``     protocol  a copy that is neither owned nor recalled
-``HOSTS_COUNT_ENTRIES``    protocol  deadlock
-``OWNER_ENDS_GRANT``       protocol  deadlock
-``ACK_AFTER_GRANT``        protocol  a copy that is neither owned nor recalled
-``RETAIN_ONLY_OWNER``      protocol  a copy that is neither owned nor recalled
-``FREE_AT_MATCH``          pipeline  the owner holds the slot without an ``owned`` entry
-``HELD_WOKEN_WAITS``       pipeline  a waiting request not granted on a free slot
-========================== ========= ===========================================================
+The broken settings give these errors (``make -C model/murphi counterexamples THREADS=2``):
+
+========================== ========= =================================================== ==========
+counterexample             model     error                                               time (s)
+========================== ========= =================================================== ==========
+``HOST_WAITS_FOR_CMP``     protocol  a copy that is neither owned nor recalled           < 1
+``HOSTS_COUNT_ENTRIES``    protocol  deadlock                                            4
+``OWNER_ENDS_GRANT``       protocol  deadlock                                            1
+``ACK_AFTER_GRANT``        protocol  a copy that is neither owned nor recalled           1
+``RETAIN_ONLY_OWNER``      protocol  a copy that is neither owned nor recalled           < 1
+``FREE_AT_MATCH``          pipeline  the owner holds the slot without an ``owned`` entry < 1
+``HELD_WOKEN_WAITS``       pipeline  a waiting request not granted on a free slot        575
+========================== ========= =================================================== ==========
+
+The owner's part of the progress check has no setting of its own. It fires with the poll rule of the RTL before
+2d0698a put back, under which any ``owned`` entry of the slot keeps a waiting entry waiting. The model then reports
+a waiting request not granted on a free slot in cycle 23, after 5,637,701 states and 445 s. H1 is granted S0 in cycle 3,
+and H2's request for S0 waits in entry 1. H1 writes the low half of S0 back with MemWr in cycle 5, which ends the grant
+in cycle 10. In cycle 11 H2 asks for S0 again and H1 writes the low half of S1. Entry 1 is woken in cycle 12, so H2's
+second request finds it at the tracker stage in cycle 13 and waits in entry 0. Entry 1 is granted in cycle 14. Entry 0,
+woken at once, is held at decode in that cycle because the write to S1 has the bank cycle of its grant read, and goes
+back to waiting. H2 now owns S0, and the old poll never wakes entry 0 again.
 
 Counterexamples
 ---------------

@@ -2,6 +2,7 @@ const
   HOSTS: 2;
   SLOTS: 2;
   ENTRIES: 2;
+  REQUESTS_PER_HOST: 2;
   WRITES_PER_HOST: 2;
   WRITER: 1;
 
@@ -77,21 +78,19 @@ var
   phase: 0 .. 3;
 
   owner: array [Slot] of Host;
-  requesting: array [Host] of array [Slot] of boolean;
+  requesting: array [Host] of array [Slot] of 0 .. REQUESTS_PER_HOST;
   writing: array [Host] of array [Slot] of 0 .. WRITES_PER_HOST;
   snooped: array [Slot] of boolean;
   writeWait: 0 .. WRITE_WAIT_LIMIT;
   freeWait: array [Slot] of 0 .. FREE_WAIT_LIMIT;
 
-function Claims(): 0 .. 2 * HOSTS * SLOTS;
-var n: 0 .. 2 * HOSTS * SLOTS;
+function Claims(): 0 .. (REQUESTS_PER_HOST + 1) * HOSTS * SLOTS;
+var n: 0 .. (REQUESTS_PER_HOST + 1) * HOSTS * SLOTS;
 begin
   n := 0;
   for h: Host do
     for s: Slot do
-      if requesting[h][s] then
-        n := n + 1;
-      end;
+      n := n + requesting[h][s];
       if !isundefined(owner[s]) & owner[s] = h then
         n := n + 1;
       end;
@@ -153,13 +152,13 @@ ruleset newRequest: 0 .. HOSTS * SLOTS;
         response: 0 .. SLOTS do
 rule "clock"
   (newRequest = 0 | (!requestBuffer.valid
-     & !requesting[(newRequest - 1) / SLOTS + 1][(newRequest - 1) % SLOTS]
+     & requesting[(newRequest - 1) / SLOTS + 1][(newRequest - 1) % SLOTS] < REQUESTS_PER_HOST
      & (isundefined(owner[(newRequest - 1) % SLOTS]) | owner[(newRequest - 1) % SLOTS] != (newRequest - 1) / SLOTS + 1)
      & writing[(newRequest - 1) / SLOTS + 1][(newRequest - 1) % SLOTS] = 0
      & Claims() < ENTRIES))
   & (newWrite = 0 | (!writeBuffer.valid
      & writing[WRITER][((newWrite - 1) / 3) % SLOTS] < WRITES_PER_HOST
-     & !requesting[WRITER][((newWrite - 1) / 3) % SLOTS]
+     & requesting[WRITER][((newWrite - 1) / 3) % SLOTS] = 0
 ))
   & (response = 0 | snooped[response - 1])
 ==>
@@ -282,7 +281,7 @@ begin
   -- request stage 3: grant
   alias stage: request[3] do
     if stage.valid then
-      requesting[stage.requester][stage.slot] := false;
+      requesting[stage.requester][stage.slot] := requesting[stage.requester][stage.slot] - 1;
     end;
   end;
 
@@ -296,7 +295,14 @@ begin
         end;
         next[3] := stage;
         if stage.woken then
-          if line.complete | line.recall
+          if exists e: Entry do
+               tracker[e].state = EntryOwned & tracker[e].slot = stage.slot & tracker[e].requester = stage.requester
+             end then
+            tracker[stage.entry].state := EntryFree;
+            undefine tracker[stage.entry].slot;
+            undefine tracker[stage.entry].requester;
+            next[3].granted := true;
+          elsif line.complete | line.recall
              | exists e: Entry do e != stage.entry & tracker[e].state = EntryOwned & tracker[e].slot = stage.slot end then
             tracker[stage.entry].state := EntryWaiting;
             next[3].granted := false;
@@ -430,7 +436,10 @@ begin
   alias polled: tracker[poll] do
     if polled.state = EntryWaiting
        & !slots[polled.slot].complete & !slots[polled.slot].recall
-       & !OwnedEntry(polled.slot) & !WriteInPipeline(polled.slot) & !DispatchInFlight(polled.slot) then
+       & !(exists e: Entry do
+             tracker[e].state = EntryOwned & tracker[e].slot = polled.slot & tracker[e].requester != polled.requester
+           end)
+       & !WriteInPipeline(polled.slot) & !DispatchInFlight(polled.slot) then
       polled.state := EntryWoken;
     end;
   end;
@@ -442,8 +451,11 @@ begin
 
   -- progress
   for s: Slot do
-    if (exists e: Entry do tracker[e].state != EntryFree & tracker[e].state != EntryOwned & tracker[e].slot = s end)
-       & !slots[s].complete & !slots[s].recall & isundefined(owner[s])
+    if (exists e: Entry do
+          tracker[e].state != EntryFree & tracker[e].state != EntryOwned & tracker[e].slot = s
+          & (isundefined(owner[s]) | owner[s] = tracker[e].requester)
+        end)
+       & !slots[s].complete & !slots[s].recall
        & !WriteInPipeline(s) & !(writeBuffer.valid & writeBuffer.slot = s) then
       assert freeWait[s] < FREE_WAIT_LIMIT "waiting request not granted on a free slot";
       freeWait[s] := freeWait[s] + 1;
@@ -460,7 +472,7 @@ begin
     requestBuffer.valid := true;
     requestBuffer.requester := host;
     requestBuffer.slot := slot;
-    requesting[host][slot] := true;
+    requesting[host][slot] := requesting[host][slot] + 1;
   end;
   if newWrite > 0 then
     host := WRITER;
@@ -525,7 +537,7 @@ begin
   phase := 0;
   for h: Host do
     for s: Slot do
-      requesting[h][s] := false;
+      requesting[h][s] := 0;
       writing[h][s] := 0;
     end;
   end;
@@ -560,3 +572,9 @@ cover "grant of a partial slot"
 
 cover "merging write in stage 5"
   write[5].valid & write[5].merging;
+
+cover "woken request of the owner granted again"
+  request[2].valid & request[2].woken
+  & exists e: Entry do
+      tracker[e].state = EntryOwned & tracker[e].slot = request[2].slot & tracker[e].requester = request[2].requester
+    end;

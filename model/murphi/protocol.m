@@ -199,11 +199,18 @@ ruleset e: Entry do
     tracker[e].state = EntryWaiting
     & !slots[tracker[e].slot].complete
     & !slots[tracker[e].slot].recall
-    & !HeldBy(tracker[e].slot, EntryOwned)
+    & !(exists f: Entry do
+          tracker[f].state = EntryOwned & tracker[f].slot = tracker[e].slot
+          & tracker[f].requester != tracker[e].requester
+        end)
   ==>
   begin
-    tracker[e].state := EntryOwned;
     Grant(tracker[e].slot, tracker[e].requester);
+    if OwnedBy(tracker[e].slot, tracker[e].requester) then
+      Release(e);
+    else
+      tracker[e].state := EntryOwned;
+    end;
   end;
 end;
 

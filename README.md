@@ -38,7 +38,7 @@ pass's final database; `runs/routed.png` shows the second pass's metal layers.
 | placed cells | about 50,000 planned | 84,007 cells after synthesis at `TRACKER_ENTRIES` 48; 110,857 routed, with the tree and 12,660 hold buffers | `second_pass` whole sign-off run, `scripts/utilization.tcl` | 3ded17e |
 | outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.81% at the floorplan, 59.17% routed | `second_pass`, `scripts/utilization.tcl` | 906500d |
 | SLVT share | at most 32% of cells | 5.28% of 110,857 cells, final database | `second_pass`, `scripts/vt_share.tcl` | 906500d |
-| protocol and pipeline models | no error | pass (21.8 M and 4.6 M states) | `make model` (doc/models.rst) | dc35b56 |
+| protocol and pipeline models | no error | pass (21.8 M and 6.1 M states; pipeline 246 s on four threads) | `make model` (doc/models.rst) | 2d0698a |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (survivors 5 and 14 change nothing the interface fixes; survivor 17 is equivalent by a Yosys equivalence proof of `sq_dispatch` run here, since the one-hot pick leaves the changed bit unused) | `signoff run --only mutants` (28 min at -j 4) | 2d0698a |
 | coverage | 90% of lines and of branches | pass (sign-off coverage check, 3 of 3 items); 100% of lines and 99.2% of branches at ae29fff | `second_pass` whole sign-off run; `make ci` | 3ded17e; ae29fff |
 | clock tree at SS (third pass, after the tree, placement parasitics) | about 350 ps aimed | mean 560.7 ps, registers 485.8 to 646.4 ps, port registers within 51.0 ps and macros within 43.0 ps of the mean; FF mean 334.8 ps (second pass routed: 641.1 ps, 230.8 ps apart) | `third_pass`, `scripts/clock_report.tcl` (runs/third_pass_clock_tree.rst) | 40f2244 |
