@@ -121,6 +121,12 @@ completed by a non-owner), the other bank, the inbound buffers beyond one entry 
 their reservations, the descriptor queue and ``dispatch_ready``, the two-cycle gate opening after idle, and the window
 check. A second writer and MemWrRetain made the run too long for five minutes.
 
+Two timings of the model are looser than the RTL's. Its poll can wake an entry in the cycle in which the entry was
+allocated, where the RTL reads the entry to be checked one cycle ahead and so checks it on the next pass. Its decode
+counts an entry freed earlier in the same cycle as free, where the RTL's count of free entries sees it a cycle
+later. Each lets the model take interleavings that the RTL does not, so a fault that needs the RTL's exact timing
+can be missed by the model.
+
 Writer's decisions
 ------------------
 
