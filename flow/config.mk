@@ -67,7 +67,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/tcl/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # detailed route
+# the violations are written after every pass, for the map of the first pass's
 export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 
 # finishing
 export PRE_FINAL_REPORT_TCL = flow/tcl/setup.tcl
