@@ -350,6 +350,13 @@ value. An output's hold is compared at its latest arrival, because the model hol
 block's earliest arrival is printed as ``output_hold_spread_ps``. ``make view-check-bad`` writes an SS model with the
 drivers of ``func.sdc`` left in, which the check must reject.
 
+A model's clock-to-output table adds the load as if it sat on the port's driver. Where the driver stands away from its
+pin, the block's own wire lies between the load and the driver, and the model is optimistic by about the wire's
+resistance times the load: 7.5 ps at SS for ``s2m_drs_data[391]``, whose buffer stood 152 um from its pin on the
+fourth pass's tree database. The flow therefore moves every output port buffer to its pin after detailed placement
+(``flow/tcl/port_buffers.tcl``), which brought every output within 0.25 ps on that database. The models' output slew
+has the same fault and is not compared.
+
 Writing the views
 ~~~~~~~~~~~~~~~~~
 
@@ -376,7 +383,9 @@ hold, routed                        -3.9 ps at SS, -5.6 ps at FF, at most 5 endp
 slew, routed                        51 pins over 320 ps at SS (worst 375.3 ps), 33 at   third_pass
                                     TT and FF
 timing models against the block     up to 12.4 ps (SS) and 14.4 ps (FF) optimistic at   third_pass
-                                    ``s2m_drs_data`` outputs (``make view-check``)
+                                    ``s2m_drs_data`` outputs (``make view-check``),
+                                    whose port buffers stood up to 152 um from the
+                                    pins; the flow now places them at the pins
 hold, func                          -8.1 ps at SS, -28.1 ps at TT, -40.8 ps at FF       second_pass
                                     (513 endpoints, TNS -4.09 ns)
 hold, func, global route            +17.7 ps at SS, +7.8 ps at FF                       third_pass

@@ -25,3 +25,8 @@ third_pass,global route after setup repair,-51.1,-1465,-34.5,0,,,40f2244,2026-12
 third_pass,global route at the end of the stage (setup and hold repaired),-61.0,-1531,7.8,0,,,40f2244,2026-12-21
 third_pass,detailed route (0 violations; 4 h 31 min at 12 threads),,,,,0,,787a6fe,2026-12-21
 third_pass,final database (sign-off slack --only; ECO not run),-122.3,-9917,-5.6,,,,787a6fe,2026-12-21
+fourth_pass,after the tree and repair (placement parasitics),-35.8,-150,-38.2,,,,4bcb0f0,2026-12-21
+fourth_pass,global route before repair,-91.6,-9996,,0,,,4bcb0f0,2026-12-21
+fourth_pass,global route at the end of the stage (setup and hold repaired),-58.8,-310,-8.6,0,,,4bcb0f0,2026-12-21
+fourth_pass,trial at global route: M2 0.6 M3 0.5 M4 0.3 of the tracks taken (before repair),-219.0,-56673,,0,,,4bcb0f0,2026-12-21
+fourth_pass,trial at global route: stage-gate subtrees without spacing rules (after setup repair),-49.8,-155,,0,,,4bcb0f0,2026-12-21

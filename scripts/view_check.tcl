@@ -80,8 +80,8 @@ for entry in allowed:
 
   # an input's check arc is one number, taken at the slew that both sides use, so inputs
   # are held to 0.5 ps, the least difference that sign-off allows a rebuilt Liberty figure.
-  # An output's table holds the driver's delay into a lumped load and not the block's own
-  # wire to the pin, so outputs get the 1% of their clock-to-output delay that it allows too.
+  # An output's table adds a load as if it sat on the driver, not behind the block's own wire
+  # to the pin, so outputs get the 1% of their clock-to-output delay that it allows too.
   set worst {setup 0.0 hold 0.0}
   set spread 0.0
   set differing 0

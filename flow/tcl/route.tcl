@@ -7,8 +7,11 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing_helper -setup -max_iterations 60
 
 # what is left of hold on global-route parasitics, bounded
+# The misses come down to none or a few that it cannot mend within about 400 buffers, and
+# the rest of a 2% bound only padded margins, for over an hour, so the bound is 0.5% and
+# the routed ECO repairs what remains.
 unset_dont_use [get_lib_cells */HB*]
-if {[catch {repair_timing_helper -hold -max_buffer_percent 2} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 0.5} message]} {
   utl::warn FLW 932 "hold repair on global-route parasitics stopped: $message"
 }
 detailed_placement

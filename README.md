@@ -9,16 +9,20 @@ completed descriptors to the transport engine in ring order per queue, one per c
 
 ![Final layout of the third pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The block is not signed off, and no release has been made. The RTL was frozen at 4adb67e; one change after freeze
-(f4d37c1) drives the link queues' fixed fields at the ports, and with it the sign-off rtl check proves all 1,246
-outputs and 20,790 next states of the second pass's final netlist equal to the RTL.
+The block is not signed off, and no release has been made. The RTL was frozen at 4adb67e, and two changes since
+(f4d37c1, 2d0698a) are listed under Status.
 
-The newest routed database is the third pass's (runs/third_pass_route.rst), with the rebuilt clock tree and timing
+The newest run is the fourth pass (runs/fourth_pass.rst): the RTL at 2d0698a through the flow at 4bcb0f0 to global
+route, on a machine whose build folder was empty. At global route it gives setup -58.8 ps at SS (TNS -0.31 ns) and hold
+-3.2 ps at SS and -8.6 ps at FF, one endpoint each. Its detailed route did not finish in the session, so it has no
+routed database and no sign-off figure.
+
+The newest routed figures are the third pass's (runs/third_pass_route.rst), with the rebuilt clock tree and timing
 repair (runs/third_pass_clock_tree.rst), routed with no violation at 787a6fe. Sign-off's timing checks run alone on
 its final database, before the routed ECO, give setup -122.3 ps at SS (714 endpoints) and hold -3.9 ps at SS and
 -5.6 ps at FF, against -269.6 ps and -40.8 ps on the second pass, with 51 pins over the slew limit at SS and one
-clock pin over its limit at TT, while every port register now lies within its bound of the mean. The ECO
-stage, the hand-off views from the ECO's database, the whole sign-off run and release 1.0 are the next steps on it.
+clock pin over its limit at TT, while every port register now lies within its bound of the mean. That database
+was lost with its machine; its figures stand in the records.
 The last whole sign-off run is the second pass's (runs/second_full_pass.rst, `SIGNOFF OPEN`), where DRC, LVS,
 routing, IR drop, power, gate-level simulation and equivalence pass. The picture is `make picture-units` on the third
 pass's final database; `runs/routed.png` shows the second pass's metal layers.
@@ -43,6 +47,8 @@ pass's final database; `runs/routed.png` shows the second pass's metal layers.
 | coverage | 90% of lines and of branches | pass (sign-off coverage check, 3 of 3 items); 100% of lines and 99.2% of branches at ae29fff | `second_pass` whole sign-off run; `make ci` | 3ded17e; ae29fff |
 | clock tree at SS (third pass, after the tree, placement parasitics) | about 350 ps aimed | mean 560.7 ps, registers 485.8 to 646.4 ps, port registers within 51.0 ps and macros within 43.0 ps of the mean; FF mean 334.8 ps (second pass routed: 641.1 ps, 230.8 ps apart) | `third_pass`, `scripts/clock_report.tcl` (runs/third_pass_clock_tree.rst) | 40f2244 |
 | setup and hold, global route (third pass) | no violation at sign-off | setup SS -61.0 ps, TNS -1.53 ns (-163.2 ps before repair); hold SS +17.7 ps, FF +7.8 ps; 7,426 hold buffers by the flow's count | `third_pass` global route | 40f2244 |
+| clock tree at SS (fourth pass, global route) | about 350 ps aimed | mean 601.0 ps, registers 485.2 to 695.2 ps, port registers within 63.5 ps of the mean (bound 58.8 ps); FF mean 368.5 ps | `fourth_pass` global route (runs/fourth_pass.rst) | 4bcb0f0 |
+| setup and hold, global route (fourth pass) | no violation at sign-off | setup SS -58.8 ps, TNS -0.31 ns (-91.6 ps before repair); hold SS -3.2 ps, FF -8.6 ps (one endpoint each); 5,842 hold buffers by the flow's count | `fourth_pass` global route | 4bcb0f0 |
 | setup, func, SS, extracted (third pass, before the ECO) | no violation | -122.3 ps, 714 endpoints, TNS -9.92 ns | `third_pass`, `signoff run --only slack,clocks,electrical -D variant=base` (runs/third_pass_route.rst) | 787a6fe |
 | hold, func and shift, extracted (third pass, before the ECO) | no violation | SS -3.9 ps (1 endpoint), TT met, FF -5.6 ps (4 endpoints in func, 5 in shift) | `third_pass`, same run | 787a6fe |
 | slew, extracted (third pass, before the ECO) | 320 ps | 51 pins over at SS (worst 375.3 ps), 33 at TT and FF (worst 350.7 ps at TT) | `third_pass`, same run | 787a6fe |
@@ -69,15 +75,16 @@ estimate derated by 10%.
 
 ## Status
 
-Closed: the specification (doc/), the reference model and the self-checking testbench with its thirteen runs, the two
+Closed: the specification (doc/), the reference model and the self-checking testbench with its twelve runs, the two
 Murphi models, the whole RTL at full size, the constraints of both modes, the flow from synthesis to GDS with scan
 swap, 16 chains and hold repair after the tree, the hand-off targets, and the project's own sign-off scripts.
 
 RTL freeze was declared at 4adb67e, after the RTL changes that the first full pass called for
 (runs/second_full_pass.rst). An RTL change after freeze needs a reason from a report, a review or a failing test,
 written in its commit. There are two so far: f4d37c1 (fixed fields at the ports) and the waiting poll's wake rule,
-which now wakes a waiting request of the slot's own owner, as the interface asks (run `waiting_owner`, which failed
-before and is now one of the sign-off bench's runs).
+which now wakes a waiting request of the slot's own owner, as the interface asks (2d0698a; the case of the extra
+run `waiting_owner`, which failed before, is now part of the sign-off bench's `recall` run, and the old rule stands
+as a [[fault]] that the bench must catch).
 
 The whole sign-off run on the second pass's database ends `SIGNOFF OPEN` (25 passed; open: rtl, slack, clocks,
 electrical), run at e7b1229; the rtl check has passed since, run alone. Open, each with its row in
@@ -93,7 +100,17 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
 * one clock pin of 20,654 has 67.3 ps of slew at TT against 60 ps on the third pass; the port registers now lie
   within 57.4 ps of the mean at SS against 58.8 ps, where the second pass had 16 beyond it;
 * the hand-off Liberty models are optimistic by up to 12.4 ps at SS and 14.4 ps at FF on the data response outputs
-  against the block's own timing (`make view-check`, which fails), and give the late arrival for output hold;
+  against the block's own timing (`make view-check`, which fails), and give the late arrival for output hold. The
+  cause is those outputs' port buffers, placed beside their registers up to 152 um from the pins, since the model
+  adds the top's load as if it sat on the buffer. The flow now moves each output buffer to its pin after detailed
+  placement, which brought the difference under 0.25 ps on the fourth pass's placed and tree databases; it has not
+  yet run inside the flow;
+* the flow from synthesis to global route took 3 h 50 min on the fourth pass, 2 h of it in the hold repair after
+  global routing, which stalls on one scan input it cannot mend and pads other endpoints up to its buffer bound, and
+  the third pass's detailed route took 4 h 31 min, so the flow with the ECO and a sign-off run does not fit in one
+  working session of a machine; where the router's violations lie has not yet been read;
+* on the fourth pass's tree the port registers lie up to 63.5 ps from the mean at SS on global-route parasitics,
+  beyond the 58.8 ps bound;
 * capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints;
 * the clock tree's insertion is 544.4 ps at SS (routed) against an aim of about 350 ps, and the root gates stand where
   the tree builder moved them, not beside the clock pin as planned;
