@@ -36,3 +36,10 @@ listed misses`` in 24 minutes: lock, design, bench (16 of 16), coverage and muta
 four-state check and its bad case, the counters run and its bad case, the flow through global placement with its
 constraint checks, ``signoff run --early``, the floorplan check and its bad cases, and ``waiting_owner`` failing
 as listed.
+
+At 4bcb0f0, after the wake rule's change, a clean clone beside the locked limits, with an empty ``HOME``, printed
+``ci: 11 passed, 0 failed, 0 listed misses`` in 57 minutes, while the fourth pass's global routes and its detailed
+route shared the machine: lock, design, bench (16 of 16), coverage (3 of 3) and mutants (1,500 s), the model tests, the
+four-state check and its bad case, the counters run and its bad case, the flow through global placement with its
+constraint checks, ``signoff run --early``, ``FLOORPLAN PASS: 20654 flops on 16 chains`` and the floorplan check's
+bad cases.
