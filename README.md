@@ -131,7 +131,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 Each check of the project's own is also run once on a bad input from `tests/cases/`, where it must fail. Each check
 writes its status to `build/ci/status/`, and `.ci/run` prints the passed, failed and listed counts from those files.
-In a clean clone `.ci/run` took 28 minutes at ae29fff.
+In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine and 57 minutes at 4bcb0f0 beside layout
+runs (runs/ci_clean_clone.rst).
 
 `make signoff` runs the flow from committed files to GDS and the routed ECO (`make eco`, with `make cts`,
 `make grt`, `make route` and `make final` on the way), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
