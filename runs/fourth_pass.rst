@@ -121,13 +121,28 @@ is not known.
 Detailed route
 --------------
 
-The router started from this global route at 12 threads at 15:17. Its pin access took over ten minutes (63,029
-groups). The pass was not routed to the end in the session.
+The router started from this global route at 12 threads. Pin access (63,301 groups) took 9 min 58 s and track
+assignment 56 s. Its first pass then reported::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:04:33, memory = 16182.15 (MB).
+    Completing 20% with 0 violations.
+    elapsed time = 00:09:18, memory = 25383.78 (MB).
+    Completing 30% with 10030 violations.
+    elapsed time = 00:17:00, memory = 29516.23 (MB).
+    Completing 40% with 10030 violations.
+    elapsed time = 00:26:31, memory = 29509.67 (MB).
+    Completing 50% with 10030 violations.
+    elapsed time = 00:34:04, memory = 30359.89 (MB).
+
+At that rate the first pass alone would take about 70 minutes, against 54 min 20 s for the third pass's whole first
+pass. The router was stopped after 48 minutes of its first pass, short of 60%, to end the session, so no violation
+report was written and no pass finished.
 
 Not run or not known
 --------------------
 
-* The detailed route did not finish in the session, so the pass has no routed database, no sign-off figure and no
+* The detailed route was stopped in its first pass, so the pass has no routed database, no sign-off figure and no
   hand-off views. Every sign-off figure in the README is still the third pass's (787a6fe) or the second pass's.
 * Where the router's violations lie has not been read.
 * Two fixes were put into the flow after this pass and have not yet run inside it: each output port buffer is moved
