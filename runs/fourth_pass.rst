@@ -145,6 +145,9 @@ Not run or not known
 * The detailed route was stopped in its first pass, so the pass has no routed database, no sign-off figure and no
   hand-off views. Every sign-off figure in the README is still the third pass's (787a6fe) or the second pass's.
 * Where the router's violations lie has not been read.
-* Two fixes were put into the flow after this pass and have not yet run inside it: each output port buffer is moved
-  to its pin after detailed placement (the cause of the view check's failure, shown on copies of this pass's placed
-  and tree databases), and the hold repair after global routing is bounded at 0.5% of the instances instead of 2%.
+* Two fixes were put into the flow after this pass: each output port buffer is moved to its pin after detailed
+  placement (the cause of the view check's failure, shown on copies of this pass's placed and tree databases), and
+  the hold repair after global routing is bounded at 0.5% of the instances instead of 2%. The first ran once inside
+  the flow's detailed placement stage, on a copy of this pass's resized placement: 117 buffers inserted for 101 slew
+  violations, 85 cells resized, no placement violation, 90 s, and the floorplan check passed on the result
+  (``FLOORPLAN PASS: 20654 flops on 16 chains``). No later stage has run with either.

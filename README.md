@@ -103,8 +103,8 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
   against the block's own timing (`make view-check`, which fails), and give the late arrival for output hold. The
   cause is those outputs' port buffers, placed beside their registers up to 152 um from the pins, since the model
   adds the top's load as if it sat on the buffer. The flow now moves each output buffer to its pin after detailed
-  placement, which brought the difference under 0.25 ps on the fourth pass's placed and tree databases; it has not
-  yet run inside the flow;
+  placement, which brought the difference under 0.25 ps on the fourth pass's placed and tree databases; no stage
+  after detailed placement has run with it;
 * the flow from synthesis to global route took 3 h 50 min on the fourth pass, 2 h of it in the hold repair after
   global routing, which stalls on one scan input it cannot mend and pads other endpoints up to its buffer bound, and
   the third pass's detailed route took 4 h 31 min, so the flow with the ECO and a sign-off run does not fit in one
