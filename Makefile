@@ -46,8 +46,9 @@ YOSYS_INPUTS = sha256sum $(RTL_FILES) flow/tcl/synth.tcl; \
 SYNTH_INPUTS = cat $(STAMPS)/yosys.hash; sha256sum constraints/flow.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = cat $(STAMPS)/synth.hash; sed '/^\# placement/,$$$$d' flow/config.mk; \
   sha256sum flow/tcl/setup.tcl flow/tcl/floorplan.tcl flow/tcl/scan.tcl flow/tcl/stage_gates.tcl flow/tcl/pdn.tcl
-GLOBAL_PLACE_INPUTS = cat $(STAMPS)/floorplan.hash; sed '/^\# clock tree/,$$$$d' flow/config.mk
-PLACE_INPUTS = cat $(STAMPS)/global_place.hash; sha256sum flow/tcl/port_buffers.tcl
+GLOBAL_PLACE_INPUTS = cat $(STAMPS)/floorplan.hash; sed '/^\# detailed placement/,$$$$d' flow/config.mk
+PLACE_INPUTS = cat $(STAMPS)/global_place.hash; sed -n '/^\# detailed placement/,/^\# clock tree/p' flow/config.mk; \
+  sha256sum flow/tcl/port_buffers.tcl
 
 $(eval $(call stage_hash,yosys,$(YOSYS_INPUTS),))
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),$(STAMPS)/yosys.hash))

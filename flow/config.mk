@@ -41,11 +41,14 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/tcl/scan.tcl
-export POST_DETAIL_PLACE_TCL = flow/tcl/port_buffers.tcl
 # stage gates cloned by load and area ahead of scan stitching
 export STAGE_GATE = ICGx2_ASAP7_75t_R
 export STAGE_GATE_LOAD = 48
 export STAGE_GATE_SPAN = 40
+
+# detailed placement
+# output port buffers moved to their pins (global placement does not read this section)
+export POST_DETAIL_PLACE_TCL = flow/tcl/port_buffers.tcl
 
 # clock tree
 export PRE_CTS_TCL = flow/tcl/clock.tcl
