@@ -65,6 +65,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
   -macro_clustering_size 16 -macro_clustering_max_diameter 50
 
 # global route
+# the stage gates' subtrees lose the tree builder's double spacing (flow/tcl/clock_rules.tcl)
+export PRE_GLOBAL_ROUTE_TCL = flow/tcl/clock_rules.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/tcl/route.tcl
 # the flow's repair after global routing takes about 10 s an iteration at this size,
 # so the remaining misses are left to the ECO on the routed database
