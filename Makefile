@@ -26,7 +26,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(RTL_FILES)" TRACKER_ENTRIES=$(TRACKER_ENTRIES)
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place ci-flow early check-floorplan picture routed-picture picture-units model bench clean FORCE
+.PHONY: synth floorplan place ci-flow early check-floorplan drc-map picture routed-picture picture-units model bench clean FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -101,6 +101,12 @@ check-floorplan: $(STAMPS)/place.done
 picture: $(STAMPS)/place.done
 	$(call ORFS_RUN,flow/tcl/picture.tcl,picture)
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/objects/asap7/barasat_sq/base/3_place.boxes runs/placed.png
+
+# the router's violations after one of its passes, by rule, layer and place
+DRC_PASS ?= 1
+drc-map:
+	$(PYTHON_EXE) flow/drc_map.py $(REPORTS)/5_route_drc.rpt-$(DRC_PASS).rpt $(REPORTS)/5_1_macros.boxes \
+	  runs/drc_pass$(DRC_PASS).png
 
 # signal metals M2 to M7 of the final GDS
 routed-picture: $(FINAL_STAMP)

@@ -30,3 +30,7 @@ fourth_pass,global route before repair,-91.6,-9996,,0,,,4bcb0f0,2026-12-21
 fourth_pass,global route at the end of the stage (setup and hold repaired),-58.8,-310,-8.6,0,,,4bcb0f0,2026-12-21
 fourth_pass,trial at global route: M2 0.6 M3 0.5 M4 0.3 of the tracks taken (before repair),-219.0,-56673,,0,,,4bcb0f0,2026-12-21
 fourth_pass,trial at global route: stage-gate subtrees without spacing rules (after setup repair),-49.8,-155,,0,,,4bcb0f0,2026-12-21
+fifth_pass,after the tree and repair (placement parasitics),-51.1,-233,-41.7,,,,a5762d9,2026-12-21
+fifth_pass,global route before setup repair,-164.3,-8786,,0,,,a5762d9,2026-12-21
+fifth_pass,global route at the end of the stage (setup and hold repaired),-103.0,-2017,-8.3,0,,,a5762d9,2026-12-21
+fifth_pass,detailed route (0 violations; 1 h 49 min at 12 threads),,,,,0,,a5762d9,2026-12-21
