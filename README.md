@@ -12,17 +12,16 @@ completed descriptors to the transport engine in ring order per queue, one per c
 The block is not signed off, and no release has been made. The RTL was frozen at 4adb67e, and two changes since
 (f4d37c1, 2d0698a) are listed under Status.
 
-The newest run is the fourth pass (runs/fourth_pass.rst): the RTL at 2d0698a through the flow at 4bcb0f0 to global
-route, on a machine whose build folder was empty. At global route it gives setup -58.8 ps at SS (TNS -0.31 ns) and hold
--3.2 ps at SS and -8.6 ps at FF, one endpoint each. Its detailed route did not finish in the session, so it has no
-routed database and no sign-off figure.
+The newest run is the fifth pass (runs/fifth_pass.rst): the RTL at 2d0698a through the flow at a5762d9, routed with
+no violation in 1 h 49 min at 12 threads (the third pass's route took 4 h 31 min). Sign-off's timing checks run alone
+on its final database, before the routed ECO (`signoff run --only slack,clocks,electrical -D variant=base` at
+a5762d9), give setup -115.4 ps at SS (443 endpoints, TNS -11.36 ns), hold -27.3 ps at SS, -9.3 ps at TT and -10.4 ps
+at FF (16, 10 and 35 endpoints in func), and 21 pins over the slew limit at SS and 6 at FF. The routed ECO
+(`make eco`) started on that database and was stopped in its setup repair to end the session, so no ECO database,
+hand-off view or whole sign-off run exists for it yet.
 
-The newest routed figures are the third pass's (runs/third_pass_route.rst), with the rebuilt clock tree and timing
-repair (runs/third_pass_clock_tree.rst), routed with no violation at 787a6fe. Sign-off's timing checks run alone on
-its final database, before the routed ECO, give setup -122.3 ps at SS (714 endpoints) and hold -3.9 ps at SS and
--5.6 ps at FF, against -269.6 ps and -40.8 ps on the second pass, with 51 pins over the slew limit at SS and one
-clock pin over its limit at TT, while every port register now lies within its bound of the mean. That database
-was lost with its machine; its figures stand in the records.
+The third pass's routed figures (runs/third_pass_route.rst, 787a6fe) were setup -122.3 ps at SS and hold -3.9 ps at
+SS and -5.6 ps at FF on its final database before the ECO; that database was lost with its machine.
 The last whole sign-off run is the second pass's (runs/second_full_pass.rst, `SIGNOFF OPEN`), where DRC, LVS,
 routing, IR drop, power, gate-level simulation and equivalence pass. The picture is `make picture-units` on the third
 pass's final database; `runs/routed.png` shows the second pass's metal layers.
@@ -49,6 +48,11 @@ pass's final database; `runs/routed.png` shows the second pass's metal layers.
 | setup and hold, global route (third pass) | no violation at sign-off | setup SS -61.0 ps, TNS -1.53 ns (-163.2 ps before repair); hold SS +17.7 ps, FF +7.8 ps; 7,426 hold buffers by the flow's count | `third_pass` global route | 40f2244 |
 | clock tree at SS (fourth pass, global route) | about 350 ps aimed | mean 601.0 ps, registers 485.2 to 695.2 ps, port registers within 63.5 ps of the mean (bound 58.8 ps); FF mean 368.5 ps | `fourth_pass` global route (runs/fourth_pass.rst) | 4bcb0f0 |
 | setup and hold, global route (fourth pass) | no violation at sign-off | setup SS -58.8 ps, TNS -0.31 ns (-91.6 ps before repair); hold SS -3.2 ps, FF -8.6 ps (one endpoint each); 5,842 hold buffers by the flow's count | `fourth_pass` global route | 4bcb0f0 |
+| setup and hold, global route (fifth pass) | no violation at sign-off | setup SS -103.0 ps, TNS -2.02 ns (-164.3 ps before repair); hold SS +2.2 ps, FF -8.3 ps; 3,635 hold buffers by the flow's count | `fifth_pass` global route (runs/fifth_pass.rst) | a5762d9 |
+| routing (fifth pass) | no violation | 0 router violations after 8 passes, 1 h 49 min at 12 threads, 41.4 GB | `fifth_pass` | a5762d9 |
+| setup, func, SS, extracted (fifth pass, before the ECO) | no violation | -115.4 ps, 443 endpoints, TNS -11.36 ns, from the completion tracker's queue heads into the enable of bank 0's address gate | `fifth_pass`, `signoff run --only slack,clocks,electrical -D variant=base` | a5762d9 |
+| hold, func, extracted (fifth pass, before the ECO) | no violation | SS -27.3 ps (16 endpoints), TT -9.3 ps (10), FF -10.4 ps (35); shift alike | `fifth_pass`, same run | a5762d9 |
+| slew, extracted (fifth pass, before the ECO) | 320 ps | 21 pins over at SS (worst 386.9 ps, a scan input), 6 at FF (320.6 ps, stage-gate test enables) | `fifth_pass`, same run | a5762d9 |
 | setup, func, SS, extracted (third pass, before the ECO) | no violation | -122.3 ps, 714 endpoints, TNS -9.92 ns | `third_pass`, `signoff run --only slack,clocks,electrical -D variant=base` (runs/third_pass_route.rst) | 787a6fe |
 | hold, func and shift, extracted (third pass, before the ECO) | no violation | SS -3.9 ps (1 endpoint), TT met, FF -5.6 ps (4 endpoints in func, 5 in shift) | `third_pass`, same run | 787a6fe |
 | slew, extracted (third pass, before the ECO) | 320 ps | 51 pins over at SS (worst 375.3 ps), 33 at TT and FF (worst 350.7 ps at TT) | `third_pass`, same run | 787a6fe |
@@ -90,13 +94,19 @@ The whole sign-off run on the second pass's database ends `SIGNOFF OPEN` (25 pas
 electrical), run at e7b1229; the rtl check has passed since, run alone. Open, each with its row in
 `signoff/pending` where it is a sign-off check or one of the project's:
 
-* setup misses by 122.3 ps at SS on the third pass's final database (714 endpoints), on paths of up to 22 cells from
-  the home engine's booking registers into the link's request selection;
-* hold misses by 3.9 ps at SS and 5.6 ps at FF (at most 5 endpoints) on the same database;
-* 51 pins over the 320 ps slew limit at SS and 33 at TT and FF, the worst on the scan enable of one stage gate's
-  clones and the scan inputs of the outbound queues;
-* the routed ECO (`make eco`), which repairs these three classes, has not run end to end, and its clock-slew step
-  has not run at all. The hand-off views, the project checks and `make signoff` read its database by default;
+* setup misses by 115.4 ps at SS on the fifth pass's final database (443 endpoints), on paths of up to 26 cells from
+  the completion tracker's queue heads through the dispatcher's round robin into the enable of the stage gate of bank
+  0's address register, whose clock comes 246 ps before the launching register's, and from the home engine's
+  booking logic (third pass: -122.3 ps into the link's request selection);
+* hold misses by 27.3 ps at SS, 9.3 ps at TT and 10.4 ps at FF (at most 36 endpoints), on scan links between
+  the link's write buffer, the home engine and the banks, on the same database;
+* 21 pins over the 320 ps slew limit at SS and 6 at FF on the same database, the worst a scan input (386.9 ps) and
+  the test enables of one stage gate's clones;
+* the routed ECO (`make eco`), which repairs these three classes, has not run end to end. On the fifth pass's final
+  database its first steps ran: its extraction gave the same setup and hold as sign-off's to 0.1 ps, the clock-slew
+  step resized 6 tree buffers for 35 clock pins over 72 ps at SS, and the shift-mode hold repair left +32.3 ps at SS
+  and +10.0 ps at FF. It was stopped in its functional setup repair (-115.4 ps to -82.5 ps in its first 40 moves),
+  so it wrote no database. The hand-off views, the project checks and `make signoff` read its database by default;
 * one clock pin of 20,654 has 67.3 ps of slew at TT against 60 ps on the third pass; the port registers now lie
   within 57.4 ps of the mean at SS against 58.8 ps, where the second pass had 16 beyond it;
 * the hand-off Liberty models are optimistic by up to 12.4 ps at SS and 14.4 ps at FF on the data response outputs
@@ -105,10 +115,9 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
   adds the top's load as if it sat on the buffer. The flow now moves each output buffer to its pin after detailed
   placement, which brought the difference under 0.25 ps on the fourth pass's placed and tree databases; no stage
   after detailed placement has run with it;
-* the flow from synthesis to global route took 3 h 50 min on the fourth pass, 2 h of it in the hold repair after
-  global routing, which stalls on one scan input it cannot mend and pads other endpoints up to its buffer bound, and
-  the third pass's detailed route took 4 h 31 min, so the flow with the ECO and a sign-off run does not fit in one
-  working session of a machine; where the router's violations lie has not yet been read;
+* a pass from detailed placement to a routed database now takes about 4 h 20 min (fifth pass: tree 52 min, global
+  route 1 h 20 min, detailed route 2 h), and the routed ECO and a whole sign-off run come on top, so a pass from
+  synthesis to sign-off still does not fit in one working session of a machine;
 * on the fourth pass's tree the port registers lie up to 63.5 ps from the mean at SS on global-route parasitics,
   beyond the 58.8 ps bound;
 * capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints;
