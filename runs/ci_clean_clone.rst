@@ -43,3 +43,7 @@ route shared the machine: lock, design, bench (16 of 16), coverage (3 of 3) and 
 four-state check and its bad case, the counters run and its bad case, the flow through global placement with its
 constraint checks, ``signoff run --early``, ``FLOORPLAN PASS: 20654 flops on 16 chains`` and the floorplan check's
 bad cases.
+
+At 6b54483, with the flow's new config sections and the clock-rule step, a clean clone beside the locked limits, with
+an empty ``HOME``, printed ``ci: 11 passed, 0 failed, 0 listed misses`` in 38 minutes, while the fifth pass's ECO and
+a sign-off timing run shared the machine.

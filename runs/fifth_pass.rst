@@ -126,3 +126,41 @@ The stage-gate spacing rules are the one change in the route's inputs that bears
 2,788 clock nets with double spacing and this one 82, and every pass took a third to a half of the third pass's time,
 with fewer violations after each of the first four. The placement and the tree differ too, so the share of the gain
 that the rule change alone made is not measured.
+
+Timing on the final database, before the ECO
+--------------------------------------------
+
+``make final`` took 5 min. ``signoff run signoff/barasat_sq.toml -j 3 --only slack,clocks,electrical -D
+variant=base`` at a5762d9 read the flow's final database, extracted it and timed both modes at SS, TT and FF::
+
+    OPEN  electrical   9 of 13 items passed, 648 s
+        fail slew/func/SS: 21 pins over; worst capture1[3]$_DFF_P_/SI 0.3869 ns (at most 0.32), _111573_/B 0.3765 ns (at most 0.32)
+        fail slew/func/FF: 6 pins over; worst _140541__clone12/SE 0.3206 ns (at most 0.32), _140544__clone17/SE 0.3206 ns (at most 0.32)
+    OPEN  slack        29 of 36 items passed, 651 s
+        fail setup/func/SS: -0.1154 ns (at least 0), head[115]$_SDFFE_PP0P_/QN to _140511_/ENA; 443 of 44121 endpoints miss, by 11.36 ns in all
+        fail hold/func/SS: -0.027338 ns (at least 0), u_link_in.write_buffer[6][143]$_DFF_P_/QN to u_bank1.line[5]$_DFF_P_/SI; 16 of 44070 endpoints miss, by 0.09832 ns in all
+        fail hold/func/TT: -0.009265 ns (at least 0), u_home.write2_line[458]$_DFF_P_/QN to u_bank1.line[340]$_DFF_P_/SI; 10 of 44070 endpoints miss, by 0.03181 ns in all
+        fail hold/func/FF: -0.010375 ns (at least 0), u_link_in.write_buffer[4][197]$_DFF_P_/QN to u_bank0.byte_enables[51]$_DFF_P_/SI; 35 of 44070 endpoints miss, by 0.0928 ns in all
+
+The shift mode's slew and hold lines are the same as func's, with one hold endpoint more at each corner. The clocks check
+had not finished after 55 minutes and was stopped at the end of the session, so this pass has no sign-off clock
+figure.
+
+The routed ECO
+--------------
+
+``make eco`` started on the same database at 12 threads and ran its first steps::
+
+    FIGURE eco before func slow setup wns_ps -115.4 tns_ps -11361.4
+    FIGURE eco before func slow hold wns_ps -27.3 tns_ps -98.3
+    FIGURE eco before func fast hold wns_ps -10.4 tns_ps -92.8
+    FIGURE eco before func endpoints setup 444 hold 41
+    FIGURE eco before shift slow hold wns_ps -4.0 tns_ps -4.0
+    FIGURE eco before shift fast hold wns_ps -9.5 tns_ps -9.5
+    FIGURE eco clock_pins_over_bound 35 drivers 6 resized 6
+    FIGURE eco midway shift slow hold wns_ps 32.3 tns_ps 0.0
+    FIGURE eco midway shift fast hold wns_ps 10.0 tns_ps 0.0
+
+Its own extraction reads setup and hold as sign-off's to 0.1 ps. Its functional setup repair went from -115.4 ps to
+-42.6 ps in 300 moves, and was stopped with the session 54 minutes after the ECO began, so the ECO wrote no database and
+its hold repair, incremental route and final figures did not run.

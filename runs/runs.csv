@@ -34,3 +34,4 @@ fifth_pass,after the tree and repair (placement parasitics),-51.1,-233,-41.7,,,,
 fifth_pass,global route before setup repair,-164.3,-8786,,0,,,a5762d9,2026-12-21
 fifth_pass,global route at the end of the stage (setup and hold repaired),-103.0,-2017,-8.3,0,,,a5762d9,2026-12-21
 fifth_pass,detailed route (0 violations; 1 h 49 min at 12 threads),,,,,0,,a5762d9,2026-12-21
+fifth_pass,final database (sign-off slack --only; ECO stopped in its setup repair at -42.6 ps),-115.4,-11361,-27.3,,0,,a5762d9,2026-12-21

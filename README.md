@@ -16,7 +16,8 @@ The newest run is the fifth pass (runs/fifth_pass.rst): the RTL at 2d0698a throu
 no violation in 1 h 49 min at 12 threads (the third pass's route took 4 h 31 min). Sign-off's timing checks run alone
 on its final database, before the routed ECO (`signoff run --only slack,clocks,electrical -D variant=base` at
 a5762d9), give setup -115.4 ps at SS (443 endpoints, TNS -11.36 ns), hold -27.3 ps at SS, -9.3 ps at TT and -10.4 ps
-at FF (16, 10 and 35 endpoints in func), and 21 pins over the slew limit at SS and 6 at FF. The routed ECO
+at FF (16, 10 and 35 endpoints in func), and 21 pins over the slew limit at SS and 6 at FF; the clocks check of
+that run had not finished after 55 minutes and was stopped with the session. The routed ECO
 (`make eco`) started on that database and was stopped in its setup repair to end the session, so no ECO database,
 hand-off view or whole sign-off run exists for it yet.
 
@@ -105,7 +106,7 @@ electrical), run at e7b1229; the rtl check has passed since, run alone. Open, ea
 * the routed ECO (`make eco`), which repairs these three classes, has not run end to end. On the fifth pass's final
   database its first steps ran: its extraction gave the same setup and hold as sign-off's to 0.1 ps, the clock-slew
   step resized 6 tree buffers for 35 clock pins over 72 ps at SS, and the shift-mode hold repair left +32.3 ps at SS
-  and +10.0 ps at FF. It was stopped in its functional setup repair (-115.4 ps to -82.5 ps in its first 40 moves),
+  and +10.0 ps at FF. It was stopped in its functional setup repair (-115.4 ps to -42.6 ps in its first 300 moves),
   so it wrote no database. The hand-off views, the project checks and `make signoff` read its database by default;
 * one clock pin of 20,654 has 67.3 ps of slew at TT against 60 ps on the third pass; the port registers now lie
   within 57.4 ps of the mean at SS against 58.8 ps, where the second pass had 16 beyond it;
@@ -140,8 +141,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 Each check of the project's own is also run once on a bad input from `tests/cases/`, where it must fail. Each check
 writes its status to `build/ci/status/`, and `.ci/run` prints the passed, failed and listed counts from those files.
-In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine and 57 minutes at 4bcb0f0 beside layout
-runs (runs/ci_clean_clone.rst).
+In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57 minutes at 4bcb0f0 and 38 minutes
+at 6b54483 beside layout runs (runs/ci_clean_clone.rst).
 
 `make signoff` runs the flow from committed files to GDS and the routed ECO (`make eco`, with `make cts`,
 `make grt`, `make route` and `make final` on the way), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
