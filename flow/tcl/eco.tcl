@@ -142,7 +142,10 @@ report_figures midway
 # functional mode: slew and load, setup, then hold
 load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 50 -verbose
+# In the fifth pass the worst slack stopped moving after 200 iterations (at -42.6 ps on
+# bank 0's address registers) and the next 100 gained only total slack, with the repair
+# not finished after 54 minutes, so the repair is bounded by iterations.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 50 -max_iterations 300 -verbose
 hold_repair func $setup_margin $hold_margin
 incr mended [mend_hold $hold_margin $hold_cell]
 report_figures midway
