@@ -15,13 +15,18 @@ GRT_INPUTS = cat $(STAMPS)/cts.hash; sed -n '/^\# global route/,/^\# detailed ro
   sha256sum flow/tcl/route.tcl flow/tcl/clock_rules.tcl
 ROUTE_INPUTS = cat $(STAMPS)/grt.hash; sed -n '/^\# detailed route/,/^\# finishing/p' flow/config.mk
 FINAL_INPUTS = cat $(STAMPS)/route.hash; sed -n '/^\# finishing/,$$$$p' flow/config.mk
-ECO_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco.tcl constraints/func.sdc constraints/shift.sdc
+ECO_REPAIR_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco.tcl flow/tcl/eco_timing.tcl \
+  constraints/func.sdc constraints/shift.sdc
+ECO_ROUTE_INPUTS = cat $(STAMPS)/eco_repair.hash; sha256sum flow/tcl/eco_route.tcl
+ECO_INPUTS = cat $(STAMPS)/eco_route.hash; sha256sum flow/tcl/eco_after.tcl
 
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),$(STAMPS)/place.hash))
 $(eval $(call stage_hash,grt,$(GRT_INPUTS),$(STAMPS)/cts.hash))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS),$(STAMPS)/grt.hash))
 $(eval $(call stage_hash,final,$(FINAL_INPUTS),$(STAMPS)/route.hash))
-$(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/final.hash))
+$(eval $(call stage_hash,eco_repair,$(ECO_REPAIR_INPUTS),$(STAMPS)/final.hash))
+$(eval $(call stage_hash,eco_route,$(ECO_ROUTE_INPUTS),$(STAMPS)/eco_repair.hash))
+$(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/eco_route.hash))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -48,9 +53,21 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 # timing ECO on the routed database, finished by ORFS as a flow variant of its own
 ECO_RESULTS := $(BUILD)/results/asap7/barasat_sq/eco
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
+# three sessions, each saving its database: the repair with the timer and both corners'
+# parasitics, the router alone (beside the timer it ran out of memory), and the figures
+$(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.hash $(STAMPS)/final.done
 	rm -f $(ECO_RESULTS)/*
 	$(call ORFS_RUN,flow/tcl/eco.tcl,7_eco) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco ECO_SOURCE=$(RESULTS)/6_final.odb
+	touch $@
+
+$(STAMPS)/eco_route.done: $(STAMPS)/eco_route.hash $(STAMPS)/eco_repair.done
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/7_eco_after.spef
+	$(call ORFS_RUN,flow/tcl/eco_route.tcl,7_eco_route) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco
+	touch $@
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/eco_route.done
+	rm -f $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/7_eco_after.spef
+	$(call ORFS_RUN,flow/tcl/eco_after.tcl,7_eco_after) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds

@@ -17,38 +17,7 @@ set setup_margin 0
 set hold_margin 10
 set hold_cell HB4xp67_ASAP7_75t_R
 
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-}
-
-# OpenSTA holds one set of constraints, so a change of mode clears the timer and reads
-# the parasitics and the mode's constraints again. The port budgets' helper keeps its
-# own record of referenced input delays, which goes with them.
-# The resizer estimates the nets that it changes from placement, because its trees from
-# the global routes of a routed database can miss pins (RSZ-0074). Every other net keeps
-# its extracted parasitics.
-proc load_mode {mode spef} {
-  sta::clear_sta
-  if {[namespace exists ::clock_arrival]} { set ::clock_arrival::referenced {} }
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
-  est::set_parasitics_src placement
-  read_sdc constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  set ::mode $mode
-}
-
-proc report_figures {stage} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-      puts [format "FIGURE eco %s %s %s %s wns_ps %.1f tns_ps %.1f" $stage $::mode $corner $check \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-  }
-  puts "FIGURE eco $stage $::mode endpoints setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
-}
+source flow/tcl/eco_timing.tcl
 
 # the hold repair can go on adding buffers that gain nothing at its tail, so it is bounded
 # by a share of the instances, and the resizer's error at that bound ends the repair only
@@ -105,8 +74,6 @@ proc mend_hold {margin cell} {
   }
   return $added
 }
-
-define_process_corner -ext_model_index 0 X
 
 # before
 extract $::env(RESULTS_DIR)/7_eco_before.spef
@@ -198,47 +165,6 @@ puts "FIGURE eco cells buffers_added $added resized $resized hold_mended $mended
 # and the detailed router's first passes take only the nets without wires
 global_route -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 
-# DRT-1231 (a pin without access point) can stop an ECO's detailed_route on nets that
-# the ECO never touched. Those nets lose their wires too and the router runs again.
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set stuck [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![string match "*DRT-1231*" $message] || ![llength $stuck] || $attempt == 3} {
-    utl::error FLW 931 "ECO detailed route stopped: $message"
-  }
-  foreach {line pin} $stuck {
-    set split [string last / $pin]
-    if {$split < 0} {
-      set net [[$block findBTerm $pin] getNet]
-    } else {
-      set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    }
-    utl::warn FLW 932 "DRT-1231 at $pin, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-puts "FIGURE eco route attempts $attempt violations [drt::detailed_route_num_drvs]"
-if {![design_is_routed]} { utl::error FLW 933 "ECO leaves unrouted nets" }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# after
-extract $::env(RESULTS_DIR)/7_eco_after.spef
-load_mode func $::env(RESULTS_DIR)/7_eco_after.spef
-report_figures after
-set over 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $clock_slew_bound} { incr over }
-}
-puts "FIGURE eco after clock_pins_over_bound $over"
-load_mode shift $::env(RESULTS_DIR)/7_eco_after.spef
-report_figures after
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The router runs in a session of its own: beside the timer, both corners' parasitics and
+# the resizer, the fifth pass's ECO ran out of the machine's 47 GB in its detailed route.
+write_db $::env(RESULTS_DIR)/7_eco_grt.odb
