@@ -144,15 +144,16 @@ writes its status to `build/ci/status/`, and `.ci/run` prints the passed, failed
 In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57 minutes at 4bcb0f0 and 38 minutes
 at 6b54483 beside layout runs (runs/ci_clean_clone.rst).
 
-`make signoff` runs the flow from committed files to GDS and the routed ECO (`make eco`, with `make cts`,
-`make grt`, `make route` and `make final` on the way), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
+`make signoff` runs the flow from committed files to GDS (`make cts`, `make grt`, `make route` and `make final`;
+`make eco` runs the routed ECO), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
 at SS and FF, netlist, SPEF and both mode constraints, into `build/handoff/`), runs `signoff run
 signoff/barasat_sq.toml` with every check, and then the project's own checks (`make project-checks`): the scan shift
 simulation through every chain and the gate-level workload runs on the final netlist, the four-state simulation,
 SLVT share, utilization, the power of the three workloads, the clock arrival groups at SS and FF, the IR-drop map
 pictures, and the port timing of the hand-off models against the block's own (`make view-check`). `make
-project-checks-bad` runs each of them once on a bad input. The measured database is the ECO's; `FINAL_VARIANT=base`
-selects the flow's own final database for every one of these targets. Detailed routing and the ECO run at 12
+project-checks-bad` runs each of them once on a bad input. The measured database is the flow's own final database; `FINAL_VARIANT=eco`
+selects the routed ECO's for every one of these targets, whose detailed route does not yet converge
+(runs/eco_fifth_pass.rst). Detailed routing and the ECO run at 12
 threads (`ROUTE_CORES`), since the router's result depends on the thread count, and need about 44 GB of memory.
 
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, whose figures the sign-off run's record check
