@@ -38,13 +38,26 @@ endmodule
 """
 
 
-def cut_window(source, target, start_ns, stop_ns):
+def cut_window(source, target, start_ns, stop_ns, top=("barasat_sq_tb", "dut")):
     # the values at the window's start become its $dumpvars block
+    # Only the netlist's own signals are kept. With the bench's signals in (reals, 64-bit
+    # counters) the power session's dump reader stopped ("stoll") on the fifth pass's dump.
     scale = None
     header = []
     values = {}
+    scopes = []
+    kept = set()
     with open(source) as handle, open(target, "w") as out:
         for line in handle:
+            words = line.split()
+            if words[:1] == ["$scope"]:
+                scopes.append(words[2])
+            elif words[:1] == ["$upscope"]:
+                scopes.pop()
+            elif words[:1] == ["$var"]:
+                if tuple(scopes[:len(top)]) != top:
+                    continue
+                kept.add(words[3])
             header.append(line)
             if line.strip().startswith("$timescale"):
                 unit = line.split()[1] if len(line.split()) > 1 else next(handle).strip()
@@ -56,6 +69,8 @@ def cut_window(source, target, start_ns, stop_ns):
                 break
         if scale is None:
             raise ValueError("no timescale in the dump")
+        if not kept:
+            raise ValueError(f"no signal under {'.'.join(top)} in the dump")
         out.writelines(header)
         start, stop = round(start_ns / scale), round(stop_ns / scale)
         time = 0
@@ -77,6 +92,8 @@ def cut_window(source, target, start_ns, stop_ns):
                     out.write(line + "\n")
                 continue
             key = line.split()[1] if line[0] in "bBrR" else line[1:]
+            if key not in kept:
+                continue
             if opened and time > start:
                 out.write(line + "\n")
             else:
