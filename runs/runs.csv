@@ -35,3 +35,8 @@ fifth_pass,global route before setup repair,-164.3,-8786,,0,,,a5762d9,2026-12-21
 fifth_pass,global route at the end of the stage (setup and hold repaired),-103.0,-2017,-8.3,0,,,a5762d9,2026-12-21
 fifth_pass,detailed route (0 violations; 1 h 49 min at 12 threads),,,,,0,,a5762d9,2026-12-21
 fifth_pass,final database (sign-off slack --only; ECO stopped in its setup repair at -42.6 ps),-115.4,-11361,-27.3,,0,,a5762d9,2026-12-21
+eco_fifth_pass,routed ECO repair before its detailed route (extracted and placement-estimated parasitics),-36.5,-656,10.0,,,,7e1c552,2026-12-22
+eco_fifth_pass,routed ECO detailed route (stopped at 30% of its first pass: 1674374 violations; 45.0 GB),,,,,1674374,,7e1c552,2026-12-22
+bank_address_trial,after the tree and repair (placement parasitics; NUM_CORES=4),-10.3,-19,-42.2,,,,a5762d9 with the bank address change,2026-12-22
+bank_address_trial,global route before setup repair,-106.6,-7889,,0,,,a5762d9 with the bank address change,2026-12-22
+bank_address_trial,global route after setup repair (stage stopped in hold repair),-40.0,-1257,,0,,,a5762d9 with the bank address change,2026-12-22
