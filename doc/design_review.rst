@@ -238,3 +238,62 @@ its findings and what was done with them.
      - minor
      - the text says M4 and the option is dropped
      - flow log
+
+Bank address register
+---------------------
+
+The change to the bank's address register (it loads in every cycle except a merging write's read cycle, so the enable
+of its stage gate is a flip-flop; Barasat-SQ specification, Memories) was reviewed against the requirements, the
+plan and the changed specification by reading the RTL of the bank, the dispatcher and the home engine, with one
+Yosys run of the bank alone before and after. The rows are its findings and what was done with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - finding
+     - severity
+     - action
+     - covered by
+   * - A1
+     - the dispatch pick still reaches the address register, at its D input, and in the fifth pass's ECO that input
+       (``u_bank0.address[0]``) stayed at -42.6 ps while the gate enable was repaired; most of the gate's 246 ps
+       early clock is skew between the dispatcher's and bank 0's branches of the tree, which the D input shares
+     - serious
+     - judged on a trial from synthesis to global route with the change (runs/bank_address_trial.rst): setup at SS
+       -10.3 ps after the tree against -51.1 ps without it, and -40.0 ps after global-route repair against
+       -102.7 ps. The skew between the branches is still open (README, Status)
+     - setup at SS at the tree and at global route; sign-off slack on the next routed pass
+   * - A2
+     - no case found in which a macro sees a changed address while its ``ce_in`` is set; the change relies on no
+       issue arriving in a merging write's read cycle, which the home engine's booking gives
+     - note
+     - an induction proof of the bank against its frozen version (``make bank-equiv``), which assumes that no issue
+       arrives in that cycle
+     - ``make bank-equiv`` and its bad input in CI; the bank's assertion of one access source per cycle in every
+       bench run
+   * - A3
+     - the specification gated every register group by its own stage valid, which this register no longer is
+     - moderate
+     - the specification states the exception (Clocks, gating and resets; Memories)
+     - this document
+   * - A4
+     - the address register and its gate now run in almost every cycle of an open bank, and the macros' address
+       pins toggle between accesses; at idle the bank root gates are closed, so idle power is unchanged. The
+       quarter-load ratio was estimated to rise by about 0.65 points, and the fifth pass's final database, without
+       the change, already gives 39.28% with the macros' Liberty power and 38.80% with the stated figures against
+       40%
+     - serious
+     - the quarter-load power is to be measured on the next routed pass before the change is taken to sign-off
+     - ``make power`` on the next routed pass
+   * - A5
+     - a fault that loads the address during a merging write's read cycle must be caught by the bench
+     - moderate
+     - the fault is kept as a patch, and sign-off's fault check runs the bench on it
+     - [[fault]] ``tests/cases/bank_address_in_merge.patch`` (5 of 16 bench items failed on it when run here)
+   * - A6
+     - the address pins of the macros now change after every access, so hold at ``addr_in`` holds on every edge
+     - note
+     - none beyond the routed hold check
+     - sign-off hold at FF on the next routed pass

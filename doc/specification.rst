@@ -86,6 +86,14 @@ the same cycle as the data. A write with no byte enabled touches no macro.
 1.345 pJ on every clock edge whatever ``ce_in`` is, every macro has its own clock gate, enabled by the same registered
 access term that drives ``ce_in``.
 
+The six macros of a bank share one address register. It loads in every cycle except the read cycle of a merging write,
+whose write cycle uses the same address, and takes the address of the write, grant read or dispatch read issued in that
+cycle, or the dispatcher's address when nothing is issued. An address loaded without an issue is never used, because no
+``ce_in`` is set in the next cycle. The register's load enable, and with it the enable of its stage gate, is thus a
+flip-flop rather than the issue decision, which keeps the dispatcher's pick out of a gate enable. No access is issued to
+a bank in the read cycle of a merging write, because the reservation table books both of its cycles. A macro's address
+pin therefore carries meaning only in a cycle in which its ``ce_in`` is set.
+
 A grant on a partial slot reads the four data words and the enables, and returns zero in each byte whose enable is
 clear, so bytes of an earlier descriptor, or unknown bytes after power-up, are never returned.
 
@@ -272,7 +280,8 @@ Clock gating is done at three levels.
   tracker, a recall to the snoop queue). The first request after idle therefore waits up to two cycles at decode for its
   gates, so its grant is on the pins within 7 cycles. The inbound port registers and buffers, the credit counters, the
   reset synchronizers, the registers and the bridge are not root-gated.
-* Below the root gates every register group is gated by its own stage valid, inferred in synthesis.
+* Below the root gates every register group is gated by its own stage valid, inferred in synthesis. A bank's address
+  register is the exception (Memories).
 * Each macro has its own gate, opened only in the cycles of its accesses.
 
 With every message answered and no request waiting, the root gates of the home engine, the banks and the dispatcher

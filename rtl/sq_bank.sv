@@ -100,13 +100,17 @@ module sq_bank (
     end
   end
 
+  // The address loads in every cycle but a merging write's read cycle, whose write reuses it.
+  // Loading without an issue keeps the dispatch pick out of the enable of this register's gate.
   always_ff @(posedge clock) begin
-    if (write_issue)
-      address <= write_address;
-    else if (grant_issue)
-      address <= grant_address;
-    else if (dispatch_issue)
-      address <= dispatch_address;
+    if (!merge_read) begin
+      if (write_issue)
+        address <= write_address;
+      else if (grant_issue)
+        address <= grant_address;
+      else
+        address <= dispatch_address;
+    end
   end
 
   // macros

@@ -1,5 +1,5 @@
 .PHONY: scan-shift four-state activity vt-share utilization power clock-report ir-map project-checks project-checks-bad \
-  extra-runs extra-runs-bad
+  extra-runs extra-runs-bad bank-equiv bank-equiv-bad
 
 FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
@@ -36,6 +36,20 @@ extra-runs-bad:
 	  --work $(EXTRA_RUN_WORK)_bad > $(CI_LOG)/counters_bad.log 2>&1
 	grep -q "register 28 mismatch" $(CI_LOG)/counters_bad.log
 	@echo "counters run fails on its bad input, as it must"
+
+# induction proof of the bank against its frozen version, both copies reading the same macro data,
+# with a macro's address compared only while that macro is enabled
+BANK_EQUIV_WORK ?= build/bank_equiv
+
+bank-equiv:
+	python3 scripts/bank_equiv.py --work $(BANK_EQUIV_WORK)
+
+bank-equiv-bad:
+	@mkdir -p $(CI_LOG)
+	! python3 scripts/bank_equiv.py --patch tests/cases/bank_address_in_merge.patch \
+	  --work $(BANK_EQUIV_WORK)_bad > $(CI_LOG)/bank_equiv_bad.log 2>&1
+	grep -q "macro pins differ at u_data0" $(CI_LOG)/bank_equiv_bad.log
+	@echo "bank proof fails on its bad input, as it must"
 
 activity:
 	for test in workload quarter idle; do \

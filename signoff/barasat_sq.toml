@@ -117,6 +117,11 @@ fails = "bench"
 patch = "tests/cases/waiting_poll_owner.patch"
 fails = "bench"
 
+# a merging write's second bank cycle must write where its first read
+[[fault]]
+patch = "tests/cases/bank_address_in_merge.patch"
+fails = "bench"
+
 [power]
 # the sustained full-load window that the workload run measures
 workload = "test=workload"
