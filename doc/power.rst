@@ -6,9 +6,11 @@ its grid on M9. At full load most of the power goes to the clock tree, the flip-
 stage and macro clock gates (Barasat-SQ specification, Clocks, gating and resets) let the standard-cell power fall with
 the traffic, and each macro draws clock power only in the cycles of its own accesses.
 
-The figures below come from the final routed database of the second pass (run ``second_pass``, record Second full
-pass), built at 906500d. The ``make power`` figures were taken on it with ``scripts/power.tcl`` as of 0f50d0f. The third
-pass has been routed, but its power has not been measured.
+The figures below come from the final routed database of the fifth pass, which is release 1.0 (record Release 1.0,
+commit 20adfed). The sign-off figures are those of the release run. The ``make power`` figures were taken on the same
+database with the release run's three dumps, cut again by ``scripts/activity.py`` as of 6c4b5a4, because the power
+check of the release run stopped reading the full-load dump (record Release 1.0). The second pass's figures are
+given for comparison.
 
 Workloads
 ---------
@@ -36,7 +38,7 @@ cell delays, so glitch power is not counted.
 corner (TT, 0.7 V, 25 C). A session reads the TT Liberty of the kit and of the macros, the final database, the
 parasitics extracted from the final layout (``6_final.spef``), the functional constraints with propagated clocks, and
 the cut dump. It fails when the dump annotates less than 95% of the pins. In run ``second_pass`` all three dumps
-annotated 100%. Every ``make power`` figure below is a ``FIGURE`` line of its log, named after the workload and the
+annotated 100%, and so did those of the fifth pass. Every ``make power`` figure below is a ``FIGURE`` line of its log, named after the workload and the
 part (``power_full_clock_mw``, ``power_quarter_liberty_pct``), except the logic rows, which are the standard cells less
 the clock tree and the registers.
 
@@ -55,14 +57,14 @@ so below. As the specification describes (Barasat-SQ specification, Power), each
   of core clock cycles in which the macro's gate was open.
 
 ``scripts/power.tcl`` reads the stated figures from the block's limits file and takes the open share as the toggle rate
-of the macro's clock pin over that of the ``core_clk`` root. In run ``second_pass`` the shares were:
+of the macro's clock pin over that of the ``core_clk`` root. On the fifth pass's database the shares were:
 
 =============================== ====== ========== ========== ======
 macro                           count  full load  quarter    idle
 =============================== ====== ========== ========== ======
-fakeram_256x128 (line data)     8      99.98%     25.00%     0%
+fakeram_256x128 (line data)     8      99.94%     24.98%     0%
 fakeram_256x64 (byte enables)   2      0%         0%         0%
-fakeram7_256x32 (record)        2      99.98%     25.00%     0%
+fakeram7_256x32 (record)        2      99.94%     24.98%     0%
 =============================== ====== ========== ========== ======
 
 The byte-enable macros are not clocked in any of the three workloads, because they carry full lines only.
@@ -73,66 +75,70 @@ the power at which the static drop is analysed.
 Full load
 ---------
 
-Run ``second_pass``, TT. The first column is ``make power``. The second is the power check of the whole sign-off run at
-e7b1229 on the same database, which extracts its own parasitics and simulates the same window itself. The run at
-3ded17e gave the same total, as recorded in ``runs/signoff.csv``.
+Release 1.0, TT. The first column is ``make power``. The second is the power check of the release run on the same
+database, which extracts its own parasitics and simulates the same window itself. The last column is ``make power``
+on the second pass.
 
-=============================================== ============ ==================
-part                                            make power   sign-off power
-                                                (mW)         check (mW)
-=============================================== ============ ==================
-clock tree                                      14.428       14.428
-registers (sequential)                          15.289       15.264
-logic (combinational)                           18.578       18.132
-standard cells                                  48.295       47.824
-macros, Liberty (estimate)                      24.528
-macros, stated and scaled (estimate)            18.397
-macros, Liberty and stated unscaled (estimate)               46.190
-total with Liberty macros (estimate)            72.823
-total with stated macros (estimate)             66.693
-total for the drop analysis (estimate)                       94.014
-=============================================== ============ ==================
+=============================================== ============ ================== ============
+part                                            make power   sign-off power     second pass
+                                                (mW)         check (mW)         (mW)
+=============================================== ============ ================== ============
+clock tree                                      20.888       20.842             14.428
+registers (sequential)                          15.117       15.781             15.289
+logic (combinational)                           16.618       17.280             18.578
+standard cells                                  52.623       53.903             48.295
+macros, Liberty (estimate)                      24.517                          24.528
+macros, stated and scaled (estimate)            18.388                          18.397
+macros, Liberty and stated unscaled (estimate)               46.278
+total with Liberty macros (estimate)            77.140                          72.823
+total with stated macros (estimate)             71.011                          66.693
+total for the drop analysis (estimate)                       100.181            94.014
+=============================================== ============ ================== ============
+
+The clock tree's power rose by 6.5 mW over the second pass, while the registers and the logic changed little. The
+tree has since been rebuilt with stage gates cloned by load (Barasat-SQ design review, Clock gating in the flow); which
+of its changes cost the power has not been analysed.
 
 Quarter load
 ------------
 
-Run ``second_pass``, TT, ``make power``. The limit is 40% of full load, and it must hold with either macro figure. Each
-ratio is taken against the full-load total of the same kind.
+Release 1.0, TT, ``make power``. The limit is 40% of full load, and it must hold with either macro figure. Each ratio
+is taken against the full-load total of the same kind.
 
 =============================================== ============ =====================================
 part                                            power (mW)   against full load
 =============================================== ============ =====================================
-clock tree                                      7.136
-registers (sequential)                          5.905
-logic (combinational)                           6.157
-standard cells                                  19.198
-macros, Liberty (estimate)                      7.349
-macros, stated and scaled (estimate)            4.601
-total with Liberty macros (estimate)            26.547       36.45% of 72.823 (limit 40%)
-total with stated macros (estimate)             23.799       35.68% of 66.693 (limit 40%)
+clock tree                                      11.610
+registers (sequential)                          5.584
+logic (combinational)                           5.760
+standard cells                                  22.954
+macros, Liberty (estimate)                      7.343
+macros, stated and scaled (estimate)            4.596
+total with Liberty macros (estimate)            30.297       39.28% of 77.140 (limit 40%)
+total with stated macros (estimate)             27.550       38.80% of 71.011 (limit 40%)
 =============================================== ============ =====================================
 
 Idle
 ----
 
-Run ``second_pass``, TT, ``make power``. The idle limit counts standard cells alone, and the script divides by the
+Release 1.0, TT, ``make power``. The idle limit counts standard cells alone, and the script divides by the
 full-load standard-cell power, which is the stricter reading because the macros would only enlarge the divisor.
 
 =============================================== ============ =====================================
 part                                            power (mW)   against full load
 =============================================== ============ =====================================
-clock tree                                      1.016
-registers (sequential)                          0.380
-logic (combinational)                           0.090
-standard cells                                  1.486        3.08% of 48.295 (limit 12%)
+clock tree                                      2.751
+registers (sequential)                          0.319
+logic (combinational)                           0.083
+standard cells                                  3.153        5.99% of 52.623 (limit 12%)
 macros, Liberty (estimate)                      1.547
 macros, stated and scaled (estimate)            0.000
-total with Liberty macros (estimate)            3.033
-total with stated macros (estimate)             1.486
+total with Liberty macros (estimate)            4.700
+total with stated macros (estimate)             3.153
 =============================================== ============ =====================================
 
-In run ``second_pass`` two thirds of the idle standard-cell power is the clock tree, which keeps running up to the root
-gates and into the units that are not root-gated.
+The clock tree is 87% of the idle standard-cell power (second pass: two thirds of 1.486 mW). It keeps running up to
+the root gates and into the units that are not root-gated.
 
 Static IR drop
 --------------
@@ -147,32 +153,30 @@ the feed points listed in the sign-off configuration (Bumps, below). The voltage
 out, and ``make ir-map`` draws the two maps from it, each square of 2 um showing the worst drop within it. The result is
 an estimate, since the macro currents rest on their abstract models.
 
-Run ``second_pass``, whole sign-off run at 3ded17e, TT, at 94.014 mW (the repeat at e7b1229 gave the same). The column
-at 1.25 times is the measured drop scaled linearly, not a separate analysis.
+Release 1.0, TT, at 100.181 mW. The column at 1.25 times is the measured drop scaled linearly, not a separate analysis.
 
 ===== ============ =========== ========== ================== ================ ================
 rail  worst drop   worst drop  limit      at 1.25 times,     limit at 1.25    mean drop over
       (mV)         (%)                    scaled (%)         times            the map (mV)
 ===== ============ =========== ========== ================== ================ ================
-VDD   12.25        1.75        2.4%       2.19               3%               6.16
-VSS   13.50        1.93        2.4%       2.41               3%               5.69
+VDD   12.8         1.83        2.4%       2.29               3%               6.46
+VSS   19.4         2.77        2.4%       3.47               3%               5.90
 ===== ============ =========== ========== ================== ================ ================
 
 .. figure:: ../runs/ir_VDD.png
-   :alt: Static drop on VDD over the die, worst 12.25 mV at 103.1, 193.6 um
+   :alt: Static drop on VDD over the die, worst 12.8 mV
 
-   Static drop on VDD, run ``second_pass`` (sign-off at 3ded17e). Grey areas, mostly the macros, hold no node of the
-   rail.
+   Static drop on VDD, release 1.0 (sign-off at 20adfed). Grey areas, mostly the macros, hold no node of the rail.
 
 .. figure:: ../runs/ir_VSS.png
-   :alt: Static drop on VSS over the die, worst 13.50 mV at 124.8, 86.4 um
+   :alt: Static drop on VSS over the die, worst 19.4 mV at 113.8, 86.4 um
 
-   Static drop on VSS, run ``second_pass`` (sign-off at 3ded17e). Grey areas, mostly the macros, hold no node of the
-   rail.
+   Static drop on VSS, release 1.0 (sign-off at 20adfed). Grey areas, mostly the macros, hold no node of the rail.
 
-On both rails the drop is lowest under the bumps. In run ``second_pass`` the worst VDD point (103.1, 193.6 um) lies in
-the channel between the D0 and D1 macros of bank 0, and the worst VSS point (124.8, 86.4 um) along the top edge of the
-D1 and D2 macros of bank 1, both at clock buffers.
+On both rails the drop is lowest under the bumps. VSS fails the limit: its worst point (113.8, 86.4 um) is the
+dispatcher's root clock gate ``u_gate_dispatch.u_icg``, on the row along which the second pass had its worst VSS point
+(124.8, 86.4 um, 13.50 mV at 94.0 mW). VDD gave 1.75% (12.25 mV) in the second pass. The drop has risen with the
+clock tree's power, and the grid and the feed points are unchanged since.
 
 Bumps
 -----
