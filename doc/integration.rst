@@ -5,10 +5,10 @@ Barasat-SQ sits between the CXL link layer of one host port, which abuts its wes
 which abuts its east edge. The register port, the clocks, the resets and the scan ports are on the south edge, and the
 north edge has no pins. The DPU carries four copies, one for each host port.
 
-The block is not signed off. Its last whole sign-off run is that of the second full pass (run ``second_pass``). The
-third pass (run ``third_pass``) has been routed, and only sign-off's timing checks and the view check have been run
-on its final database, before the routed ECO. Every figure that a later run will renew names
-its run, and that run replaces its rows in the tables below.
+The block is not signed off. Release 1.0 (commit 20adfed) hands over the final database of the fifth pass (run
+``fifth_pass``), and its sign-off run from a clean checkout ended ``SIGNOFF FAIL`` on the static drop of VSS, with
+setup, hold, slew and one clock pin's slew open (record Release 1.0, and Open items below). Every figure names its
+run, and a later run replaces its rows in the tables below.
 
 Pins
 ----
@@ -111,6 +111,10 @@ to the mean register arrival below, or takes the difference out of the port budg
 run         parasitics   clock    corner mean (ps) registers, earliest  port registers, farthest
                                                    to latest (ps)       from the mean (ps)
 =========== ============ ======== ====== ========= ==================== ==========================
+release 1.0 extracted    core_clk SS     543.4     440.9 to 656.7       48.6
+release 1.0 extracted    core_clk FF     336.8     274.0 to 432.8       39.9
+release 1.0 extracted    mgmt_clk SS     125.4     118.3 to 137.3       12.0 (all 134 registers)
+release 1.0 extracted    mgmt_clk FF     73.2      69.4 to 79.5         6.3 (all 134 registers)
 second_pass extracted    core_clk SS     641.1     530.9 to 761.6       61.3
 second_pass extracted    core_clk FF     379.7     311.0 to 485.2       41.8
 second_pass extracted    mgmt_clk SS     136.0     134.9 to 137.3       1.3 (all 134 registers)
@@ -123,18 +127,23 @@ third_pass  global route core_clk SS     581.7     496.2 to 663.3       48.7
 third_pass  global route core_clk FF     349.9     298.2 to 406.6       not recorded
 =========== ============ ======== ====== ========= ==================== ==========================
 
-The second pass's rows come from ``scripts/clock_report.tcl`` on its final database, one corner a session. The third
+The rows of release 1.0 and of the second pass come from ``scripts/clock_report.tcl`` (``make clock-report``) on the
+final database, one corner a session. The third
 pass's extracted rows are sign-off's clocks check on its final database before the ECO (runs/third_pass_route.rst),
 and its global-route rows come from that stage, with both corners in one session. Both time the clocks with ``func.sdc``,
 which the flow's constraints include, and so count the BUFx4 that it puts on the clock ports.
 
 The timing models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Because they are
 written without the drivers and derates of ``func.sdc`` (see Hand-off views), their figures differ from the arrivals
-above. The views of run ``second_pass`` hold, for the rising edge:
+above. The views hold, for the rising edge:
 
 =========== ======== ====== ============ ============
 run         clock    corner minimum (ps) maximum (ps)
 =========== ======== ====== ============ ============
+release 1.0 core_clk SS     403.0        637.5
+release 1.0 core_clk FF     259.1        429.9
+release 1.0 mgmt_clk SS     100.8        124.7
+release 1.0 mgmt_clk FF     61.7         74.3
 second_pass core_clk SS     483.3        738.0
 second_pass core_clk FF     292.9        480.3
 second_pass mgmt_clk SS     119.8        128.8
@@ -261,9 +270,10 @@ for a row and on M9 for a column, with VDD 2.2 um below or west of the bump's ce
 it. Sign-off feeds each bump as three points on the M9 strap of its net under the 16 um pad, at the bump's y and 6 um
 either side (``power.sources`` in the sign-off configuration).
 
-Fed so, the static drop at the full-load power of run ``second_pass`` was 1.75% (12.3 mV) on VDD and 1.93% (13.5 mV)
-on VSS, against 2.4%. The drop above the bumps adds to these, so against the same limit the top has 0.65 points on
-VDD and 0.47 on VSS left at that power. A top that feeds the block elsewhere than at these bumps changes the figures.
+Fed so, the static drop at the full-load power of release 1.0 (100.2 mW) was 1.83% (12.8 mV) on VDD and 2.77%
+(19.4 mV) on VSS, against 2.4%, so VSS leaves the top no margin and is open. In the second pass, at 94.0 mW, it was
+1.75% and 1.93%. The drop above the bumps adds to these. A top that feeds the block elsewhere than at these bumps
+changes the figures.
 
 Hand-off views
 --------------
@@ -354,8 +364,10 @@ A model's clock-to-output table adds the load as if it sat on the port's driver.
 pin, the block's own wire lies between the load and the driver, and the model is optimistic by about the wire's
 resistance times the load: 7.5 ps at SS for ``s2m_drs_data[391]``, whose buffer stood 152 um from its pin on the
 fourth pass's tree database. The flow therefore moves every output port buffer to its pin after detailed placement
-(``flow/tcl/port_buffers.tcl``), which brought every output within 0.25 ps on that database. The models' output slew
-has the same fault and is not compared.
+(``flow/tcl/port_buffers.tcl``), which brought every output within 0.25 ps on that database. On the views of release
+1.0 the check passes at both corners over 1,949 ports (worst setup difference 0.82 ps at SS and 0.77 ps at FF, within
+1% of the clock-to-output), and the output hold spread is 33.1 ps at SS and 16.7 ps at FF. The models' output slew has
+the same fault and is not compared.
 
 Writing the views
 ~~~~~~~~~~~~~~~~~
@@ -372,38 +384,28 @@ Open items
 =================================== =================================================== ====================
 item                                figure                                              run
 =================================== =================================================== ====================
-whole sign-off run                  ``SIGNOFF OPEN``, 25 passed, open: rtl, slack,      second_pass
-                                    clocks, electrical. The rtl check has passed since,
-                                    run alone against the RTL at f4d37c1
-setup, func, SS                     -269.6 ps, 1,365 endpoints, TNS -82.0 ns            second_pass
-setup, func, SS, global route       -61.0 ps, TNS -1.53 ns                              third_pass
-setup, func, SS, routed             -122.3 ps, 714 endpoints, TNS -9.92 ns, before the  third_pass
-                                    ECO
-hold, routed                        -3.9 ps at SS, -5.6 ps at FF, at most 5 endpoints   third_pass
-slew, routed                        51 pins over 320 ps at SS (worst 375.3 ps), 33 at   third_pass
-                                    TT and FF
-timing models against the block     up to 12.4 ps (SS) and 14.4 ps (FF) optimistic at   third_pass
-                                    ``s2m_drs_data`` outputs (``make view-check``),
-                                    whose port buffers stood up to 152 um from the
-                                    pins; the flow now places them at the pins
-hold, func                          -8.1 ps at SS, -28.1 ps at TT, -40.8 ps at FF       second_pass
-                                    (513 endpoints, TNS -4.09 ns)
-hold, func, global route            +17.7 ps at SS, +7.8 ps at FF                       third_pass
-hold, shift, SS                     -41.0 ps from ``core_rst_n`` to its synchronizer    second_pass
-slew at SS                          4 pins over 320 ps, worst 346.7 ps                  second_pass
-port registers at SS                16 of 1,864 beyond 58.8 ps of the mean, worst       second_pass
-                                    61.3 ps
-clock-pin slew at TT                30 pins of the link's write buffer up to 184 ps,    second_pass
-                                    against 60 ps
-clock insertion at SS               641.1 ps routed, about 350 ps aimed                 second_pass
-clock insertion at SS, global route 581.7 ps                                            third_pass
-clock insertion at SS, routed       544.4 ps, before the ECO                            third_pass
-clock-pin slew at TT, routed        1 pin at 67.3 ps (``u_home.write2_line[110]``);     third_pass
-                                    port registers within 57.4 ps of the mean at SS
-routed ECO (``make eco``)           repair run on a copy of the second pass's database,  second_pass
-                                    detailed route not run; not run on the third pass
-mutants                             27 of 30, one proved equivalent, two surviving      ``make ci-function``
-                                    that no port shows                                  at f4d37c1
-cell count                          110,857 routed with 12,660 hold buffers, about      second_pass
-                                    50,000 planned
+whole sign-off run                  ``SIGNOFF FAIL``, 26 passed, failed: ir, open:      release 1.0
+                                    slack, clocks, electrical
+setup, func, SS                     -115.4 ps, 443 endpoints, TNS -11.36 ns, into the   release 1.0
+                                    enable of bank 0's address gate and the home
+                                    engine's booking registers; TT and FF met
+hold, func and shift                -27.3 ps at SS, -9.3 ps at TT, -10.4 ps at FF, at   release 1.0
+                                    most 36 endpoints, scan links into the banks
+slew                                21 pins over 320 ps at SS (worst 386.9 ps), 6 at    release 1.0
+                                    FF (320.6 ps)
+clock-pin slew at TT                70.2 ps on 1 of 20,654 pins                         release 1.0
+                                    (``u_dispatch.transport_valid``), against 60 ps
+static drop, VSS                    2.77% (19.4 mV) against 2.4%, at 100.2 mW           release 1.0
+quarter-load power                  39.28% of full load with Liberty macros, 38.80%     release 1.0
+                                    with the stated figures, against 40%
+clock insertion at SS               543.4 ps, about 350 ps aimed                        release 1.0
+routed ECO (``make eco``)           repair to -36.5 ps setup and +10.0 ps hold before   fifth_pass
+                                    routing; its detailed route reroutes every net and
+                                    was stopped, so no ECO database exists
+RTL after the release               the bank's address register (f5c921d) has no        bank_address_trial
+                                    layout yet; setup -40.0 ps at SS after the
+                                    global-route repair of a trial
+mutants                             27 of 30, one proved equivalent, two surviving      release 1.0
+                                    that no port shows
+cell count                          98,750 routed, about 50,000 planned                 release 1.0
 =================================== =================================================== ====================
