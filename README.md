@@ -7,9 +7,10 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Final layout of the third pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Final layout of release 1.0: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units` on the third pass's final database; the fifth pass keeps its floorplan.
+The picture is `make picture-units` on the final database of release 1.0. Grey cells (no unit in the name) are
+mostly the clock tree, the hold buffers and the port buffers.
 
 ## Status
 
