@@ -9,8 +9,8 @@ completed descriptors to the transport engine in ring order per queue, one per c
 
 ![Final layout of release 1.0: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units` on the final database of release 1.0. Grey cells (no unit in the name) are
-mostly the clock tree, the hold buffers and the port buffers.
+The picture is `make picture-units` on the final database of release 1.0. Grey cells have no unit in their names:
+the logic cells that synthesis numbers, the clock tree and the buffers that the flow adds.
 
 ## Status
 
