@@ -175,8 +175,9 @@ VSS   19.4         2.77        2.4%       3.47               3%               5.
 
 On both rails the drop is lowest under the bumps. VSS fails the limit: its worst point (113.8, 86.4 um) is the
 dispatcher's root clock gate ``u_gate_dispatch.u_icg``, on the row along which the second pass had its worst VSS point
-(124.8, 86.4 um, 13.50 mV at 94.0 mW). VDD gave 1.75% (12.25 mV) in the second pass. The drop has risen with the
-clock tree's power, and the grid and the feed points are unchanged since.
+(124.8, 86.4 um, 13.50 mV at 94.0 mW). VDD gave 1.75% (12.25 mV) in the second pass. The map shows the drop as a line
+along that row, the top edge of bank 1's macros, over the width of the macro row. The drop has risen with the clock
+tree's power, and the grid and the feed points are unchanged since.
 
 Bumps
 -----

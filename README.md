@@ -91,7 +91,8 @@ Each sign-off item has its row in `signoff/pending`.
   route reroutes every net beside its old wires (1.67 million violations at 30% of its first pass, 45 GB) and was
   stopped (runs/eco_fifth_pass.rst). `make signoff` therefore measures the flow's own final database.
 * Static drop on VSS is 2.77% against 2.4%, at 100.2 mW. The second pass gave 1.93% at 94.0 mW; the fifth pass's
-  clock tree draws 20.9 mW against 14.4 mW.
+  clock tree draws 20.9 mW against 14.4 mW. In both passes the worst point lies on the cell row along the top edge of
+  bank 1's macros (y = 86.4 um), where the map shows a line of higher drop (doc/power.rst).
 * Quarter load stands at 39.28% of full load against 40%, and the RTL change above is estimated to add about 0.65
   points.
 * One clock pin has 70.2 ps of slew at TT against 60 ps.
