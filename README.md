@@ -54,7 +54,7 @@ has no layout yet.
 | placed cells | about 50,000 planned | 84,213 after synthesis at `TRACKER_ENTRIES` 48; 98,750 routed with the tree and the hold buffers | sign-off size; `make utilization` | 20adfed |
 | scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift` | 20adfed |
 | hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 0.82 ps at SS, 0.77 ps at FF) | `make view-check` | 20adfed |
-| protocol and pipeline models | no error | pass (21.8 M and 6.1 M states) | `make model` (doc/models.rst) | 2d0698a |
+| protocol and pipeline models | no error | pass (21.8 M and 6.1 M states) | `make model` (Barasat-SQ protocol models) | 2d0698a |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
 only, so timing through them is an estimate derated by 10%, and every power and IR figure that includes them is an
@@ -73,7 +73,7 @@ test, written in its commit. There are three: f4d37c1 (fixed fields at the ports
 rule) and f5c921d, made after the release: the bank's address register loads in every cycle but a merging write's
 read cycle, so its stage gate's enable is a flip-flop and the dispatcher's pick moves to the register's D input. It
 has an induction proof against the frozen bank (`make bank-equiv`), a bench fault, and a review
-(doc/design_review.rst, Bank address register). A trial of it from synthesis to global route
+(Design review, Bank address register). A trial of it from synthesis to global route
 (runs/bank_address_trial.rst) gave setup -40.0 ps at SS after the global-route repair against -102.7 ps in the
 fifth pass.
 
@@ -92,7 +92,7 @@ Each sign-off item has its row in `signoff/pending`.
   stopped (runs/eco_fifth_pass.rst). `make signoff` therefore measures the flow's own final database.
 * Static drop on VSS is 2.77% against 2.4%, at 100.2 mW. The second pass gave 1.93% at 94.0 mW; the fifth pass's
   clock tree draws 20.9 mW against 14.4 mW. In both passes the worst point lies on the cell row along the top edge of
-  bank 1's macros (y = 86.4 um), where the map shows a line of higher drop (doc/power.rst).
+  bank 1's macros (y = 86.4 um), where the map shows a line of higher drop (Barasat-SQ power and IR drop, Static IR drop).
 * Quarter load stands at 39.28% of full load against 40%, and the RTL change above is estimated to add about 0.65
   points.
 * One clock pin has 70.2 ps of slew at TT against 60 ps.
