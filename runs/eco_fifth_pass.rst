@@ -57,3 +57,10 @@ database, and each net meets its own earlier wires. The earlier form of the ECO,
 (GRT-0703). Neither form leaves the router only the changed nets, so the ECO stays open (README, Status).
 
 Not run: the ECO's detailed route to the end, its extraction and figures after routing, its GDS.
+
+A trial of the router alone on the repair's database (``7_eco_grt.odb``), outside the flow and at 8 threads, first
+cleared the guides of the 96,874 nets that kept their wires, leaving 3,055 nets to route. Its pin access took
+10 min 52 s. Its first pass reached 10% after 6 min 36 s (22.3 GB) and 20% after 12 min 9 s (37.3 GB), with no
+violation, and was stopped there, with 0.1 GB of the machine left free and the clean-clone CI running beside it. The
+stopped second run had also shown no violation at 20%, so the trial does not show whether clearing the guides keeps
+the router off the unchanged nets; only the router's memory at 20% was about the same in both.
