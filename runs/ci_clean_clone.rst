@@ -47,3 +47,8 @@ bad cases.
 At 6b54483, with the flow's new config sections and the clock-rule step, a clean clone beside the locked limits, with
 an empty ``HOME``, printed ``ci: 11 passed, 0 failed, 0 listed misses`` in 38 minutes, while the fifth pass's ECO and
 a sign-off timing run shared the machine.
+
+At f5c921d, with the bank's address change and its induction proof in the function lane, a clean clone beside the
+locked limits, with an empty ``HOME``, printed ``ci: 13 passed, 0 failed, 0 listed misses`` in 41 minutes (the two
+new statuses are ``bank-equiv`` and ``bank-equiv-bad``), while a start of the next pass from synthesis and, for part
+of the time, a trial of the ECO's router shared the machine.

@@ -117,8 +117,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 Each check of the project's own is also run once on a bad input from `tests/cases/`, where it must fail. Each check
 writes its status to `build/ci/status/`, and `.ci/run` prints the passed, failed and listed counts from those files.
-In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57 minutes at 4bcb0f0 and 38 minutes
-at 6b54483 beside layout runs (runs/ci_clean_clone.rst).
+In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57 minutes at 4bcb0f0, 38 minutes
+at 6b54483 and 41 minutes at f5c921d beside layout runs (runs/ci_clean_clone.rst).
 
 `make signoff` runs the flow from committed files to GDS (`make cts`, `make grt`, `make route` and `make final`;
 `make eco` runs the routed ECO), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
