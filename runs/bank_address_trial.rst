@@ -44,3 +44,9 @@ dispatcher's and the banks' branches of the tree is unchanged and still sets the
 
 Not run: the trial's global-route hold repair (stopped), detailed routing, sign-off, power. The estimate that the
 quarter-load ratio rises by less than one point (Design review, Bank address register) is not measured.
+
+The committed change (f5c921d, which differs from the trial's RTL only in a comment) then ran from synthesis through
+the clock tree at ``NUM_CORES=8`` as the start of the sixth pass (run ``sixth_pass``): synthesis 7 min 20 s, global
+placement 17 min 5 s, the tree 19 min 15 s. Its figures after the tree are the trial's to the last digit (setup
+-10.3 ps at SS, hold -42.2 ps at SS and -35.9 ps at FF, register mean 570.6 ps at SS), so the thread count did not
+move them. Its global route has not run.

@@ -22,8 +22,9 @@ commit took 59 min 42 s and ended (runs/release_1.0.rst):
     not applicable: frozen, antenna, levels, record
 
 Every figure in the table below comes from that run unless the row names another. After the release, main carries
-one RTL change (f5c921d, the bank's address register, below); no stage has been run on main since, so main's RTL
-has no layout yet.
+one RTL change (f5c921d, the bank's address register, below). The sixth pass has taken it from synthesis through the
+clock tree (setup -10.3 ps at SS on placement parasitics, against -51.1 ps in the fifth pass; runs/bank_address_trial.rst);
+it has not been routed.
 
 ## Targets and results
 
