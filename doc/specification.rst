@@ -232,8 +232,11 @@ grant read of the same cycle. A booking is never withdrawn, so a discarded grant
 
 With full lines alternating banks, each bank is written every other cycle and is free for a read in the others. Merging
 partial writes take two cycles each, so alternating merges would book both banks in every cycle. To keep dispatch going
-while partial writes stream, a two-cycle write may not book a cycle whose number, counted by a free-running two-bit
-counter, is 3; such a cycle is left for reads.
+while partial writes stream, a two-cycle write may not book a cycle whose number, counted by a two-bit counter, is 3;
+such a cycle is left for reads. The counter and the booking flags are behind the home engine's root gate (Clocks,
+gating and resets), so they advance only in cycles in which that gate is open and hold while it is closed. The gate
+closes only after 8 cycles without activity, by which time every booking has expired, so a held count only moves which
+later cycles are left for reads.
 
 Completion tracker and dispatcher
 ---------------------------------

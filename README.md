@@ -21,10 +21,18 @@ commit took 59 min 42 s and ended (runs/release_1.0.rst):
     SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: ir; open: slack, clocks, electrical;
     not applicable: frozen, antenna, levels, record
 
-Every figure in the table below comes from that run unless the row names another. After the release, main carries
-one RTL change (f5c921d, the bank's address register, below). The sixth pass has taken it from synthesis through the
-clock tree (setup -10.3 ps at SS on placement parasitics, against -51.1 ps in the fifth pass; runs/bank_address_trial.rst);
-it has since been routed and signed off from a clean build (run `sixth_pass`, runs/sixth_pass.rst): `SIGNOFF FAIL`, with ir passing (VSS 1.95%), setup -71.6 ps at SS over 148 endpoints, hold -30.4 ps at SS, -21.7 ps at TT and -19.6 ps at FF, and slack, clocks and electrical open. Main's views and `signoff/pending` are now that pass's; the table below is still release 1.0's.
+After the release, main carries one RTL change (f5c921d, the bank's address register, below). The sixth pass
+(run `sixth_pass`: RTL f5c921d, grid halo fix 431d986) took it from a clean build folder to GDS in 1 h 24 min, and
+`make signoff SIGNOFF_FLAGS=--record` at 6c656d5 on its final database took 23 min and ended (runs/sixth_pass.rst):
+
+    SIGNOFF FAIL barasat_sq (not signed off): 25 passed; failed: ir, rebuilt; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, levels, record
+
+ir failed only on its pending row, and rebuilt on release 1.0's views; with the row removed and the new views
+committed, `signoff run --only lock,rebuilt,ir,slack,clocks,electrical` gave lock, rebuilt and ir PASS and slack and
+electrical OPEN (its clocks check was stopped unfinished). Main's views and `signoff/pending` are the sixth pass's.
+Each row of the table below names its run: rows with run `sixth_pass` come from that sign-off run and its project
+checks, the others from release 1.0's.
 
 ## Targets and results
 
@@ -35,24 +43,24 @@ it has since been routed and signed off from a clean build (run `sixth_pass`, ru
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench | 20adfed |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
 | control outputs known after reset | no X | pass | four-state run, project checks | 20adfed |
-| setup, func, SS, 850 MHz with 5% OCV | no violation | -115.4 ps, 443 endpoints, TNS -11.36 ns (`head[115]` to bank 0's address gate enable); TT and FF met | sign-off slack | 20adfed |
-| hold, func and shift | no violation | SS -27.3 ps (16 endpoints), TT -9.3 ps (10), FF -10.4 ps (35), scan links into the banks | sign-off slack | 20adfed |
-| slew, capacitance, fanout | 320 ps slew | 21 pins over at SS (worst 386.9 ps), 6 at FF (320.6 ps), none at TT; capacitance and fanout met | sign-off electrical | 20adfed |
-| clock-pin slew at TT | 60 ps | 70.2 ps on 1 of 20,654 pins (`u_dispatch.transport_valid`) | sign-off clocks | 20adfed |
-| port registers from the register mean | 58.8 ps | 48.6 ps at SS, 39.7 ps at TT, 39.9 ps at FF | sign-off clocks | 20adfed |
-| clock insertion, register mean | about 350 ps aimed at SS | SS 543.4 ps (440.9 to 656.7 ps), FF 336.8 ps (274.0 to 432.8 ps) | `make clock-report` | 20adfed |
-| routing on M2 to M7 | no violation | 0 router violations, opens or shorts; 1,103,370 um | sign-off routing | 20adfed |
-| DRC and LVS | no error | both pass (DRC on 105 of 525 windows; LVS with the macros as black boxes) | sign-off drc, lvs | 20adfed |
+| setup, func, SS, 850 MHz with 5% OCV | no violation | -71.6 ps, 148 endpoints, TNS -4.18 ns (`reentry_slot[0]` to the link's write select); TT +184.5 ps, FF +259.4 ps | sign-off slack, run `sixth_pass` | 6c656d5 |
+| hold, func and shift | no violation | SS -30.4 ps (24 endpoints), TT -21.7 ps (27), FF -19.6 ps (209), scan links from the link's write buffer into tracker registers | sign-off slack, run `sixth_pass` | 6c656d5 |
+| slew, capacitance, fanout | 320 ps slew | 43 pins over at SS (worst 382.9 ps, `capture1[125]/SI`), 7 at FF (321.8 ps) | sign-off electrical, run `sixth_pass` | 6c656d5 |
+| clock-pin slew at TT | 60 ps | 81.8 ps on 8 of 20,654 pins (`u_bank0.record_write`) | sign-off clocks, run `sixth_pass` | 6c656d5 |
+| port registers from the register mean | 58.8 ps | SS 75.4 ps (235 of 1,864 over, `u_link_in.write_port[629]` early), TT 51.5 ps, FF 39.0 ps | sign-off clocks, run `sixth_pass` | 6c656d5 |
+| clock insertion, register mean | about 350 ps aimed at SS | SS 560.5 ps (468.3 to 636.8 ps), FF 340.6 ps (282.1 to 398.2 ps) | `make clock-report`, run `sixth_pass` | 6c656d5 |
+| routing on M2 to M7 | no violation | 0 router violations; 1,074,410 um | sign-off routing, run `sixth_pass` | 6c656d5 |
+| DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `sixth_pass` | 6c656d5 |
 | gate-level simulation and equivalence | pass | 24 of 24 runs; 1,246 outputs equal to the synthesised netlist and to the RTL | sign-off gatesim, equiv, rtl | 20adfed |
 | mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | sign-off mutants | 20adfed |
 | coverage | 90% of lines and of branches | pass, 3 of 3 items | sign-off coverage | 20adfed |
-| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 2.77% (19.4 mV), VDD 1.83% (12.8 mV), at 100.2 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir | 20adfed |
-| full-load power, TT | | 100.2 mW (sign-off, macros' stated figures unscaled); 77.1 mW with Liberty macros, 71.0 mW with stated and scaled | sign-off power; `make power` at 6c4b5a4 on the release run's dumps | 20adfed |
-| quarter-load power | at most 40% of full load | 39.28% with Liberty macros, 38.80% with the stated figures scaled by enabled cycles | `make power`, same | 20adfed |
-| idle standard-cell power | at most 12% of full load | 5.99% (3.15 mW) | `make power`, same | 20adfed |
-| SLVT share | at most 32% of cells | 5.81% of 98,750 cells | `make vt-share` | 20adfed |
+| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.95% (13.7 mV), VDD 1.76% (12.3 mV), at 99.56 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `sixth_pass` | 6c656d5 |
+| full-load power, TT | | 99.56 mW (sign-off, macros' stated figures unscaled); 78.60 mW with Liberty macros | sign-off power; `make power`, run `sixth_pass` | 6c656d5 |
+| quarter-load power | at most 40% of full load | 39.58% with Liberty macros, 39.13% with the stated figures scaled by enabled cycles | `make power`, run `sixth_pass` | 6c656d5 |
+| idle standard-cell power | at most 12% of full load | 5.34% | `make power`, run `sixth_pass` | 6c656d5 |
+| SLVT share | at most 32% of cells | 5.27% of 97,863 cells | `make vt-share`, run `sixth_pass` | 6c656d5 |
 | outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.85% at the floorplan, 57.82% routed | `make utilization` | 20adfed |
-| placed cells | about 50,000 planned | 84,213 after synthesis at `TRACKER_ENTRIES` 48; 98,750 routed with the tree and the hold buffers | sign-off size; `make utilization` | 20adfed |
+| placed cells | about 50,000 planned | 84,197 after synthesis at `TRACKER_ENTRIES` 48; 97,863 routed with the tree and the hold buffers | sign-off size; `make vt-share`, run `sixth_pass` | 6c656d5 |
 | scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift` | 20adfed |
 | hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 0.82 ps at SS, 0.77 ps at FF) | `make view-check` | 20adfed |
 | protocol and pipeline models | no error | pass (21.8 M and 6.1 M states) | `make model` (Barasat-SQ protocol models) | 2d0698a |
@@ -82,30 +90,22 @@ fifth pass.
 
 Each sign-off item has its row in `signoff/pending`.
 
-* Setup misses by 115.4 ps at SS on paths from the completion tracker's queue heads through the dispatcher's round
-  robin into the enable of bank 0's address gate, and into the home engine's booking registers. Bank 0's gate sees
-  the clock about 150 ps before the launching registers of the ungated branch on the tree database. The RTL change
-  above answers the first part and has not been routed.
-* Hold misses by up to 27.3 ps on at most 36 scan links into the banks, and 21 pins over the slew limit at SS.
-  Nothing repairs timing after detailed routing yet.
-* The routed ECO (`make eco`) repairs setup to -36.5 ps and hold to +10.0 ps before its route, but its detailed
-  route reroutes every net beside its old wires (1.67 million violations at 30% of its first pass, 45 GB) and was
-  stopped (runs/eco_fifth_pass.rst). `make signoff` therefore measures the flow's own final database.
-* Static drop on VSS is 2.77% against 2.4%, at 100.2 mW. The cause is the grid's macro halo, which left the VSS rail
-  of the first row above bank 1's macros (y = 86.4 um) without a via up over 43.2 um. The halo is now 0.5 um, and
-  the floorplan check holds every rail to a via every 10.8 um at most. On the release's database with only the grid
-  rebuilt, the ir check passed with VSS 1.81% and VDD 1.82% (runs/ir_grid_trial.rst); no routed pass has the fix yet
-  (Barasat-SQ power and IR drop, Static IR drop).
-* Quarter load stands at 39.28% of full load against 40% on the release. Measured at the clock tree with placement
-  parasitics, the RTL change above moves it from 39.58% to 39.56% (runs/bank_address_trial.rst); the routed
-  figure is still to be measured.
-* One clock pin has 70.2 ps of slew at TT against 60 ps.
-* The clock tree's insertion is 543.4 ps at SS against an aim of about 350 ps.
+* Setup misses by 71.6 ps at SS over 148 endpoints in the sixth pass (115.4 ps over 443 in release 1.0), now on
+  paths from the home engine's re-entry slots into the link's write select.
+* Hold misses by up to 30.4 ps at SS, 21.7 ps at TT and 19.6 ps at FF on scan links from the link's write buffer
+  into tracker registers, 43 pins are over the slew limit at SS, 235 port registers are more than 58.8 ps from the
+  register mean at SS, and 8 clock pins are over 60 ps of slew at TT. Nothing in the flow repairs timing after
+  detailed routing.
+* The routed ECO (`make eco`) repaired the fifth pass to -36.5 ps setup and +10.0 ps hold before its route, but no
+  ECO route has reached its end (runs/eco_fifth_pass.rst). `make signoff` therefore measures the flow's own final
+  database.
+* The clock tree's insertion is 560.5 ps at SS against an aim of about 350 ps.
 * The cell count is about twice the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
-* A pass from detailed placement to a routed database takes about 4 h 20 min, and sign-off one more hour, so a pass
-  from synthesis to sign-off does not fit in one working session of a machine.
+* A pass from synthesis to GDS took 1 h 24 min in the sixth pass (detailed route 47 min at 12 threads, 42.7 GB peak)
+  and sign-off 23 min, on a machine of 15 cores and 47 GB; the fifth pass had taken about 4 h 20 min from detailed
+  placement to a routed database on an earlier machine. The router's peak leaves about 4 GB of such a machine free.
 * Three mutants can survive. The bridge's busy flag stuck at 0 repeats each register access on three consecutive
   core cycles, which shifts when an access takes effect by two core cycles, a timing the interface leaves open. The
   home gate's enable stuck at 1 at the gate cell, with its register still falling, keeps the home engine clocked
