@@ -57,6 +57,64 @@ proc clock_slew_repair {bound} {
   puts "FIGURE eco clock_pins_over_bound $slow drivers [dict size $drivers] resized $resized"
 }
 
+# Sign-off bounds each port register's clock arrival at SS to 58.8 ps from the mean of all
+# registers. Routing moves the tree's leaves: in the sixth pass the port registers were
+# within 56.9 ps at the tree and 235 of them up to 75.4 ps early after routing. Each leaf net
+# gets one buffer ahead of its early port registers, and again while any stays early; a
+# late port register is only reported, since a buffer cannot make a clock earlier.
+proc port_registers {} {
+  set found {}
+  foreach port [get_ports {m2s_* s2m_* dispatch_*}] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins { dict set found [get_full_name [$pin instance]] 1 }
+  }
+  return $found
+}
+
+proc port_arrivals {corner ports} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set all {}
+  set arrivals {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} continue
+    set time [dict get $corners $corner]
+    lappend all $time
+    if {[dict exists $ports [get_full_name [$pin instance]]]} { lappend arrivals [get_full_name $pin] $time }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $arrivals]
+}
+
+proc port_skew_repair {corner bound cell} {
+  set ports [port_registers]
+  set inserted 0
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [port_arrivals $corner $ports] mean arrivals
+    set early [dict create]
+    set late 0
+    set worst 0
+    foreach {pin time} $arrivals {
+      set off [expr {($time - $mean) * 1e12}]
+      if {abs($off) > abs($worst)} { set worst $off }
+      if {$off > $bound} { incr late }
+      if {$off >= -$bound} continue
+      dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    puts [format "FIGURE eco port_skew round %d mean_ps %.1f worst_off_ps %.1f early %d late %d" \
+      $round [expr {$mean * 1e12}] $worst [llength [concat {*}[dict values $early]]] $late]
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+      set tag "eco_skew_${inserted}"
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $tag -net_name ${tag}_net
+      incr inserted
+    }
+  }
+  puts "FIGURE eco port_skew buffers $inserted"
+}
+
 # hold endpoints that repair_timing leaves (RSZ-0064) get delay cells at the pin
 proc mend_hold {margin cell} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
@@ -97,6 +155,9 @@ foreach net [$block getNets] {
 # clock pins first, so that the repairs see the final clock arrivals
 set clock_slew_bound 72
 clock_slew_repair $clock_slew_bound
+
+# the port registers' arrivals with a margin for the rerouted clock nets
+port_skew_repair slow 52 BUFx4_ASAP7_75t_L
 
 # shift mode: hold only
 # The shift repair comes first, on the extracted parasitics, because a change of mode
