@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON_EXE ?= python3
 NUM_CORES ?= 8
 TRACKER_ENTRIES ?= 48
