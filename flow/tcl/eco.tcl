@@ -157,7 +157,11 @@ set clock_slew_bound 72
 clock_slew_repair $clock_slew_bound
 
 # the port registers' arrivals with a margin for the rerouted clock nets
+# Sign-off judges them in the functional mode. In shift mode the timer gives a core_clk
+# arrival at only 9 of the 1,864 port registers, so the functional mode is loaded first.
+load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
 port_skew_repair slow 52 BUFx4_ASAP7_75t_L
+load_mode shift $::env(RESULTS_DIR)/7_eco_before.spef
 
 # shift mode: hold only
 # The shift repair comes first, on the extracted parasitics, because a change of mode
