@@ -236,7 +236,9 @@ while partial writes stream, a two-cycle write may not book a cycle whose number
 such a cycle is left for reads. The counter and the booking flags are behind the home engine's root gate (Clocks,
 gating and resets), so they advance only in cycles in which that gate is open and hold while it is closed. The gate
 closes only after 8 cycles without activity, by which time every booking has expired, so a held count only moves which
-later cycles are left for reads.
+later cycles are left for reads. After a core reset the count is therefore the same however long the block then stays
+idle, and the testbench's ``core_reset`` run checks that a first and a merging partial write to one slot are answered at
+the same latency after 40, 41, 42 and 43 quiet cycles.
 
 Completion tracker and dispatcher
 ---------------------------------
