@@ -106,13 +106,15 @@ Each sign-off item has its row in `signoff/pending`.
 * A pass from synthesis to GDS took 1 h 24 min in the sixth pass (detailed route 47 min at 12 threads, 42.7 GB peak)
   and sign-off 23 min, on a machine of 15 cores and 47 GB; the fifth pass had taken about 4 h 20 min from detailed
   placement to a routed database on an earlier machine. The router's peak leaves about 4 GB of such a machine free.
-* Three mutants can survive. The bridge's busy flag stuck at 0 repeats each register access on three consecutive
-  core cycles, which shifts when an access takes effect by two core cycles, a timing the interface leaves open. The
-  home gate's enable stuck at 1 at the gate cell, with its register still falling, keeps the home engine clocked
-  while idle; at the ports it only moves Cmp timing of merging writes and the wake order of waiting requests, which
-  the interface leaves free, so only idle power shows it. A third, in `sq_dispatch`, is equivalent, but only the
-  mutants check's own proof decides it, close to its time limit (proved in the clean-clone CI at 6c656d5, 28 of 30;
-  undecided in a later run, 27 of 30); the project has no proof of its own. No better test has been written.
+* Two mutants can survive. The bridge's busy flag stuck at 0 repeats each register access on three consecutive
+  core cycles, which at the ports only delays a read's sample and a counter's clear by two core cycles, a timing the
+  interface leaves open. The assertions in `sq_bridge` and `sq_regs` fail every bench run on it, but the mutants
+  check simulates a flat netlist without assertions or internal names, and sign-off's bench may not reach inside the
+  design, so no bench check can see the repeated access. A second, in `sq_dispatch`, is equivalent, but only the
+  mutants check's own proof decides it, close to its time limit (proved in the clean-clone CI at 6c656d5; set aside
+  by rule in a later run); the project has no proof of its own. The home gate's enable stuck at 1 at the gate cell
+  is now caught by the `core_reset` run, which holds a merging partial write after a core reset to one latency
+  whatever the idle time before it (mutants 29 of 30 and 20 of 20 with it).
 
 ## Running
 
