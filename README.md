@@ -52,7 +52,7 @@ checks, the others from release 1.0's.
 | routing on M2 to M7 | no violation | 0 router violations; 1,074,410 um | sign-off routing, run `sixth_pass` | 6c656d5 |
 | DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `sixth_pass` | 6c656d5 |
 | gate-level simulation and equivalence | pass | 24 of 24 runs; 1,246 outputs equal to the synthesised netlist and to the RTL | sign-off gatesim, equiv, rtl | 20adfed |
-| mutants | 85% of all, 70% of control | 27 of 30, 20 of 20 | sign-off mutants | 20adfed |
+| mutants | 85% of all, 70% of control | 28 of 30 (survivors 5, the bridge's busy flag, and 17, the dispatcher's head), 20 of 20 | sign-off mutants in the clean-clone CI | 6cbc12e |
 | coverage | 90% of lines and of branches | pass, 3 of 3 items | sign-off coverage | 20adfed |
 | static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.95% (13.7 mV), VDD 1.76% (12.3 mV), at 99.56 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `sixth_pass` | 6c656d5 |
 | full-load power, TT | | 99.56 mW (sign-off, macros' stated figures unscaled); 78.60 mW with Liberty macros | sign-off power; `make power`, run `sixth_pass` | 6c656d5 |
