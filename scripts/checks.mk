@@ -1,5 +1,5 @@
 .PHONY: scan-shift four-state activity vt-share utilization power clock-report ir-map project-checks project-checks-bad \
-  extra-runs extra-runs-bad bank-equiv bank-equiv-bad
+  extra-runs extra-runs-bad bank-equiv bank-equiv-bad dispatch-equiv dispatch-equiv-bad
 
 FINAL_DB ?= $(FINAL_RESULTS)/6_final.odb
 FINAL_SPEF ?= $(FINAL_RESULTS)/6_final.spef
@@ -50,6 +50,20 @@ bank-equiv-bad:
 	  --work $(BANK_EQUIV_WORK)_bad > $(CI_LOG)/bank_equiv_bad.log 2>&1
 	grep -q "macro pins differ at u_data0" $(CI_LOG)/bank_equiv_bad.log
 	@echo "bank proof fails on its bad input, as it must"
+
+# combinational proof of the dispatcher against a copy with the mutants check's survivor in it,
+# every port and register value free
+DISPATCH_EQUIV_WORK ?= build/dispatch_equiv
+
+dispatch-equiv:
+	python3 scripts/dispatch_equiv.py --work $(DISPATCH_EQUIV_WORK)
+
+dispatch-equiv-bad:
+	@mkdir -p $(CI_LOG)
+	! python3 scripts/dispatch_equiv.py --patch tests/cases/dispatch_picked_head_bit.patch \
+	  --work $(DISPATCH_EQUIV_WORK)_bad > $(CI_LOG)/dispatch_equiv_bad.log 2>&1
+	grep -q "outputs differ: .*pick_bank" $(CI_LOG)/dispatch_equiv_bad.log
+	@echo "dispatch proof fails on its bad input, as it must"
 
 activity:
 	for test in workload quarter idle; do \
