@@ -139,7 +139,8 @@ CI_STATUS := $(CI_LOG)/status
 
 # each check writes its exit status to $(CI_STATUS) for .ci/run to count. A failed check
 # lets the ones after it run and fails its lane at the end, and -k keeps the other lane going.
-CI_FUNCTION_CHECKS := signoff model four-state four-state-bad counters counters-bad bank-equiv bank-equiv-bad
+CI_FUNCTION_CHECKS := signoff model four-state four-state-bad counters counters-bad bank-equiv bank-equiv-bad \
+  dispatch-equiv dispatch-equiv-bad
 CI_LAYOUT_CHECKS := flow early floorplan floorplan-bad floorplan-rails-bad constraints-bad
 ci_verdict = for check in $(1); do test "$$(cat $(CI_STATUS)/$$check)" = 0 || exit 1; done
 
@@ -163,6 +164,8 @@ ci-function:
 	$(MAKE) -j1 extra-runs-bad; echo $$? >$(CI_STATUS)/counters-bad
 	$(MAKE) -j1 bank-equiv; echo $$? >$(CI_STATUS)/bank-equiv
 	$(MAKE) -j1 bank-equiv-bad; echo $$? >$(CI_STATUS)/bank-equiv-bad
+	$(MAKE) -j1 dispatch-equiv; echo $$? >$(CI_STATUS)/dispatch-equiv
+	$(MAKE) -j1 dispatch-equiv-bad; echo $$? >$(CI_STATUS)/dispatch-equiv-bad
 	@$(call ci_verdict,$(CI_FUNCTION_CHECKS))
 
 ci-layout: ci-flow
