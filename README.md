@@ -110,11 +110,14 @@ Each sign-off item has its row in `signoff/pending`.
   core cycles, which at the ports only delays a read's sample and a counter's clear by two core cycles, a timing the
   interface leaves open. The assertions in `sq_bridge` and `sq_regs` fail every bench run on it, but the mutants
   check simulates a flat netlist without assertions or internal names, and sign-off's bench may not reach inside the
-  design, so no bench check can see the repeated access. A second, in `sq_dispatch`, is equivalent, but only the
-  mutants check's own proof decides it, close to its time limit (proved in the clean-clone CI at 6c656d5; set aside
-  by rule in a later run); the project has no proof of its own. The home gate's enable stuck at 1 at the gate cell
-  is now caught by the `core_reset` run, which holds a merging partial write after a core reset to one latency
-  whatever the idle time before it (mutants 29 of 30 and 20 of 20 with it).
+  design, so no bench check can see the repeated access. A second, survivor 17 in `sq_dispatch`, holds bit 0 of the
+  `head_without0` value carried into each queue's OR at 0. It is equivalent by the project's proof (`make
+  dispatch-equiv`, in CI), which compares the dispatcher with a copy that holds that bit at 0 at every queue,
+  combinationally with every port and register value free, and took 3.4 s. The carried value is zero at the picked
+  queue because `pick_without0` is one-hot. The mutants check's own proof decides it only close to its time limit,
+  so the check can still list it (proved in the clean-clone CI at 6c656d5, set aside by rule in a later run). The home
+  gate's enable stuck at 1 at the gate cell is now caught by the `core_reset` run, which holds a merging partial write
+  after a core reset to one latency whatever the idle time before it (mutants 29 of 30 and 20 of 20 with it).
 
 ## Running
 
