@@ -115,16 +115,17 @@ Each sign-off item has its row in `signoff/pending`.
   dispatch-equiv`, in CI), which compares the dispatcher with a copy that holds that bit at 0 at every queue,
   combinationally with every port and register value free, and took 3.4 s. The carried value is zero at the picked
   queue because `pick_without0` is one-hot. The mutants check's own proof decides it only close to its time limit,
-  so the check can still list it (proved in the clean-clone CI at 6c656d5, set aside by rule in a later run). The home
+  so the check can still list it (proved in the clean-clone CI at 6c656d5, a survivor in the one at 6cbc12e). The home
   gate's enable stuck at 1 at the gate cell is now caught by the `core_reset` run, which holds a merging partial write
-  after a core reset to one latency whatever the idle time before it (mutants 29 of 30 and 20 of 20 with it).
+  after a core reset to one latency whatever the idle time before it (mutants 28 of 30 and 20 of 20 in the clean-clone CI at 6cbc12e).
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs, side by side:
 
 * `signoff run signoff/barasat_sq.toml --only lock,design,bench,coverage,mutants`, the model's unit tests (pytest),
-  the four-state simulation, the `counters` run and the bank's induction proof (`make bank-equiv`);
+  the four-state simulation, the `counters` run, the bank's induction proof (`make bank-equiv`) and the
+  dispatcher's proof (`make dispatch-equiv`);
 * the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed
   database, and the floorplan check.
 
