@@ -4,6 +4,9 @@ read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source flow/tcl/setup.tcl
 source flow/tcl/eco_timing.tcl
 
+# the port budgets follow the built tree only with this set, as in the repair
+set ::clock_tree_built 1
+
 # after
 extract $::env(RESULTS_DIR)/7_eco_after.spef
 load_mode func $::env(RESULTS_DIR)/7_eco_after.spef
