@@ -12,10 +12,9 @@ LOGS := $(BUILD)/logs/asap7/barasat_sq/base
 REPORTS := $(BUILD)/reports/asap7/barasat_sq/base
 SIGNOFF_CONFIG := signoff/barasat_sq.toml
 
-# the database that is measured and handed over: the flow's own final database, or the
-# routed ECO's with FINAL_VARIANT=eco. The ECO's detailed route reroutes every net beside
-# its old wires and does not converge yet (runs/eco_fifth_pass.rst).
-FINAL_VARIANT ?= base
+# the database that is measured and handed over: the routed ECO's, or the flow's own final
+# database with FINAL_VARIANT=base
+FINAL_VARIANT ?= eco
 FINAL_RESULTS = $(BUILD)/results/asap7/barasat_sq/$(FINAL_VARIANT)
 FINAL_STAMP = $(STAMPS)/$(if $(filter eco,$(FINAL_VARIANT)),eco,final).done
 

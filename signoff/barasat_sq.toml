@@ -1,9 +1,9 @@
 include = "signoff/barasat_sq.limits.toml"
 design = "design.json"
 
-# the flow's own final database, or the routed ECO's with -D variant=eco
+# the routed ECO's database, or the flow's own final database with -D variant=base
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/barasat_sq/base/1_2_yosys.v"

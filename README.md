@@ -7,9 +7,9 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Final layout of release 1.0: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Layout of the routed ECO on the sixth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units` on the final database of release 1.0. Grey cells have no unit in their names:
+The picture is `make picture-units` on the routed ECO's database (run `eco_sixth_pass`). Grey cells have no unit in their names:
 the logic cells that synthesis numbers, the clock tree and the buffers that the flow adds.
 
 ## Status
@@ -28,41 +28,47 @@ After the release, main carries one RTL change (f5c921d, the bank's address regi
     SIGNOFF FAIL barasat_sq (not signed off): 25 passed; failed: ir, rebuilt; open: slack, clocks, electrical;
     not applicable: frozen, antenna, levels, record
 
-ir failed only on its pending row, and rebuilt on release 1.0's views; with the row removed and the new views
-committed, `signoff run --only lock,rebuilt,ir,slack,clocks,electrical` gave lock, rebuilt and ir PASS and slack and
-electrical OPEN (its clocks check was stopped unfinished). Main's views and `signoff/pending` are the sixth pass's.
-Each row of the table below names its run: rows with run `sixth_pass` come from that sign-off run and its project
-checks, the others from release 1.0's.
+The routed ECO (`make eco`) then repaired that database and routed it again, and `make signoff SIGNOFF_FLAGS=--record`
+at 9fc475c measured the ECO's database (run `eco_sixth_pass`, runs/eco_sixth_pass.rst):
+
+    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: electrical, rebuilt; open: slack, clocks;
+    not applicable: frozen, antenna, levels, record
+
+electrical failed only on its pending row, now removed, and rebuilt on the sixth pass's views, now replaced by the
+ECO's; `signoff run --only lock,rebuilt,electrical,slack` on them then gave lock, rebuilt and electrical PASS and
+slack OPEN. Setup misses by 35.4 ps at SS, hold by at most 2.5 ps, and 153 port registers lie beyond 58.8 ps of the
+register mean at SS. The ECO's database is now the default for `make signoff` and the hand-off. Each row of the
+table below names its run; rows without one are release 1.0's.
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload` | 20adfed |
-| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency` | 20adfed |
-| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench | 20adfed |
+| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, run `eco_sixth_pass` | 9fc475c |
+| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, run `eco_sixth_pass` | 9fc475c |
+| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, run `eco_sixth_pass` | 9fc475c |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
-| control outputs known after reset | no X | pass | four-state run, project checks | 20adfed |
-| setup, func, SS, 850 MHz with 5% OCV | no violation | -71.6 ps, 148 endpoints, TNS -4.18 ns (`reentry_slot[0]` to the link's write select); TT +184.5 ps, FF +259.4 ps | sign-off slack, run `sixth_pass` | 6c656d5 |
-| hold, func and shift | no violation | SS -30.4 ps (24 endpoints), TT -21.7 ps (27), FF -19.6 ps (209), scan links from the link's write buffer into tracker registers | sign-off slack, run `sixth_pass` | 6c656d5 |
-| slew, capacitance, fanout | 320 ps slew | 43 pins over at SS (worst 382.9 ps, `capture1[125]/SI`), 7 at FF (321.8 ps) | sign-off electrical, run `sixth_pass` | 6c656d5 |
-| clock-pin slew at TT | 60 ps | 81.8 ps on 8 of 20,654 pins (`u_bank0.record_write`) | sign-off clocks, run `sixth_pass` | 6c656d5 |
-| port registers from the register mean | 58.8 ps | SS 75.4 ps (235 of 1,864 over, `u_link_in.write_port[629]` early), TT 51.5 ps, FF 39.0 ps | sign-off clocks, run `sixth_pass` | 6c656d5 |
-| clock insertion, register mean | about 350 ps aimed at SS | SS 560.5 ps (468.3 to 636.8 ps), FF 340.6 ps (282.1 to 398.2 ps) | `make clock-report`, run `sixth_pass` | 6c656d5 |
-| routing on M2 to M7 | no violation | 0 router violations; 1,074,410 um | sign-off routing, run `sixth_pass` | 6c656d5 |
-| DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `sixth_pass` | 6c656d5 |
-| gate-level simulation and equivalence | pass | 24 of 24 runs; 1,246 outputs equal to the synthesised netlist and to the RTL | sign-off gatesim, equiv, rtl | 20adfed |
+| control outputs known after reset | no X | pass | four-state run, project checks, run `eco_sixth_pass` | 9fc475c |
+| setup, func, SS, 850 MHz with 5% OCV | no violation | -35.4 ps, 59 endpoints, TNS -0.92 ns (`reentry_valid` to the link's write select); TT +187.8 ps, FF +261.2 ps | sign-off slack, run `eco_sixth_pass` | 9fc475c |
+| hold, func and shift | no violation | func SS -1.6 ps (2 endpoints), TT +8.2 ps, FF -0.2 ps (1); shift SS -1.6 ps (2), TT +0.7 ps, FF -2.5 ps (2) | sign-off slack, run `eco_sixth_pass` | 9fc475c |
+| slew, capacitance, fanout | 320 ps slew | no pin over at any corner | sign-off electrical, run `eco_sixth_pass` | 9fc475c |
+| clock-pin slew at TT | 60 ps | 47.5 ps | sign-off clocks, run `eco_sixth_pass` | 9fc475c |
+| port registers from the register mean | 58.8 ps | SS 72.3 ps late (`s2m_drs_data[216]`) and 60.2 ps early, 153 of 1,864 over; FF 38.0 ps | sign-off clocks; `make clock-report`, run `eco_sixth_pass` | 9fc475c |
+| clock insertion, register mean | about 350 ps aimed at SS | SS 557.7 ps (460.9 to 634.7 ps), FF 338.6 ps (282.5 to 397.0 ps) | `make clock-report`, run `eco_sixth_pass` | 9fc475c |
+| routing on M2 to M7 | no violation | 0 router violations; 1,075,160 um | sign-off routing, run `eco_sixth_pass` | 9fc475c |
+| DRC and LVS | no error | both pass (DRC on 105 of 525 windows; LVS with the macros as black boxes) | sign-off drc, lvs, run `eco_sixth_pass` | 9fc475c |
+| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco_sixth_pass` | 9fc475c |
 | mutants | 85% of all, 70% of control | 28 of 30 (survivors 5, the bridge's busy flag, and 17, the dispatcher's head), 20 of 20 | sign-off mutants in the clean-clone CI | 6cbc12e |
-| coverage | 90% of lines and of branches | pass, 3 of 3 items | sign-off coverage | 20adfed |
-| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.95% (13.7 mV), VDD 1.76% (12.3 mV), at 99.56 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `sixth_pass` | 6c656d5 |
-| full-load power, TT | | 99.56 mW (sign-off, macros' stated figures unscaled); 78.60 mW with Liberty macros | sign-off power; `make power`, run `sixth_pass` | 6c656d5 |
-| quarter-load power | at most 40% of full load | 39.58% with Liberty macros, 39.13% with the stated figures scaled by enabled cycles | `make power`, run `sixth_pass` | 6c656d5 |
-| idle standard-cell power | at most 12% of full load | 5.34% | `make power`, run `sixth_pass` | 6c656d5 |
-| SLVT share | at most 32% of cells | 5.27% of 97,863 cells | `make vt-share`, run `sixth_pass` | 6c656d5 |
-| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.85% at the floorplan, 57.82% routed | `make utilization` | 20adfed |
-| placed cells | about 50,000 planned | 84,197 after synthesis at `TRACKER_ENTRIES` 48; 97,863 routed with the tree and the hold buffers | sign-off size; `make vt-share`, run `sixth_pass` | 6c656d5 |
-| scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift` | 20adfed |
-| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 0.82 ps at SS, 0.77 ps at FF) | `make view-check` | 20adfed |
+| coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | sign-off coverage, run `eco_sixth_pass` | 9fc475c |
+| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.89% (13.2 mV), VDD 1.76% (12.3 mV), at 99.75 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco_sixth_pass` | 9fc475c |
+| full-load power, TT | | 99.75 mW (sign-off, macros' stated figures unscaled); 78.79 mW with Liberty macros, 72.66 mW with stated and scaled | sign-off power; `make power`, run `eco_sixth_pass` | 9fc475c |
+| quarter-load power | at most 40% of full load | 39.57% with Liberty macros, 39.13% with the stated figures scaled by enabled cycles | `make power`, run `eco_sixth_pass` | 9fc475c |
+| idle standard-cell power | at most 12% of full load | 5.35% (2.91 mW) | `make power`, run `eco_sixth_pass` | 9fc475c |
+| SLVT share | at most 32% of cells | 5.37% of 98,986 cells | `make vt-share`, run `eco_sixth_pass` | 9fc475c |
+| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.87% at the floorplan, 58.35% routed | `make utilization`; sign-off size, run `eco_sixth_pass` | 9fc475c |
+| placed cells | about 50,000 planned | 84,197 after synthesis at `TRACKER_ENTRIES` 48; 98,986 routed with the tree, 4,563 hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco_sixth_pass` | 9fc475c |
+| scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco_sixth_pass` | 9fc475c |
+| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 1.23 ps at SS, 0.92 ps at FF) | `make view-check`, run `eco_sixth_pass` | 9fc475c |
 | protocol and pipeline models | no error | pass (21.8 M and 6.1 M states) | `make model` (Barasat-SQ protocol models) | 2d0698a |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
@@ -90,21 +96,20 @@ fifth pass.
 
 Each sign-off item has its row in `signoff/pending`.
 
-* Setup misses by 71.6 ps at SS over 148 endpoints in the sixth pass (115.4 ps over 443 in release 1.0), now on
-  paths from the home engine's re-entry slots into the link's write select.
-* Hold misses by up to 30.4 ps at SS, 21.7 ps at TT and 19.6 ps at FF on scan links from the link's write buffer
-  into tracker registers, 43 pins are over the slew limit at SS, 235 port registers are more than 58.8 ps from the
-  register mean at SS, and 8 clock pins are over 60 ps of slew at TT. Nothing in the flow repairs timing after
-  detailed routing.
-* The routed ECO (`make eco`) repaired the fifth pass to -36.5 ps setup and +10.0 ps hold before its route, but no
-  ECO route has reached its end (runs/eco_fifth_pass.rst). `make signoff` therefore measures the flow's own final
-  database.
-* The clock tree's insertion is 560.5 ps at SS against an aim of about 350 ps.
+* Setup misses by 35.4 ps at SS over 59 endpoints on the ECO's database (71.6 ps over 148 before it, 115.4 ps over
+  443 in release 1.0), on paths from `reentry_valid` into the link's write select. The ECO's repair met it before
+  its route (+0.1 ps), and the route of every net lost 35 ps.
+* Hold misses by at most 2.5 ps at four endpoints (two scan links at SS, two port registers at FF).
+* 153 port registers are more than 58.8 ps from the register mean at SS, the latest (outbound `s2m_drs_data`
+  registers) by 72.3 ps. The ECO only delays early ones; a late one needs an earlier branch of the tree.
+* The ECO's route removes every signal wire and routes the whole design again (51 min at 12 threads, 40.8 GB), since
+  a route of only the changed nets did not converge (runs/eco_fifth_pass.rst). A second ECO round has not run.
+* The clock tree's insertion is 557.7 ps at SS against an aim of about 350 ps.
 * The cell count is about twice the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
-* A pass from synthesis to GDS took 1 h 24 min in the sixth pass (detailed route 47 min at 12 threads, 42.7 GB peak)
-  and sign-off 23 min, on a machine of 15 cores and 47 GB; the fifth pass had taken about 4 h 20 min from detailed
+* A pass from synthesis to GDS took 1 h 24 min in the sixth pass (detailed route 47 min at 12 threads, 42.7 GB peak),
+  the ECO 1 h 40 min and sign-off 23 to 41 min, on a machine of 15 cores and 47 GB; the fifth pass had taken about 4 h 20 min from detailed
   placement to a routed database on an earlier machine. The router's peak leaves about 4 GB of such a machine free.
 * Two mutants can survive. The bridge's busy flag stuck at 0 repeats each register access on three consecutive
   core cycles, which at the ports only delays a read's sample and a counter's clear by two core cycles, a timing the
@@ -134,16 +139,15 @@ writes its status to `build/ci/status/`, and `.ci/run` prints the passed, failed
 In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57 minutes at 4bcb0f0, 38 minutes
 at 6b54483 and 41 minutes at f5c921d beside layout runs (runs/ci_clean_clone.rst).
 
-`make signoff` runs the flow from committed files to GDS (`make cts`, `make grt`, `make route` and `make final`;
-`make eco` runs the routed ECO), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
+`make signoff` runs the flow from committed files to GDS (`make cts`, `make grt`, `make route` and `make final`)
+and the routed ECO on the final database (`make eco`), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
 at SS and FF, netlist, SPEF and both mode constraints, into `build/handoff/`), runs `signoff run
 signoff/barasat_sq.toml` with every check, and then the project's own checks (`make project-checks`): the scan shift
 simulation through every chain and the gate-level workload runs on the final netlist, the four-state simulation,
 SLVT share, utilization, the power of the three workloads, the clock arrival groups at SS and FF, the IR-drop map
 pictures, and the port timing of the hand-off models against the block's own (`make view-check`). `make
-project-checks-bad` runs each of them once on a bad input. The measured database is the flow's own final database; `FINAL_VARIANT=eco`
-selects the routed ECO's for every one of these targets, whose detailed route does not yet converge
-(runs/eco_fifth_pass.rst). Detailed routing and the ECO run at 12
+project-checks-bad` runs each of them once on a bad input. The measured database is the routed ECO's; `FINAL_VARIANT=base`
+selects the flow's own final database for every one of these targets. Detailed routing and the ECO run at 12
 threads (`ROUTE_CORES`), since the router's result depends on the thread count, and need about 44 GB of memory.
 
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, whose figures the sign-off run's record check
