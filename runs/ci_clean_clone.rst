@@ -52,3 +52,10 @@ At f5c921d, with the bank's address change and its induction proof in the functi
 locked limits, with an empty ``HOME``, printed ``ci: 13 passed, 0 failed, 0 listed misses`` in 41 minutes (the two
 new statuses are ``bank-equiv`` and ``bank-equiv-bad``), while a start of the next pass from synthesis and, for part
 of the time, a trial of the ECO's router shared the machine.
+
+At 6a5b240, with an environment that named only ``PATH`` and an empty ``HOME``, the four-state check and its bad
+case failed ("FLOW_HOME is not set, so the kit models cannot be found"): the Makefile gave ``FLOW_HOME`` a default but
+did not export it to the scripts. With it exported (de2580b), a clean clone printed ``ci: 14 passed, 0 failed, 0
+listed misses`` in 19 minutes while the sixth pass's detailed route shared the machine. At 6cbc12e, with the
+``core_reset`` run's new latency check, it printed the same in 20 minutes beside the ECO's repair and route; its
+mutants check caught 28 of 30 and 20 of 20 (survivors 5 and 17).
