@@ -64,6 +64,10 @@ views were the sixth pass's; the ECO's are committed (the LEF is unchanged). All
 bad input: scan shift, four-state, activity, SLVT share, utilization, power, clock report and view check (worst
 setup difference 1.23 ps at SS, 0.92 ps at FF).
 
+With the row removed and the ECO's views committed, ``signoff run signoff/barasat_sq.toml -j 8 --only
+lock,rebuilt,electrical,slack`` gave lock, rebuilt (3 of 3) and electrical (13 of 13) PASS and slack OPEN (31 of 36)
+with the same five misses. The clocks check was not run again.
+
 =================================== ============================== ==============================
 figure                              sixth pass                     ECO on the sixth pass
 =================================== ============================== ==============================
