@@ -12,11 +12,11 @@ LOGS := $(BUILD)/logs/asap7/barasat_sq/base
 REPORTS := $(BUILD)/reports/asap7/barasat_sq/base
 SIGNOFF_CONFIG := signoff/barasat_sq.toml
 
-# the database that is measured and handed over: the routed ECO's, or the flow's own final
-# database with FINAL_VARIANT=base
+# the database that is measured and handed over: the routed ECO's first round (eco), its
+# second round on the first one's result (eco2), or the flow's own final database (base)
 FINAL_VARIANT ?= eco
 FINAL_RESULTS = $(BUILD)/results/asap7/barasat_sq/$(FINAL_VARIANT)
-FINAL_STAMP = $(STAMPS)/$(if $(filter eco,$(FINAL_VARIANT)),eco,final).done
+FINAL_STAMP = $(STAMPS)/$(if $(filter eco eco2,$(FINAL_VARIANT)),$(FINAL_VARIANT),final).done
 
 # the platform sets DONT_USE_CELLS outright, so the list is passed here, with DFFHQx4,
 # which has no scan twin

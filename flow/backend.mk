@@ -1,4 +1,4 @@
-.PHONY: cts grt route final eco
+.PHONY: cts grt route final eco eco2
 
 # the router's result depends on its thread count, so routing runs at a fixed count
 ROUTE_CORES ?= 12
@@ -8,6 +8,7 @@ grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 eco: $(STAMPS)/eco.done
+eco2: $(STAMPS)/eco2.done
 
 CTS_INPUTS = cat $(STAMPS)/place.hash; sed -n '/^\# clock tree/,/^\# global route/p' flow/config.mk; \
   sha256sum flow/tcl/clock.tcl flow/tcl/setup.tcl constraints/flow.sdc constraints/func.sdc
@@ -15,10 +16,14 @@ GRT_INPUTS = cat $(STAMPS)/cts.hash; sed -n '/^\# global route/,/^\# detailed ro
   sha256sum flow/tcl/route.tcl flow/tcl/clock_rules.tcl
 ROUTE_INPUTS = cat $(STAMPS)/grt.hash; sed -n '/^\# detailed route/,/^\# finishing/p' flow/config.mk
 FINAL_INPUTS = cat $(STAMPS)/route.hash; sed -n '/^\# finishing/,$$$$p' flow/config.mk
-ECO_REPAIR_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco.tcl flow/tcl/eco_timing.tcl \
-  constraints/func.sdc constraints/shift.sdc
+ECO_REPAIR_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco.tcl flow/tcl/eco_procs.tcl \
+  flow/tcl/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ROUTE_INPUTS = cat $(STAMPS)/eco_repair.hash; sha256sum flow/tcl/eco_route.tcl
 ECO_INPUTS = cat $(STAMPS)/eco_route.hash; sha256sum flow/tcl/eco_after.tcl
+ECO2_REPAIR_INPUTS = cat $(STAMPS)/eco.hash; sha256sum flow/tcl/eco2.tcl flow/tcl/eco_procs.tcl \
+  flow/tcl/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
+ECO2_ROUTE_INPUTS = cat $(STAMPS)/eco2_repair.hash; sha256sum flow/tcl/eco_route.tcl
+ECO2_INPUTS = cat $(STAMPS)/eco2_route.hash; sha256sum flow/tcl/eco_after.tcl
 
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),$(STAMPS)/place.hash))
 $(eval $(call stage_hash,grt,$(GRT_INPUTS),$(STAMPS)/cts.hash))
@@ -27,6 +32,9 @@ $(eval $(call stage_hash,final,$(FINAL_INPUTS),$(STAMPS)/route.hash))
 $(eval $(call stage_hash,eco_repair,$(ECO_REPAIR_INPUTS),$(STAMPS)/final.hash))
 $(eval $(call stage_hash,eco_route,$(ECO_ROUTE_INPUTS),$(STAMPS)/eco_repair.hash))
 $(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/eco_route.hash))
+$(eval $(call stage_hash,eco2_repair,$(ECO2_REPAIR_INPUTS),$(STAMPS)/eco.hash))
+$(eval $(call stage_hash,eco2_route,$(ECO2_ROUTE_INPUTS),$(STAMPS)/eco2_repair.hash))
+$(eval $(call stage_hash,eco2,$(ECO2_INPUTS),$(STAMPS)/eco2_route.hash))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -71,4 +79,25 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/eco_route.done
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
+
+# second round on the first round's routed database, as a flow variant of its own
+ECO2_RESULTS := $(BUILD)/results/asap7/barasat_sq/eco2
+
+$(STAMPS)/eco2_repair.done: $(STAMPS)/eco2_repair.hash $(STAMPS)/eco.done
+	rm -f $(ECO2_RESULTS)/*
+	$(call ORFS_RUN,flow/tcl/eco2.tcl,7_eco) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco2 ECO_SOURCE=$(ECO_RESULTS)/6_final.odb
+	touch $@
+
+$(STAMPS)/eco2_route.done: $(STAMPS)/eco2_route.hash $(STAMPS)/eco2_repair.done
+	rm -f $(ECO2_RESULTS)/6_* $(ECO2_RESULTS)/7_eco_after.spef
+	$(call ORFS_RUN,flow/tcl/eco_route.tcl,7_eco_route) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco2
+	touch $@
+
+$(STAMPS)/eco2.done: $(STAMPS)/eco2.hash $(STAMPS)/eco2_route.done
+	rm -f $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.* $(ECO2_RESULTS)/7_eco_after.spef
+	$(call ORFS_RUN,flow/tcl/eco_after.tcl,7_eco_after) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco2
+	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report
+	$(ORFS) FLOW_VARIANT=eco2 do-gds
 	touch $@

@@ -1,0 +1,68 @@
+# Second round of the routed ECO, on the first round's routed database (ECO_SOURCE).
+# The first round's repair met setup and hold on its estimates, and the full route after it
+# moved setup by up to 35 ps and hold by up to 12.5 ps (run eco_sixth_pass). This round
+# repairs to margins that cover that, gives the registers that launch the worst paths their
+# clock one level up the tree, and brings the port registers that routing left outside the
+# skew bound back inside it from both sides.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+source flow/tcl/setup.tcl
+source $::env(FASTROUTE_TCL)
+set ::clock_tree_built 1
+set ::eco_tag eco2
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+
+set setup_margin 20
+set hold_margin 15
+set hold_cell HB4xp67_ASAP7_75t_R
+# the bound at SS is 58.8 ps; routing moved port registers' clocks by up to 8 ps
+set port_bound 45
+# a register moved for useful skew may lose this much hold before the hold repair
+set hold_floor -15
+
+source flow/tcl/eco_timing.tcl
+source flow/tcl/eco_procs.tcl
+
+# before
+extract $::env(RESULTS_DIR)/7_eco_before.spef
+load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
+report_figures before
+load_mode shift $::env(RESULTS_DIR)/7_eco_before.spef
+report_figures before
+
+remove_fillers
+eco_snapshot
+set ::eco_leaves_removed 0
+
+clock_slew_repair 72
+
+# clock arrivals first, in the functional mode, in which sign-off judges them
+load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
+late_port_upsize slow $port_bound 40
+port_skew_repair slow $port_bound BUFx4_ASAP7_75t_L
+late_port_repair slow $port_bound $setup_margin
+useful_skew slow $setup_margin $hold_floor
+puts "FIGURE eco clock leaf_buffers_removed $::eco_leaves_removed"
+estimate_edited
+report_figures moved
+
+# shift mode: hold only, as in the first round
+load_mode shift $::env(RESULTS_DIR)/7_eco_before.spef
+estimate_edited
+hold_repair shift $setup_margin $hold_margin
+set mended [mend_hold $hold_margin $hold_cell]
+report_figures midway
+
+# functional mode: slew and load, setup, then hold
+load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
+estimate_edited
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 50 -max_iterations 300 -verbose
+hold_repair func $setup_margin $hold_margin
+incr mended [mend_hold $hold_margin $hold_cell]
+report_figures midway
+
+eco_finish $mended
