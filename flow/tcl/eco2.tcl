@@ -26,11 +26,29 @@ set hold_floor -15
 source flow/tcl/eco_timing.tcl
 source flow/tcl/eco_procs.tcl
 
+# With scan_en held at 1 through the clock gates' test enables, the timer passes no clock
+# edge through a gate, so that the shift mode of the first round timed only the ungated
+# registers; sign-off times them all, and read shift hold at FF -2.5 ps from scan_in[0]
+# into a port register behind a gate that the first round never saw. Here the shift mode
+# holds scan_en at the flip-flops' scan enables only, and scan_en's own paths into the
+# gates are not timed.
+proc load_shift {spef} {
+  load_mode shift $spef
+  unset_case_analysis [get_ports scan_en]
+  set enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match "SDF*" [get_property [get_cells -of_objects $pin] ref_name]]} { lappend enables $pin }
+  }
+  set_case_analysis 1 $enables
+  set_false_path -from [get_ports scan_en]
+  puts "eco shift mode: scan_en held at [llength $enables] flip-flops"
+}
+
 # before
 extract $::env(RESULTS_DIR)/7_eco_before.spef
 load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
 report_figures before
-load_mode shift $::env(RESULTS_DIR)/7_eco_before.spef
+load_shift $::env(RESULTS_DIR)/7_eco_before.spef
 report_figures before
 
 remove_fillers
@@ -50,7 +68,7 @@ estimate_edited
 report_figures moved
 
 # shift mode: hold only, as in the first round
-load_mode shift $::env(RESULTS_DIR)/7_eco_before.spef
+load_shift $::env(RESULTS_DIR)/7_eco_before.spef
 estimate_edited
 hold_repair shift $setup_margin $hold_margin
 set mended [mend_hold $hold_margin $hold_cell]
