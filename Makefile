@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/barasat_sq.toml
 
 # the database that is measured and handed over: the routed ECO's first round (eco), its
 # second round on the first one's result (eco2), or the flow's own final database (base)
-FINAL_VARIANT ?= eco
+FINAL_VARIANT ?= eco2
 FINAL_RESULTS = $(BUILD)/results/asap7/barasat_sq/$(FINAL_VARIANT)
 FINAL_STAMP = $(STAMPS)/$(if $(filter eco eco2,$(FINAL_VARIANT)),$(FINAL_VARIANT),final).done
 

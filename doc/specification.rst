@@ -334,6 +334,13 @@ macro gate (ICGx5)          about 40 ps        about 75 ps  about 1025 ps
 
 A launching register that is clocked later than the mean takes its offset from these budgets too.
 
+After routing, the routed ECO may change the tree at its lower levels, and only there. It gives the next larger
+buffer to tree buffers whose output slew is high above late port registers, a BUFx4 ahead of port registers that are
+early, and the clock of the net one level up (the net that feeds the register's leaf buffer) to port registers that
+are late and to registers that launch the worst setup paths where that raises the worse of their launch and capture
+slack (useful skew). A leaf buffer left without loads is removed. No register is moved across a clock gate, so each
+keeps the gates that it had. The thresholds are in the ECO's scripts (``flow/tcl/eco.tcl``, ``flow/tcl/eco2.tcl``).
+
 Scan
 ----
 
