@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/barasat_sq.toml
 # second round on the first one's result (eco2), or the flow's own final database (base)
 FINAL_VARIANT ?= eco2
 FINAL_RESULTS = $(BUILD)/results/asap7/barasat_sq/$(FINAL_VARIANT)
-FINAL_STAMP = $(STAMPS)/$(if $(filter eco eco2,$(FINAL_VARIANT)),$(FINAL_VARIANT),final).done
+FINAL_STAMP = $(STAMPS)/$(if $(filter eco eco2 eco3,$(FINAL_VARIANT)),$(FINAL_VARIANT),final).done
 
 # the platform sets DONT_USE_CELLS outright, so the list is passed here, with DFFHQx4,
 # which has no scan twin

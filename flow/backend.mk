@@ -1,4 +1,4 @@
-.PHONY: cts grt route final eco eco2
+.PHONY: cts grt route final eco eco2 eco3
 
 # the router's result depends on its thread count, so routing runs at a fixed count
 ROUTE_CORES ?= 12
@@ -9,6 +9,7 @@ route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 eco: $(STAMPS)/eco.done
 eco2: $(STAMPS)/eco2.done
+eco3: $(STAMPS)/eco3.done
 
 CTS_INPUTS = cat $(STAMPS)/place.hash; sed -n '/^\# clock tree/,/^\# global route/p' flow/config.mk; \
   sha256sum flow/tcl/clock.tcl flow/tcl/setup.tcl constraints/flow.sdc constraints/func.sdc
@@ -24,6 +25,10 @@ ECO2_REPAIR_INPUTS = cat $(STAMPS)/eco.hash; sha256sum flow/tcl/eco2.tcl flow/tc
   flow/tcl/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
 ECO2_ROUTE_INPUTS = cat $(STAMPS)/eco2_repair.hash; sha256sum flow/tcl/eco_route.tcl
 ECO2_INPUTS = cat $(STAMPS)/eco2_route.hash; sha256sum flow/tcl/eco_after.tcl
+ECO3_REPAIR_INPUTS = cat $(STAMPS)/eco2.hash; sha256sum flow/tcl/eco3.tcl flow/tcl/eco_procs.tcl \
+  flow/tcl/eco_timing.tcl constraints/func.sdc
+ECO3_ROUTE_INPUTS = cat $(STAMPS)/eco3_repair.hash; sha256sum flow/tcl/eco_route.tcl
+ECO3_INPUTS = cat $(STAMPS)/eco3_route.hash; sha256sum flow/tcl/eco_after.tcl
 
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),$(STAMPS)/place.hash))
 $(eval $(call stage_hash,grt,$(GRT_INPUTS),$(STAMPS)/cts.hash))
@@ -35,6 +40,9 @@ $(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/eco_route.hash))
 $(eval $(call stage_hash,eco2_repair,$(ECO2_REPAIR_INPUTS),$(STAMPS)/eco.hash))
 $(eval $(call stage_hash,eco2_route,$(ECO2_ROUTE_INPUTS),$(STAMPS)/eco2_repair.hash))
 $(eval $(call stage_hash,eco2,$(ECO2_INPUTS),$(STAMPS)/eco2_route.hash))
+$(eval $(call stage_hash,eco3_repair,$(ECO3_REPAIR_INPUTS),$(STAMPS)/eco2.hash))
+$(eval $(call stage_hash,eco3_route,$(ECO3_ROUTE_INPUTS),$(STAMPS)/eco3_repair.hash))
+$(eval $(call stage_hash,eco3,$(ECO3_INPUTS),$(STAMPS)/eco3_route.hash))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -100,4 +108,25 @@ $(STAMPS)/eco2.done: $(STAMPS)/eco2.hash $(STAMPS)/eco2_route.done
 	cp $(RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
+	touch $@
+
+# third round, slew only, on the second round's routed database
+ECO3_RESULTS := $(BUILD)/results/asap7/barasat_sq/eco3
+
+$(STAMPS)/eco3_repair.done: $(STAMPS)/eco3_repair.hash $(STAMPS)/eco2.done
+	rm -f $(ECO3_RESULTS)/*
+	$(call ORFS_RUN,flow/tcl/eco3.tcl,7_eco) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco3 ECO_SOURCE=$(ECO2_RESULTS)/6_final.odb
+	touch $@
+
+$(STAMPS)/eco3_route.done: $(STAMPS)/eco3_route.hash $(STAMPS)/eco3_repair.done
+	rm -f $(ECO3_RESULTS)/6_* $(ECO3_RESULTS)/7_eco_after.spef
+	$(call ORFS_RUN,flow/tcl/eco_route.tcl,7_eco_route) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco3
+	touch $@
+
+$(STAMPS)/eco3.done: $(STAMPS)/eco3.hash $(STAMPS)/eco3_route.done
+	rm -f $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.* $(ECO3_RESULTS)/7_eco_after.spef
+	$(call ORFS_RUN,flow/tcl/eco_after.tcl,7_eco_after) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco3
+	cp $(RESULTS)/6_final.sdc $(ECO3_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco3 do-6_report
+	$(ORFS) FLOW_VARIANT=eco3 do-gds
 	touch $@

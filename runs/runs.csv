@@ -43,3 +43,4 @@ bank_address_trial,global route after setup repair (stage stopped in hold repair
 sixth_pass,after the tree and repair (placement parasitics; synthesis to the tree at NUM_CORES=8),-10.3,-19,-42.2,,,,f5c921d,2026-12-22
 sixth_pass,final database (make signoff; 0 router violations; route 47 min at 12 threads),-71.6,-4179,-30.4,,0,15715,6c656d5,2026-12-22
 eco_sixth_pass,routed ECO (make signoff FINAL_VARIANT=eco; 0 router violations; ECO route 51 min at 12 threads),-35.4,-925,-2.5,,0,15834,9fc475c,2026-12-22
+eco2_sixth_pass,routed ECO second round (make signoff FINAL_VARIANT=eco2; 0 router violations; ECO route 45 min at 12 threads),1.3,0,7.3,,0,16009,d02cfd8,2026-12-23
