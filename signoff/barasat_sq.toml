@@ -1,9 +1,9 @@
 include = "signoff/barasat_sq.limits.toml"
 design = "design.json"
 
-# the routed ECO's second round (eco2), its first round (eco) or the flow's own final database (base)
+# the routed ECO's third round (eco3), its earlier rounds (eco2, eco) or the flow's own final database (base)
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/asap7/barasat_sq/base/1_2_yosys.v"
