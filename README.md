@@ -14,7 +14,8 @@ the logic cells that synthesis numbers, the clock tree and the buffers that the 
 
 ## Status
 
-The block is not signed off. Release 1.0 is commit 20adfed, the fifth pass's final database (run `fifth_pass`, RTL
+The block is signed off: `SIGNOFF PASS` on the routed ECO's third round (run `eco3_sixth_pass`, 3a8a427, below).
+Release 1.0 is commit 20adfed, the fifth pass's final database (run `fifth_pass`, RTL
 2d0698a, flow a5762d9) with its hand-off views. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
 commit took 59 min 42 s and ended (runs/release_1.0.rst):
 
@@ -28,47 +29,54 @@ After the release, main carries one RTL change (f5c921d, the bank's address regi
     SIGNOFF FAIL barasat_sq (not signed off): 25 passed; failed: ir, rebuilt; open: slack, clocks, electrical;
     not applicable: frozen, antenna, levels, record
 
-The routed ECO (`make eco`) then repaired that database and routed it again, and `make signoff SIGNOFF_FLAGS=--record`
-at 9fc475c measured the ECO's database (run `eco_sixth_pass`, runs/eco_sixth_pass.rst):
+The routed ECO then took that database through three rounds, each a make stage that repairs the routed database,
+routes it again and measures it (Running):
 
-    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: electrical, rebuilt; open: slack, clocks;
-    not applicable: frozen, antenna, levels, record
+* `make eco` (run `eco_sixth_pass`, runs/eco_sixth_pass.rst) left setup at -35.4 ps at SS, hold at -2.5 ps and 153
+  port registers beyond 58.8 ps of the register mean, since the route of every net moved what its repair had met.
+* `make eco2` (run `eco2_sixth_pass`, runs/eco2_sixth_pass.rst) repaired to 20 ps of setup and 15 ps of hold margin
+  for that drift, resized overloaded tree buffers and moved late port registers and the registers that launch the
+  worst paths one level up the tree, and met setup (+1.3 ps), hold and the clock checks; sign-off then read 4
+  scan-enable pins over the 320 ps slew limit at SS (330.4 ps).
+* `make eco3` (run `eco3_sixth_pass`, runs/eco3_sixth_pass.rst) buffered those nets and routed again.
 
-electrical failed only on its pending row, now removed, and rebuilt on the sixth pass's views, now replaced by the
-ECO's; `signoff run --only lock,rebuilt,electrical,slack` on them then gave lock, rebuilt and electrical PASS and
-slack OPEN. Setup misses by 35.4 ps at SS, hold by at most 2.5 ps, and 153 port registers lie beyond 58.8 ps of the
-register mean at SS. The ECO's database is now the default for `make signoff` and the hand-off. Each row of the
-table below names its run; rows without one are release 1.0's.
+`make signoff SIGNOFF_FLAGS=--record` at 3a8a427 measured the third round's database:
+
+    SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every check passes, with no pending row, and all project checks pass with their bad inputs
+(runs/eco3_sixth_pass.rst). The third round's database is the default for `make signoff` and the hand-off. Each row
+of the table below names its run; rows without one are release 1.0's.
 
 ## Targets and results
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, run `eco_sixth_pass` | 9fc475c |
-| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, run `eco_sixth_pass` | 9fc475c |
-| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, run `eco_sixth_pass` | 9fc475c |
+| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, run `eco3_sixth_pass` | 3a8a427 |
+| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, run `eco3_sixth_pass` | 3a8a427 |
+| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, run `eco3_sixth_pass` | 3a8a427 |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
-| control outputs known after reset | no X | pass | four-state run, project checks, run `eco_sixth_pass` | 9fc475c |
-| setup, func, SS, 850 MHz with 5% OCV | no violation | -35.4 ps, 59 endpoints, TNS -0.92 ns (`reentry_valid` to the link's write select); TT +187.8 ps, FF +261.2 ps | sign-off slack, run `eco_sixth_pass` | 9fc475c |
-| hold, func and shift | no violation | func SS -1.6 ps (2 endpoints), TT +8.2 ps, FF -0.2 ps (1); shift SS -1.6 ps (2), TT +0.7 ps, FF -2.5 ps (2) | sign-off slack, run `eco_sixth_pass` | 9fc475c |
-| slew, capacitance, fanout | 320 ps slew | no pin over at any corner | sign-off electrical, run `eco_sixth_pass` | 9fc475c |
-| clock-pin slew at TT | 60 ps | 47.5 ps | sign-off clocks, run `eco_sixth_pass` | 9fc475c |
-| port registers from the register mean | 58.8 ps | SS 72.3 ps late (`s2m_drs_data[216]`) and 60.2 ps early, 153 of 1,864 over; FF 38.0 ps | sign-off clocks; `make clock-report`, run `eco_sixth_pass` | 9fc475c |
-| clock insertion, register mean | about 350 ps aimed at SS | SS 557.7 ps (460.9 to 634.7 ps), FF 338.6 ps (282.5 to 397.0 ps) | `make clock-report`, run `eco_sixth_pass` | 9fc475c |
-| routing on M2 to M7 | no violation | 0 router violations; 1,075,160 um | sign-off routing, run `eco_sixth_pass` | 9fc475c |
-| DRC and LVS | no error | both pass (DRC on 105 of 525 windows; LVS with the macros as black boxes) | sign-off drc, lvs, run `eco_sixth_pass` | 9fc475c |
-| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco_sixth_pass` | 9fc475c |
-| mutants | 85% of all, 70% of control | 28 of 30 (survivors 5, the bridge's busy flag, and 17, the dispatcher's head), 20 of 20 | sign-off mutants in the clean-clone CI | 6cbc12e |
-| coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | sign-off coverage, run `eco_sixth_pass` | 9fc475c |
-| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.89% (13.2 mV), VDD 1.76% (12.3 mV), at 99.75 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco_sixth_pass` | 9fc475c |
-| full-load power, TT | | 99.75 mW (sign-off, macros' stated figures unscaled); 78.79 mW with Liberty macros, 72.66 mW with stated and scaled | sign-off power; `make power`, run `eco_sixth_pass` | 9fc475c |
-| quarter-load power | at most 40% of full load | 39.57% with Liberty macros, 39.13% with the stated figures scaled by enabled cycles | `make power`, run `eco_sixth_pass` | 9fc475c |
-| idle standard-cell power | at most 12% of full load | 5.35% (2.91 mW) | `make power`, run `eco_sixth_pass` | 9fc475c |
-| SLVT share | at most 32% of cells | 5.37% of 98,986 cells | `make vt-share`, run `eco_sixth_pass` | 9fc475c |
-| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.87% at the floorplan, 58.35% routed | `make utilization`; sign-off size, run `eco_sixth_pass` | 9fc475c |
-| placed cells | about 50,000 planned | 84,197 after synthesis at `TRACKER_ENTRIES` 48; 98,986 routed with the tree, 4,563 hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco_sixth_pass` | 9fc475c |
-| scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco_sixth_pass` | 9fc475c |
-| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 1.23 ps at SS, 0.92 ps at FF) | `make view-check`, run `eco_sixth_pass` | 9fc475c |
+| control outputs known after reset | no X | pass | four-state run, project checks, run `eco3_sixth_pass` | 3a8a427 |
+| setup, func, SS, 850 MHz with 5% OCV | no violation | +4.9 ps (`tracker_slot[4]` to a stage gate's enable); TT +188.3 ps, FF +262.8 ps | sign-off slack, run `eco3_sixth_pass` | 3a8a427 |
+| hold, func and shift | no violation | func and shift: SS +11.9 ps, TT +10.4 ps, FF +8.1 ps | sign-off slack, run `eco3_sixth_pass` | 3a8a427 |
+| slew, capacitance, fanout | 320 ps slew | no pin over at any corner (worst 310 ps at SS); no capacitance or fanout miss | sign-off electrical, run `eco3_sixth_pass` | 3a8a427 |
+| clock-pin slew at TT | 60 ps | 47.4 ps | sign-off clocks, run `eco3_sixth_pass` | 3a8a427 |
+| port registers from the register mean | 58.8 ps | SS 54.4 ps (`s2m_drs_data[536]`), none of 1,864 over; TT 40.7 ps, FF 32.3 ps | sign-off clocks; `make clock-report`, run `eco3_sixth_pass` | 3a8a427 |
+| clock insertion, register mean | about 350 ps aimed at SS | SS 557.4 ps (460.6 to 634.2 ps), FF 339.1 ps (282.6 to 397.9 ps) | `make clock-report`, run `eco3_sixth_pass` | 3a8a427 |
+| routing on M2 to M7 | no violation | 0 router violations; 1,076,080 um | sign-off routing, run `eco3_sixth_pass` | 3a8a427 |
+| DRC and LVS | no error | both pass (DRC deck of 258 rules; LVS with the macros as black boxes) | sign-off drc, lvs, run `eco3_sixth_pass` | 3a8a427 |
+| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco3_sixth_pass` | 3a8a427 |
+| mutants | 85% of all, 70% of control | 29 of 30 caught, 1 proved equivalent by the check, 2 set aside; 20 of 20; 28 of 30 in the clean-clone CI at 6cbc12e (survivors 5 and 17, the dispatcher's head) | sign-off mutants, run `eco3_sixth_pass`; clean-clone CI | 3a8a427 |
+| coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | sign-off coverage, run `eco3_sixth_pass` | 3a8a427 |
+| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.90% (13.3 mV), VDD 1.76% (12.3 mV), at 99.91 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco3_sixth_pass` | 3a8a427 |
+| full-load power, TT |  | 99.91 mW (sign-off, macros' stated figures unscaled); 78.95 mW with Liberty macros, 72.82 mW with stated and scaled | sign-off power; `make power`, run `eco3_sixth_pass` | 3a8a427 |
+| quarter-load power | at most 40% of full load | 39.57% with Liberty macros, 39.13% with the stated figures scaled by enabled cycles | `make power`, run `eco3_sixth_pass` | 3a8a427 |
+| idle standard-cell power | at most 12% of full load | 5.35% (2.91 mW) | `make power`, run `eco3_sixth_pass` | 3a8a427 |
+| SLVT share | at most 32% of cells | 5.40% of 100,688 cells | `make vt-share`, run `eco3_sixth_pass` | 3a8a427 |
+| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.87% at the floorplan, 58.21% routed | `make utilization`; sign-off size, run `eco3_sixth_pass` | 3a8a427 |
+| placed cells | about 50,000 planned | 84,197 after synthesis at `TRACKER_ENTRIES` 48; 100,688 routed with the tree, 6,211 hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco3_sixth_pass` | 3a8a427 |
+| scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco3_sixth_pass` | 3a8a427 |
+| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 1.32 ps at SS, 0.97 ps at FF) | `make view-check`, run `eco3_sixth_pass` | 3a8a427 |
 | protocol and pipeline models | no error | pass (21.8 M and 6.1 M states) | `make model` (Barasat-SQ protocol models) | 2d0698a |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
@@ -94,17 +102,18 @@ fifth pass.
 
 ### Open
 
-Each sign-off item has its row in `signoff/pending`.
+No sign-off item is pending (`signoff/pending` is empty). Open beyond sign-off:
 
-* Setup misses by 35.4 ps at SS over 59 endpoints on the ECO's database (71.6 ps over 148 before it, 115.4 ps over
-  443 in release 1.0), on paths from `reentry_valid` into the link's write select. The ECO's repair met it before
-  its route (+0.1 ps), and the route of every net lost 35 ps.
-* Hold misses by at most 2.5 ps at four endpoints (two scan links at SS, two port registers at FF).
-* 153 port registers are more than 58.8 ps from the register mean at SS, the latest (outbound `s2m_drs_data`
-  registers) by 72.3 ps. The ECO only delays early ones; a late one needs an earlier branch of the tree.
-* The ECO's route removes every signal wire and routes the whole design again (51 min at 12 threads, 40.8 GB), since
-  a route of only the changed nets did not converge (runs/eco_fifth_pass.rst). A second ECO round has not run.
-* The clock tree's insertion is 557.7 ps at SS against an aim of about 350 ps.
+* The margins at sign-off are thin: setup +4.9 ps at SS, hold +8.1 ps at FF, the latest port register 4.4 ps inside
+  its bound and the worst slew 10 ps under its limit. Flat timing at a top level, or another full route, can take
+  them; neither has run.
+
+* Each ECO round removes every signal wire and routes the whole design again (45 to 55 min at 12 threads, 40.7 GB
+  peak). A route of only the changed nets did not converge in the fifth pass (runs/eco_fifth_pass.rst), and a trial
+  that kept every other wire around the third round's four buffers gave all nets guides again and was stopped at
+  37 GB in its first pass (runs/eco3_sixth_pass.rst). The full route moves setup by up to 35 ps and hold by up to
+  13 ps against the repair's estimate, which the second round's margins covered.
+* The clock tree's insertion is 557.4 ps at SS against an aim of about 350 ps.
 * The cell count is about twice the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
@@ -140,14 +149,15 @@ In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57
 at 6b54483 and 41 minutes at f5c921d beside layout runs (runs/ci_clean_clone.rst).
 
 `make signoff` runs the flow from committed files to GDS (`make cts`, `make grt`, `make route` and `make final`)
-and the routed ECO on the final database (`make eco`), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
+and the routed ECO's three rounds on the final database (`make eco`, `make eco2` on its result, `make eco3` on
+that one's: `flow/tcl/eco.tcl`, `eco2.tcl`, `eco3.tcl`, each followed by a route of the whole design), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
 at SS and FF, netlist, SPEF and both mode constraints, into `build/handoff/`), runs `signoff run
 signoff/barasat_sq.toml` with every check, and then the project's own checks (`make project-checks`): the scan shift
 simulation through every chain and the gate-level workload runs on the final netlist, the four-state simulation,
 SLVT share, utilization, the power of the three workloads, the clock arrival groups at SS and FF, the IR-drop map
 pictures, and the port timing of the hand-off models against the block's own (`make view-check`). `make
-project-checks-bad` runs each of them once on a bad input. The measured database is the routed ECO's; `FINAL_VARIANT=base`
-selects the flow's own final database for every one of these targets. Detailed routing and the ECO run at 12
+project-checks-bad` runs each of them once on a bad input. The measured database is the routed ECO's third round's; `FINAL_VARIANT=eco2`,
+`eco` or `base` selects an earlier round's or the flow's own final database for every one of these targets. Detailed routing and the ECO run at 12
 threads (`ROUTE_CORES`), since the router's result depends on the thread count, and need about 44 GB of memory.
 
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, whose figures the sign-off run's record check
