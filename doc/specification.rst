@@ -339,7 +339,9 @@ buffer to tree buffers whose output slew is high above late port registers, a BU
 early, and the clock of the net one level up (the net that feeds the register's leaf buffer) to port registers that
 are late and to registers that launch the worst setup paths where that raises the worse of their launch and capture
 slack (useful skew). A leaf buffer left without loads is removed. No register is moved across a clock gate, so each
-keeps the gates that it had. The thresholds are in the ECO's scripts (``flow/tcl/eco.tcl``, ``flow/tcl/eco2.tcl``).
+keeps the gates that it had. The ECO's last round also gives a buffer to the far pins of a net whose slew is within
+15 ps of the limit, the test enables of stage gates among them. The thresholds are in the ECO's scripts
+(``flow/tcl/eco.tcl``, ``flow/tcl/eco2.tcl``, ``flow/tcl/eco3.tcl``).
 
 Scan
 ----

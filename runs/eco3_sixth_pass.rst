@@ -85,4 +85,5 @@ hold path at every corner is the scan link from ``u_link_in.write_buffer[0][19]`
 the worst slew is 310 ps at ``capture1[48]/SI`` at SS.
 
 Not run: timing at a top level; a clean-checkout ``make signoff`` from synthesis (this run started from the build
-folder's stages, whose input hashes were unchanged).
+folder's stages, whose input hashes were unchanged; the first round's stage hashes were renewed by hand once its
+procedures had moved, unchanged, into ``flow/tcl/eco_procs.tcl`` at f6b240d, so that make did not repeat that round).
