@@ -59,3 +59,7 @@ did not export it to the scripts. With it exported (de2580b), a clean clone prin
 listed misses`` in 19 minutes while the sixth pass's detailed route shared the machine. At 6cbc12e, with the
 ``core_reset`` run's new latency check, it printed the same in 20 minutes beside the ECO's repair and route; its
 mutants check caught 28 of 30 and 20 of 20 (survivors 5 and 17).
+
+At 9d2a9aa, with the ECO's three rounds and the sign-off pass on the third, a clean clone with an environment that
+named only ``PATH`` and an empty ``HOME`` printed ``ci: 16 passed, 0 failed, 0 listed misses`` in 18 minutes, with no
+layout run beside it.
