@@ -5,10 +5,12 @@ Barasat-SQ sits between the CXL link layer of one host port, which abuts its wes
 which abuts its east edge. The register port, the clocks, the resets and the scan ports are on the south edge, and the
 north edge has no pins. The DPU carries four copies, one for each host port.
 
-The block is not signed off. Release 1.0 (commit 20adfed) hands over the final database of the fifth pass (run
-``fifth_pass``), and its sign-off run from a clean checkout ended ``SIGNOFF FAIL`` on the static drop of VSS, with
-setup, hold, slew and one clock pin's slew open (record Release 1.0, and Open items below). Every figure names its
-run, and a later run replaces its rows in the tables below.
+The block is signed off on the routed ECO's third round of the sixth pass (run ``eco3_sixth_pass``, measured state
+3a8a427): ``SIGNOFF PASS`` with 30 checks passed and no pending item, and every project check passing. ``make
+handoff`` writes the views below from that database. Release 1.0 (commit 20adfed) handed over the fifth pass's final
+database, whose sign-off run ended ``SIGNOFF FAIL``; its rows are kept where the top may still hold its views. Every
+figure names its run, and a later run replaces the rows of the runs between the two. The margins left to the top are
+in Open items below.
 
 Pins
 ----
@@ -16,20 +18,20 @@ Pins
 ================ ===== ===== ===== =========================================
 group            edge  layer pins  span along the edge (um)
 ================ ===== ===== ===== =========================================
-link channels    west  M4    1,484 1.260 to 247.308
-descriptor port  east  M4    520   3.948 to 145.452
-register port    south M5    83    0.780 to 72.108
-clocks           south M5    2     19.980 (``core_clk``), 39.180 (``mgmt_clk``)
-resets           south M5    2     69.420 (``mgmt_rst_n``), 70.476 (``core_rst_n``)
-scan             south M5    34    0.972 to 69.516
+link channels    west  M4    1,484 1.452 to 247.308
+descriptor port  east  M4    520   2.988 to 137.772
+register port    south M5    83    0.780 to 70.764
+clocks           south M5    2     19.980 (``core_clk``), 29.580 (``mgmt_clk``)
+resets           south M5    2     69.420 (``core_rst_n``), 69.900 (``mgmt_rst_n``)
+scan             south M5    34    0.972 to 70.284
 ================ ===== ===== ===== =========================================
 
-The table is taken from the pin centres in the final DEF of run ``second_pass``, measured from the south-west corner
-of the die (y on the west and east edges, x on the south edge). Each pin is 0.084 by 0.024 um on M4 or 0.024 by
+The table is taken from the pin placements in the final DEF of run ``eco3_sixth_pass``, measured from the
+south-west corner of the die (y on the west and east edges, x on the south edge). Each pin is 0.084 by 0.024 um on M4 or 0.024 by
 0.084 um on M5, and neighbouring pins are at least 0.096 um apart. The flow fixes the edge of each group in the
 floorplan and places the pins after a first global placement, next to their port registers, so the positions move
-from run to run. In run ``third_pass`` every group has the same edge, layer and count, and the ends of each span lie
-within 10 um of the table. The top should take the positions from the abstract of the run that it integrates.
+from run to run. In the earlier runs every group had the same edge, layer and count, and in run ``second_pass`` the
+descriptor port reached 145.452 um and ``mgmt_clk`` stood at 39.180 um. The top should take the positions from the abstract of the run that it integrates.
 
 Link layer
 ----------
@@ -107,48 +109,45 @@ Clock insertion delay
 them is the register bridge, which is constrained inside the block. The top balances its registers at the ports
 to the mean register arrival below, or takes the difference out of the port budgets.
 
-=========== ============ ======== ====== ========= ==================== ==========================
-run         parasitics   clock    corner mean (ps) registers, earliest  port registers, farthest
-                                                   to latest (ps)       from the mean (ps)
-=========== ============ ======== ====== ========= ==================== ==========================
-release 1.0 extracted    core_clk SS     543.4     440.9 to 656.7       48.6
-release 1.0 extracted    core_clk FF     336.8     274.0 to 432.8       39.9
-release 1.0 extracted    mgmt_clk SS     125.4     118.3 to 137.3       12.0 (all 134 registers)
-release 1.0 extracted    mgmt_clk FF     73.2      69.4 to 79.5         6.3 (all 134 registers)
-second_pass extracted    core_clk SS     641.1     530.9 to 761.6       61.3
-second_pass extracted    core_clk FF     379.7     311.0 to 485.2       41.8
-second_pass extracted    mgmt_clk SS     136.0     134.9 to 137.3       1.3 (all 134 registers)
-second_pass extracted    mgmt_clk FF     79.6      76.2 to 82.4         3.4 (all 134 registers)
-third_pass  extracted    core_clk SS     544.4     not recorded         57.4
-third_pass  extracted    core_clk FF     328.6     not recorded         34.2
-third_pass  extracted    mgmt_clk SS     122.7     not recorded         8.6 (81 port registers)
-third_pass  extracted    mgmt_clk FF     71.7      not recorded         4.9 (81 port registers)
-third_pass  global route core_clk SS     581.7     496.2 to 663.3       48.7
-third_pass  global route core_clk FF     349.9     298.2 to 406.6       not recorded
-=========== ============ ======== ====== ========= ==================== ==========================
+=============== ======== ====== ========= ==================== ==========================
+run             clock    corner mean (ps) registers, earliest  port registers, farthest
+                                          to latest (ps)       from the mean (ps)
+=============== ======== ====== ========= ==================== ==========================
+eco3_sixth_pass core_clk SS     557.4     460.6 to 634.2       54.4 (1,864 registers)
+eco3_sixth_pass core_clk FF     339.1     282.6 to 397.9       32.3
+eco3_sixth_pass mgmt_clk SS     123.7     116.2 to 135.0       11.3 (all 134 registers)
+eco3_sixth_pass mgmt_clk FF     72.7      68.4 to 77.8         5.1 (all 134 registers)
+release 1.0     core_clk SS     543.4     440.9 to 656.7       48.6
+release 1.0     core_clk FF     336.8     274.0 to 432.8       39.9
+release 1.0     mgmt_clk SS     125.4     118.3 to 137.3       12.0 (all 134 registers)
+release 1.0     mgmt_clk FF     73.2      69.4 to 79.5         6.3 (all 134 registers)
+=============== ======== ====== ========= ==================== ==========================
 
-The rows of release 1.0 and of the second pass come from ``scripts/clock_report.tcl`` (``make clock-report``) on the
-final database, one corner a session. The third
-pass's extracted rows are sign-off's clocks check on its final database before the ECO (runs/third_pass_route.rst),
-and its global-route rows come from that stage, with both corners in one session. Both time the clocks with ``func.sdc``,
-which the flow's constraints include, and so count the BUFx4 that it puts on the clock ports.
+Every row comes from ``scripts/clock_report.tcl`` (``make clock-report``) on the final database with its extracted
+parasitics, one corner a session; the rows of run ``eco3_sixth_pass`` from the project checks of its sign-off run.
+The twelve macros' clock pins lie within 60.9 ps of the register mean at SS (508.4 to 618.3 ps) and 32.1 ps at FF in
+that run. The report times the clocks with ``func.sdc``, which the flow's constraints include, and so counts the BUFx4
+that it puts on the clock ports. Sign-off's clocks check holds each port register within
+58.8 ps, 5% of the period, of the mean.
 
 The timing models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Because they are
 written without the drivers and derates of ``func.sdc`` (see Hand-off views), their figures differ from the arrivals
 above. The views hold, for the rising edge:
 
-=========== ======== ====== ============ ============
-run         clock    corner minimum (ps) maximum (ps)
-=========== ======== ====== ============ ============
-release 1.0 core_clk SS     403.0        637.5
-release 1.0 core_clk FF     259.1        429.9
-release 1.0 mgmt_clk SS     100.8        124.7
-release 1.0 mgmt_clk FF     61.7         74.3
-second_pass core_clk SS     483.3        738.0
-second_pass core_clk FF     292.9        480.3
-second_pass mgmt_clk SS     119.8        128.8
-second_pass mgmt_clk FF     69.5         78.4
-=========== ======== ====== ============ ============
+=============== ======== ====== ============ ============
+run             clock    corner minimum (ps) maximum (ps)
+=============== ======== ====== ============ ============
+eco3_sixth_pass core_clk SS     421.7        611.2
+eco3_sixth_pass core_clk FF     268.0        393.5
+eco3_sixth_pass mgmt_clk SS     100.4        124.0
+eco3_sixth_pass mgmt_clk FF     61.3         73.1
+release 1.0     core_clk SS     403.0        637.5
+release 1.0     core_clk FF     259.1        429.9
+release 1.0     mgmt_clk SS     100.8        124.7
+release 1.0     mgmt_clk FF     61.7         74.3
+=============== ======== ====== ============ ============
+
+The rows of run ``eco3_sixth_pass`` are read from the views committed in ``views/`` at 3a8a427.
 
 Resets
 ------
@@ -219,17 +218,17 @@ enable, and ``test_mode`` makes the reset pins act directly, so they are timed a
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and stays on one clock. The kit's scan flip-flop has only an
 inverted output, so a chain returns its input inverted when it holds an odd number of flip-flops, and its polarity
-can change with every run. From ``scripts/scan_shift.py`` on the final netlist of run ``second_pass``, which shifted
-every chain and compared it:
+can change with every run. From ``scripts/scan_shift.py`` (``make scan-shift``) on the final netlist of run
+``eco3_sixth_pass``, which shifted every chain and compared it:
 
-================ ======== ====================== ========
-chains           clock    flip-flops             scan_out
-================ ======== ====================== ========
-0, 7             core_clk 1,367 each             inverted
-1                core_clk 1,370                  true
-2 to 6, 8 to 14  core_clk 1,368 each             true
-15               mgmt_clk 134                    true
-================ ======== ====================== ========
+====================== ======== ====================== ========
+chains                 clock    flip-flops             scan_out
+====================== ======== ====================== ========
+0, 7                   core_clk 1,367 each             inverted
+3                      core_clk 1,370                  true
+1, 2, 4 to 6, 8 to 14  core_clk 1,368 each             true
+15                     mgmt_clk 134                    true
+====================== ======== ====================== ========
 
 The chains hold all 20,654 flip-flops, and no inverter stands between two of them. The longest chain takes 1,370
 shift cycles, 13.7 us at 100 MHz.
@@ -270,17 +269,18 @@ for a row and on M9 for a column, with VDD 2.2 um below or west of the bump's ce
 it. Sign-off feeds each bump as three points on the M9 strap of its net under the 16 um pad, at the bump's y and 6 um
 either side (``power.sources`` in the sign-off configuration).
 
-Fed so, the static drop at the full-load power of release 1.0 (100.2 mW) was 1.83% (12.8 mV) on VDD and 2.77%
-(19.4 mV) on VSS, against 2.4%, so VSS leaves the top no margin and is open. In the second pass, at 94.0 mW, it was
-1.75% and 1.93%. The drop above the bumps adds to these. A top that feeds the block elsewhere than at these bumps
+Fed so, the static drop at sign-off's full-load power in run ``eco3_sixth_pass`` (99.91 mW) is 1.76% (12.3 mV) on
+VDD and 1.90% (13.3 mV) on VSS, against 2.4%. The strap positions above are those of that run's final DEF. At
+release 1.0 (100.2 mW) it was 1.83% on VDD and 2.77% on VSS, over the limit, before the grid's macro halo was
+narrowed to 0.5 um in the sixth pass. The drop above the bumps adds to these. A top that feeds the block elsewhere than at these bumps
 changes the figures.
 
 Hand-off views
 --------------
 
-The block is handed over as the views below. ``make handoff`` writes them to ``build/handoff/`` once the routed ECO
-(``make eco``) has run, and all but the two constraint files come from its database. ``FINAL_VARIANT=base`` takes the
-flow's own final database instead. The abstract and the two timing models are also committed in ``views/``, each
+The block is handed over as the views below. ``make handoff`` writes them to ``build/handoff/`` once the routed ECO's
+third round (``make eco3``) has run, and all but the two constraint files come from its database.
+``FINAL_VARIANT=eco2``, ``eco`` or ``base`` takes an earlier round's or the flow's own final database instead. The abstract and the two timing models are also committed in ``views/``, each
 with a first line that names its generator, and the sign-off run's rebuilt check holds them equal to the ones just
 built.
 
@@ -304,8 +304,8 @@ The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. The ou
 2,125 signal pins lie on M4 along the west and east edges and on M5 along the south edge. VDD and VSS are pins on the
 M9 straps (see Power grid and bumps).
 
-Every layer that holds a shape in the block is obstructed over the bounding box of those shapes, which in run
-``second_pass`` spans the outline except a strip 0.56 um high along the north edge. These layers are M1 to M9 and the
+Every layer that holds a shape in the block is obstructed over the bounding box of those shapes, which in the
+views of run ``eco3_sixth_pass`` spans the outline except a strip 0.715 um high along the north edge. These layers are M1 to M9 and the
 threshold-voltage implant layers, so the top routes nothing across the block. M8 has no pin but stays obstructed,
 because the block's M8 straps occupy it.
 
@@ -364,9 +364,10 @@ A model's clock-to-output table adds the load as if it sat on the port's driver.
 pin, the block's own wire lies between the load and the driver, and the model is optimistic by about the wire's
 resistance times the load: 7.5 ps at SS for ``s2m_drs_data[391]``, whose buffer stood 152 um from its pin on the
 fourth pass's tree database. The flow therefore moves every output port buffer to its pin after detailed placement
-(``flow/tcl/port_buffers.tcl``), which brought every output within 0.25 ps on that database. On the views of release
-1.0 the check passes at both corners over 1,949 ports (worst setup difference 0.82 ps at SS and 0.77 ps at FF, within
-1% of the clock-to-output), and the output hold spread is 33.1 ps at SS and 16.7 ps at FF. The models' output slew has
+(``flow/tcl/port_buffers.tcl``), which brought every output within 0.25 ps on that database. On the views of run
+``eco3_sixth_pass`` the check passes at both corners over 1,949 ports (worst setup difference 1.32 ps at SS and
+0.97 ps at FF, within 1% of the clock-to-output), and the output hold spread is 35.3 ps at SS and 18.9 ps at FF. On
+those of release 1.0 the figures were 0.82 and 0.77 ps, and 33.1 and 16.7 ps. The models' output slew has
 the same fault and is not compared.
 
 Writing the views
@@ -381,31 +382,23 @@ again to the final views.
 Open items
 ----------
 
+The block is signed off, and the items below are what the top should know of it. Figures are from run
+``eco3_sixth_pass`` unless another run is named.
+
 =================================== =================================================== ====================
 item                                figure                                              run
 =================================== =================================================== ====================
-whole sign-off run                  ``SIGNOFF FAIL``, 26 passed, failed: ir, open:      release 1.0
-                                    slack, clocks, electrical
-setup, func, SS                     -115.4 ps, 443 endpoints, TNS -11.36 ns, into the   release 1.0
-                                    enable of bank 0's address gate and the home
-                                    engine's booking registers; TT and FF met
-hold, func and shift                -27.3 ps at SS, -9.3 ps at TT, -10.4 ps at FF, at   release 1.0
-                                    most 36 endpoints, scan links into the banks
-slew                                21 pins over 320 ps at SS (worst 386.9 ps), 6 at    release 1.0
-                                    FF (320.6 ps)
-clock-pin slew at TT                70.2 ps on 1 of 20,654 pins                         release 1.0
-                                    (``u_dispatch.transport_valid``), against 60 ps
-static drop, VSS                    2.77% (19.4 mV) against 2.4%, at 100.2 mW           release 1.0
-quarter-load power                  39.28% of full load with Liberty macros, 38.80%     release 1.0
-                                    with the stated figures, against 40%
-clock insertion at SS               543.4 ps, about 350 ps aimed                        release 1.0
-routed ECO (``make eco``)           repair to -36.5 ps setup and +10.0 ps hold before   fifth_pass
-                                    routing; its detailed route reroutes every net and
-                                    was stopped, so no ECO database exists
-RTL after the release               the bank's address register (f5c921d) has no        bank_address_trial
-                                    layout yet; setup -40.0 ps at SS after the
-                                    global-route repair of a trial
-mutants                             27 of 30, one proved equivalent, two surviving      release 1.0
-                                    that no port shows
-cell count                          98,750 routed, about 50,000 planned                 release 1.0
+setup margin, func, SS              +4.9 ps (``tracker_slot[4]`` to a stage gate's      eco3_sixth_pass
+                                    enable); TT +188.3 ps, FF +262.8 ps
+hold margin, func and shift         +11.9 ps at SS, +10.4 ps at TT, +8.1 ps at FF       eco3_sixth_pass
+port registers from the mean        54.4 ps at SS against 58.8 ps                       eco3_sixth_pass
+slew                                worst 310 ps at SS against 320 ps                   eco3_sixth_pass
+timing at the top                   not run: the margins above are the block's alone,   none
+                                    with the port budgets of ``func.sdc``
+capture mode                        ``test_mode`` at 1 and ``scan_en`` at 0 is timed by none
+                                    neither constraint file
+clock insertion at SS               557.4 ps, about 350 ps aimed                        eco3_sixth_pass
+cell count                          100,688 routed, about 50,000 planned                eco3_sixth_pass
+SRAM macros                         typical view only: timing through them, power and   all
+                                    IR drop are estimates
 =================================== =================================================== ====================

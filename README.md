@@ -7,9 +7,9 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Layout of the routed ECO on the sixth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Layout of the routed ECO's third round on the sixth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units` on the routed ECO's database (run `eco_sixth_pass`). Grey cells have no unit in their names:
+The picture is `make picture-units` on the routed ECO's third round's database (run `eco3_sixth_pass`). Grey cells have no unit in their names:
 the logic cells that synthesis numbers, the clock tree and the buffers that the flow adds.
 
 ## Status
