@@ -1,0 +1,64 @@
+A clean-checkout build of the signed-off state
+==============================================
+
+Run ``clean_checkout``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of main at dafd283 (the design and
+flow files of 3a8a427, the measured state of run ``eco3_sixth_pass``), beside the locked limits, with an empty build
+folder of its own and nothing from earlier builds. It ran at the Makefile's thread counts (``NUM_CORES`` 8,
+``ROUTE_CORES`` 12) with nothing else large beside it, on a machine of 15 cores and 47 GB.
+
+Why
+---
+
+Run ``eco3_sixth_pass`` started from the build folder, whose stages had unchanged input hashes. The first ECO round's
+hashes there had been renewed by hand after its procedures moved, unchanged, into ``flow/tcl/eco_procs.tcl``
+(f6b240d), so make had not repeated that round from the moved files. This run builds every stage again from committed
+files.
+
+Stages
+------
+
+The clone started at 06:20:54 UTC. Each stage's result files were compared with those of the build that run
+``eco3_sixth_pass`` measured: databases, netlists and guides byte for byte; DEF without its comment, date and version
+lines; SPEF without its date, program and version lines; SDC as sorted lines, since the writer orders two derate lines
+of a macro differently from run to run; GDS with the dates of its library and structure records set to zero.
+
+================================ ======== =========== ============================================================
+stage                            finished took        result files against the measured build
+================================ ======== =========== ============================================================
+synthesis (``yosys``, ``synth``) 06:24:20 3 min 26 s  identical
+floorplan, grid, tap cells       06:25:29 1 min 9 s   identical
+global placement                 06:32:37 7 min 8 s   identical
+detailed placement, port buffers 06:35:40 3 min 3 s   identical
+clock tree and its repair        06:49:18 13 min 38 s identical
+global route and its repair      07:16:57 27 min 39 s identical but ``5_1_grt.odb`` (below); route guide identical
+detailed route, fill             08:08:32 51 min 35 s identical (router 46 min 52 s, peak 41.4 GB)
+final (report, GDS)              08:10:46 2 min 14 s  identical
+ECO round 1: repair              08:31:47 21 min 1 s  identical
+ECO round 1: route               09:23:43 51 min 56 s identical (router 48 min 27 s, peak 40.8 GB)
+ECO round 1: figures, GDS        09:29:29 5 min 46 s  identical
+ECO round 2: repair              09:50:23 20 min 54 s identical
+ECO round 2: route               10:40:15 49 min 52 s identical (router 46 min 10 s, peak 40.7 GB)
+ECO round 2: figures, GDS        10:45:52 5 min 37 s  identical
+ECO round 3: slew buffers        10:48:33 2 min 41 s  identical
+ECO round 3: route               11:35:10 46 min 37 s identical (router 43 min 9 s, peak 41.2 GB)
+ECO round 3: figures, GDS        11:40:18 5 min 8 s   identical
+================================ ======== =========== ============================================================
+
+``5_1_grt.odb`` is 20 bytes shorter in the clean build: one list in the database holds one entry fewer. The stage's
+log is the measured build's line for line but for its run times, and the detailed route, which reads that database,
+wrote an identical database, so the difference does not reach any later result.
+
+The first ECO round, run here from the moved procedures, wrote the databases that the measured build holds, so the
+renewal of its hashes by hand stood.
+
+Sign-off part
+-------------
+
+The hand-off views and the project checks then ran beside the sign-off run. By 12:12 UTC the project checks had
+passed on the third round's database and each had failed on its bad input (``project checks fail on their bad
+inputs, as they must``), and the sign-off run had not yet printed its verdict. The run was stopped then, so this
+record has no sign-off verdict. Run ``eco3_sixth_pass`` gave ``SIGNOFF PASS`` on a database identical to the one built
+here.
+
+Not run: the sign-off run to its verdict and the IR-drop pictures after it, from this clone.
+
