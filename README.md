@@ -125,7 +125,7 @@ No sign-off item is pending (`signoff/pending` is empty). Open beyond sign-off:
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
 * From a clean checkout, `make signoff` takes 1 h 50 min to the flow's final database, 3 h 29 min for the ECO's
-  three rounds and about 35 min for its sign-off part, about 6 h in all, on a machine of 15 cores and 47 GB (run
+  three rounds and more than 32 min for its sign-off part (37 min in run `eco3_sixth_pass`), about 6 h in all, on a machine of 15 cores and 47 GB (run
   `clean_checkout`; each detailed route 43 to 47 min at 12 threads, 41.4 GB peak); the fifth pass had taken about 4 h 20 min from detailed
   placement to a routed database on an earlier machine. The router's peak leaves about 4 GB of such a machine free.
 * Two mutants can survive. The bridge's busy flag stuck at 0 repeats each register access on three consecutive
