@@ -2,7 +2,7 @@ A clean-checkout build of the signed-off state
 ==============================================
 
 Run ``clean_checkout``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of main at dafd283 (the design and
-flow files of 3a8a427, the measured state of run ``eco3_sixth_pass``), beside the locked limits, with an empty build
+flow files of 3a8a427, the measured state of run ``eco3_sixth_pass``; its sign-off part finished at 5082faa, below), beside the locked limits, with an empty build
 folder of its own and nothing from earlier builds. It ran at the Makefile's thread counts (``NUM_CORES`` 8,
 ``ROUTE_CORES`` 12) with nothing else large beside it, on a machine of 15 cores and 47 GB.
 
@@ -54,11 +54,37 @@ renewal of its hashes by hand stood.
 Sign-off part
 -------------
 
-The hand-off views and the project checks then ran beside the sign-off run. By 12:12 UTC the project checks had
-passed on the third round's database and each had failed on its bad input (``project checks fail on their bad
-inputs, as they must``), and the sign-off run had not yet printed its verdict. The run was stopped then, so this
-record has no sign-off verdict. Run ``eco3_sixth_pass`` gave ``SIGNOFF PASS`` on a database identical to the one built
-here.
+The sign-off part ran in two sittings. In the first, the hand-off views and the project checks ran beside the
+sign-off run; by 12:12 UTC the project checks had passed on the third round's database and each had
+failed on its bad input, and the sign-off run had not yet printed its verdict. It was stopped then so that the
+session could land.
 
-Not run: the sign-off run to its verdict and the IR-drop pictures after it, from this clone.
+In the second sitting the clone was brought to 5082faa, which changes only the README, the integration notes and
+run records, none of them an input of any stage, and ``make signoff SIGNOFF_FLAGS=--record`` was run again in it
+from 12:29:50 UTC. Every stage's input hash was unchanged, so make rebuilt no stage and ran only the sign-off part:
+hand-off, the sign-off run beside the project checks, and the IR-drop pictures. It took 33 min 41 s and exited 0.
+The sign-off run ended::
 
+    SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
+
+The project checks printed, among their lines::
+
+    SCAN SHIFT PASS
+    FOUR STATE PASS
+    VT SHARE PASS: SLVT 5.40% of 100688 cells
+    UTILIZATION PASS: 52.87% at the floorplan
+    POWER PASS: idle 5.35% (at most 12%), quarter load 39.57% with Liberty macros and 39.13% with stated macros (at most 40%)
+    CLOCK REPORT PASS: 4 groups at 2 corners
+    VIEW CHECK PASS: slow, 1949 ports agree (worst setup 1.32 ps, hold -1.14 ps)
+    VIEW CHECK PASS: fast, 1949 ports agree (worst setup 0.97 ps, hold -1.06 ps)
+    project checks fail on their bad inputs, as they must
+    IR MAP PASS
+
+The sign-off run's ``runs/signoff.csv`` and the IR-drop pictures it wrote are byte for byte those that run
+``eco3_sixth_pass`` committed, so the clone's checkout had no change after the run. Its report's items equal that
+run's, apart from the paths of log files and one mutant: of the 30 mutants drawn for the whole design, both runs
+caught 29, with mutant 5 (the bridge's busy flag, README, Open) surviving; here 3 were set aside by rule and none was
+proved equivalent, where run ``eco3_sixth_pass`` set aside 2 and proved 1 equivalent. Of the report's figures only
+the RTL simulation's run time, which is not recorded, differs (0.73 s against 0.99 s).
+
+Not run: nothing of ``make signoff`` was left out. The project's CI (``.ci/run``) was not part of this run.

@@ -45,4 +45,4 @@ sixth_pass,final database (make signoff; 0 router violations; route 47 min at 12
 eco_sixth_pass,routed ECO (make signoff FINAL_VARIANT=eco; 0 router violations; ECO route 51 min at 12 threads),-35.4,-925,-2.5,,0,15834,9fc475c,2026-12-22
 eco2_sixth_pass,routed ECO second round (make signoff FINAL_VARIANT=eco2; 0 router violations; ECO route 45 min at 12 threads),1.3,0,7.3,,0,16009,d02cfd8,2026-12-23
 eco3_sixth_pass,routed ECO third round (make signoff: SIGNOFF PASS; 0 router violations; ECO route 55 min at 12 threads),4.9,0,8.1,,0,16009,3a8a427,2026-12-23
-clean_checkout,routed ECO third round from a clean clone (make signoff stopped before the sign-off verdict; every stage's result equal to eco3_sixth_pass's; 0 router violations),4.9,0,8.1,,0,16009,dafd283,2026-12-23
+clean_checkout,routed ECO third round from a clean clone (SIGNOFF PASS with 30 passed; sign-off part finished at 5082faa; every stage's result equal to eco3_sixth_pass's; 0 router violations),4.9,0,8.1,,0,16009,dafd283,2026-12-23

@@ -14,7 +14,8 @@ the logic cells that synthesis numbers, the clock tree and the buffers that the 
 
 ## Status
 
-The block is signed off: `SIGNOFF PASS` on the routed ECO's third round (run `eco3_sixth_pass`, 3a8a427, below).
+The block is signed off: `SIGNOFF PASS` on the routed ECO's third round (run `eco3_sixth_pass`, 3a8a427, below), and again from a
+clean checkout (run `clean_checkout`, below).
 Release 1.0 is commit 20adfed, the fifth pass's final database (run `fifth_pass`, RTL
 2d0698a, flow a5762d9) with its hand-off views. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
 commit took 59 min 42 s and ended (runs/release_1.0.rst):
@@ -51,9 +52,14 @@ of the table below names its run; rows without one are release 1.0's.
 A clean checkout rebuilt that state (run `clean_checkout`, runs/clean_checkout.rst): `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone at dafd283, with an empty build folder, took 5 h 19 min from synthesis to the
 third round's database, and every stage's databases, netlists, DEF, SPEF and GDS equal those that run
-`eco3_sixth_pass` measured. Its sign-off part (hand-off, sign-off run and project checks) ran for 32 min, with every project check passing on its
-database and failing on its bad input, and was stopped before the sign-off run printed its verdict, so that verdict
-from a clean checkout is still to come.
+`eco3_sixth_pass` measured. Its sign-off part (hand-off, sign-off run and project checks) was stopped once
+before the verdict and then run again in the clone at 5082faa, which changed no stage's input, so make rebuilt
+nothing and ran only that part (33 min 41 s). It ended, with every project check passing and failing on its bad
+input:
+
+    SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its runs/signoff.csv and IR-drop pictures are byte for byte those of run `eco3_sixth_pass`.
 
 ## Targets and results
 
@@ -125,7 +131,7 @@ No sign-off item is pending (`signoff/pending` is empty). Open beyond sign-off:
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
 * From a clean checkout, `make signoff` takes 1 h 50 min to the flow's final database, 3 h 29 min for the ECO's
-  three rounds and more than 32 min for its sign-off part (37 min in run `eco3_sixth_pass`), about 6 h in all, on a machine of 15 cores and 47 GB (run
+  three rounds and 34 min for its sign-off part, about 6 h in all, on a machine of 15 cores and 47 GB (run
   `clean_checkout`; each detailed route 43 to 47 min at 12 threads, 41.4 GB peak); the fifth pass had taken about 4 h 20 min from detailed
   placement to a routed database on an earlier machine. The router's peak leaves about 4 GB of such a machine free.
 * Two mutants can survive. The bridge's busy flag stuck at 0 repeats each register access on three consecutive
