@@ -826,7 +826,7 @@ def contention():
     # a write timed into the dispatch of its slot is merged before the waiter of that slot
     # Slot head + 1 is complete behind its queue head, and a request waits for it. The head's
     # completing write is followed by a zero-byte write to the head, which the head's dispatch
-    # read holds at decode, then two zero-byte writes elsewhere and a partial write to head + 1.
+    # read holds at decode, then a zero-byte write elsewhere and a partial write to head + 1.
     # That write is decoded in the second cycle after the dispatch read of head + 1 has left,
     # the first cycle in which a woken waiter can be decoded, so the waiter is granted with its
     # bytes. The tracker's clock gate closes between rounds, so every round starts with the
@@ -842,7 +842,6 @@ def contention():
         case.wait(7)
         case.write(head, 90, 1, enables=0, after=AfterDispatch(head))
         case.write(120, 90, 1, enables=0)
-        case.write(121, 90, 1, enables=0)
         case.write(head + 1, 91, 1, enables=span(0, 15), after=AfterDispatch(head + 1, ahead_of_waiters=True))
         case.write(head + 1, 93, 3, enables=0, after=AfterGrant(waiter))
         case.flush()
@@ -1178,7 +1177,10 @@ def ready():
     # decoded one a cycle around that cycle. With the reads in bank 0 they start once the merge is
     # decoded, so that only the queued write meets them. In the last round the head of queue 2
     # (bank 1) completes just before and comes first in round robin after queue 1, so the pick made
-    # with every bank differs from the one made without bank 1.
+    # with every bank differs from the one made without bank 1. Two zero-byte writes beside queue 1's
+    # line move the bank cycle count, which runs only while the home gate is open, so that the pick
+    # does not fall in a cycle numbered 2, where the waiting head of queue 2 would refuse the grant
+    # read its bank cycle.
     even_reads = [queue * 8 + position for queue in range(56, 64) for position in (2, 4)]
     odd_reads = [queue * 8 + position for queue in range(56, 64) for position in (3, 5)]
     for slot in even_reads + odd_reads:
@@ -1189,6 +1191,8 @@ def ready():
         case.barrier()
         if rival is not None:
             case.write(12, 1, 1)
+            case.write(13, 1, 1, enables=0)
+            case.write(13, 1, 1, enables=0)
             case.barrier()
             case.write(rival, 1, 1)
         case.write(head, 1, 1, enables=span(32, 63))

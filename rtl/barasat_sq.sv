@@ -307,6 +307,7 @@ module barasat_sq #(
   logic [2:0]    protocol_error;
   logic          recall_pending;
   logic [1:0]    home_wake_bank;
+  logic [1:0]    dispatch_waiting_bank;
   logic [1:0]    bank_reserved;
   logic          write_finishing;
   logic          home_busy;
@@ -317,6 +318,7 @@ module barasat_sq #(
     .window_base(window_base),
     .gate_home(gate_home),
     .gate_bank(gate_bank),
+    .dispatch_waiting(dispatch_waiting_bank),
     .request_valid(request_valid),
     .request_header(request_header),
     .request_opcode(request_opcode),
@@ -473,6 +475,7 @@ module barasat_sq #(
 
   // completion tracker and dispatcher
   logic [63:0]      ready;
+  logic [63:0]      next_ready;
   logic [191:0]     head;
   logic             dispatched;
   logic             dispatch_wake;
@@ -486,6 +489,7 @@ module barasat_sq #(
     .recall(recall),
     .advance(pick_queues),
     .ready(ready),
+    .next_ready(next_ready),
     .head(head)
   );
 
@@ -493,6 +497,7 @@ module barasat_sq #(
     .clock(dispatch_clock),
     .reset(core_reset),
     .ready(ready),
+    .next_ready(next_ready),
     .head(head),
     .queue_enable(queue_enable),
     .bank_booked(bank_booked),
@@ -525,6 +530,7 @@ module barasat_sq #(
     .dispatched(dispatched),
     .wake(dispatch_wake),
     .wake_bank(dispatch_wake_bank),
+    .waiting_bank(dispatch_waiting_bank),
     .busy(dispatch_busy)
   );
 

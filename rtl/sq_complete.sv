@@ -7,6 +7,7 @@ module sq_complete (
   input  logic [63:0]  advance,
 
   output logic [63:0]  ready,
+  output logic [63:0]  next_ready,
   output logic [191:0] head
 );
 
@@ -20,9 +21,14 @@ module sq_complete (
   end
 
   // head slot of queue q is {q, head[q]}
+  logic [191:0] next_head;
+
   always_comb begin
-    for (int q = 0; q < 64; q++)
+    for (int q = 0; q < 64; q++) begin
+      next_head[3*q +: 3] = head[3*q +: 3] + 3'd1;
       ready[q] = complete[8*q + 32'(head[3*q +: 3])] && !recall[8*q + 32'(head[3*q +: 3])];
+      next_ready[q] = complete[8*q + 32'(next_head[3*q +: 3])] && !recall[8*q + 32'(next_head[3*q +: 3])];
+    end
   end
 
 endmodule

@@ -3,6 +3,7 @@ module sq_dispatch (
   input  logic            reset,
 
   input  logic [63:0]     ready,
+  input  logic [63:0]     next_ready,
   input  logic [191:0]    head,
   input  logic [63:0]     queue_enable,
   input  logic [1:0]      bank_booked,
@@ -41,6 +42,7 @@ module sq_dispatch (
   output logic            dispatched,
   output logic            wake,
   output logic [1:0]      wake_bank,
+  output logic [1:0]      waiting_bank,
   output logic            busy
 );
 
@@ -79,7 +81,8 @@ module sq_dispatch (
   // arbitration
   // One pick is made for each way a grant read can take a bank in this cycle, so the late
   // grant booking only selects among finished picks. The room and root gate terms arrive
-  // late as well, and qualify the finished pick in the same way.
+  // late as well, and qualify the finished pick in the same way. A closed bank gate holds
+  // the pick rather than passing its queue over, so the order never depends on the gates.
   logic [63:0] head_bank;
   logic [63:0] base;
   logic [63:0] eligible_all;
@@ -99,7 +102,7 @@ module sq_dispatch (
   // a place given back by the registered transfer can be taken again in the same cycle
   assign room_ok = (room != 3'd0 || taken) && bisnp_room;
   assign go = room_ok && gate_home && gate_dispatch;
-  assign bank_ok = ~bank_booked & gate_bank;
+  assign bank_ok = ~bank_booked;
   assign base = ready & queue_enable;
   assign eligible_all = base & ((head_bank & {64{bank_ok[1]}}) | (~head_bank & {64{bank_ok[0]}}));
 
@@ -172,10 +175,23 @@ module sq_dispatch (
     end
   end
 
-  assign pick_onehot = chosen_onehot & {64{go}};
-  assign pick_valid = chosen_valid && go;
-  assign pick_queue = chosen_queue & {6{go}};
-  assign pick_head = chosen_head & {3{go}};
+  // bank gate of each pick
+  logic open_all;
+  logic open_without0;
+  logic open_without1;
+  logic chosen_open;
+  logic go_chosen;
+
+  assign open_all = head_all[0] ? gate_bank[1] : gate_bank[0];
+  assign open_without0 = gate_bank[1];
+  assign open_without1 = gate_bank[0];
+  assign chosen_open = grant_book[0] ? open_without0 : grant_book[1] ? open_without1 : open_all;
+  assign go_chosen = go && chosen_open;
+
+  assign pick_onehot = chosen_onehot & {64{go_chosen}};
+  assign pick_valid = chosen_valid && go_chosen;
+  assign pick_queue = chosen_queue & {6{go_chosen}};
+  assign pick_head = chosen_head & {3{go_chosen}};
 
   assign pick_slot = {pick_queue, pick_head};
   assign pick_bank = pick_head[0];
@@ -201,10 +217,10 @@ module sq_dispatch (
     end
   end
 
-  assign request_hit = go && |(pick_all & request_match);
-  assign write_hit_all = go && |(pick_all & write_match);
-  assign write_hit_without0 = go && |(pick_without0 & write_match);
-  assign write_hit_without1 = go && |(pick_without1 & write_match);
+  assign request_hit = go && open_all && |(pick_all & request_match);
+  assign write_hit_all = go && open_all && |(pick_all & write_match);
+  assign write_hit_without0 = go && open_without0 && |(pick_without0 & write_match);
+  assign write_hit_without1 = go && open_without1 && |(pick_without1 & write_match);
 
   // read pipeline
   logic       stage1_bank;
@@ -322,12 +338,27 @@ module sq_dispatch (
   assign dispatched = taken;
 
   // root gate requests
-  logic [63:0] candidates;
+  // The gates are asked for one cycle ahead of the pick that needs them: in the cycle in which
+  // the port frees a place, and for the bank of a queue's next slot once that slot is complete.
+  logic [63:0] waiting;
+  logic        wake_room;
+  logic [1:0]  waiting_now;
 
-  assign candidates = ready & queue_enable & {64{room_ok}};
-  assign wake = |candidates;
-  assign wake_bank[0] = |(candidates & ~head_bank);
-  assign wake_bank[1] = |(candidates & head_bank);
+  assign waiting = ready & queue_enable;
+  assign wake_room = room_given != 3'd0 || (dispatch_valid && dispatch_ready);
+  assign waiting_now[0] = |(waiting & ~head_bank);
+  assign waiting_now[1] = |(waiting & head_bank);
+  assign wake = wake_room && |waiting;
+  assign wake_bank[0] = wake_room && (waiting_now[0] || |(waiting & head_bank & next_ready));
+  assign wake_bank[1] = wake_room && (waiting_now[1] || |(waiting & ~head_bank & next_ready));
+
+  // banks with a queue waiting, for the grant reads' bookings
+  always_ff @(posedge clock) begin
+    if (reset)
+      waiting_bank <= 2'b00;
+    else
+      waiting_bank <= waiting_now & {2{room_ok}};
+  end
 
   assign busy = stage1_valid || stage2_valid || stage3_valid || transport_valid || dispatch_valid
              || !queue_empty || valid_registered;

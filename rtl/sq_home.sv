@@ -6,6 +6,7 @@ module sq_home #(
   input  logic [45:15]           window_base,
   input  logic                   gate_home,
   input  logic [1:0]             gate_bank,
+  input  logic [1:0]             dispatch_waiting,
 
   input  logic                   request_valid,
   input  logic [63:0]            request_header,
@@ -136,6 +137,11 @@ module sq_home #(
 
   assign bank_booked = booked1;
 
+  // the cycle numbered 3 of a bank goes to its waiting dispatch reads before any grant read
+  logic [1:0] read_booked;
+
+  assign read_booked = booked1 | (dispatch_waiting & {2{cycle_number == 2'd2}});
+
   // pipeline registers
   logic                   request2_valid;
   logic                   request2_window;
@@ -247,7 +253,7 @@ module sq_home #(
                                   write4_valid, write4_slot, write5_valid, write5_slot,
                                   dispatch1_valid, dispatch1_slot, dispatch2_valid, dispatch2_slot);
   assign request_write_same = write_valid && write_is_write && write_window && write_slot == request_slot;
-  assign request_read_ok = !request_partial || (!booked1[request_bank] && gate_bank[request_bank]);
+  assign request_read_ok = !request_partial || (!read_booked[request_bank] && gate_bank[request_bank]);
 
   assign request_go = request_source_valid && request_read && request_window && gate_home && drs_room
                    && !request_busy && !request_write_same && (reentry_valid || tracker_room) && request_read_ok;
@@ -263,7 +269,7 @@ module sq_home #(
   assign request_pop = request_accept && !reentry_valid;
   assign reentry_taken = request_accept && reentry_valid;
   assign reentry_held = reentry_valid
-                     && (request_busy || request_write_same || request_hit || (request_partial && booked1[request_bank]));
+                     && (request_busy || request_write_same || request_hit || (request_partial && read_booked[request_bank]));
   assign drs_reserve = (request_go && !request_hit) || request_poison_go;
   assign decode_request_slot = request_slot;
 
