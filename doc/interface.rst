@@ -13,6 +13,10 @@ A line address (``address[45:6]``) falls in the window when ``address[45:15]`` e
 number is then ``address[14:6]``. Slot ``s`` belongs to queue ``s[8:3]`` at ring position ``s[2:0]``, so each of the 64
 queues owns eight consecutive slots. Slots with ``s[0] = 0`` are in bank 0 and the others in bank 1.
 
+Software writes the window base (WINDOW_BASE_LO and WINDOW_BASE_HI) only while no message is in flight on the link
+channels. A BISnpInv carries the window base in force when it is queued at dispatch, and keeps it while it waits for
+a credit.
+
 Each slot passes through these states:
 
 ============ ================================================================================================
@@ -84,9 +88,9 @@ Inbound channels (``m2s_``). The block has 8 request entries, 8 request-with-dat
 entries. After the core reset ends, the block returns its full count on each ``m2s_*_credit`` as one pulse per cycle
 (8, 8 and 4 pulses), and afterwards one pulse for each entry that it frees. The link layer must not send without a credit.
 The request and request-with-data entries cover a link layer that can send a message four cycles after the credit pulse
-reaches it, so the block takes one message per cycle on those channels when the link layer's credit-to-transfer latency
-is four cycles or less. The four back-invalidate response entries take about two responses in three cycles at that
-latency, which bounds a sustained stream of recalls.
+(pulse on the pins in cycle c, message on the pins in cycle c+4), so the block takes one message per cycle on those
+channels when the link layer's credit-to-transfer latency is four cycles or less. The four back-invalidate response
+entries take about two responses in three cycles at that latency, which bounds a sustained stream of recalls.
 
 Outbound channels (``s2m_``). The block keeps a credit counter for each channel, which starts at zero after the core
 reset. Each cycle with ``s2m_*_credit`` at 1 adds one credit, and each message sent takes one. The counter holds up to 63
@@ -105,6 +109,9 @@ bits   field     meaning
 23:16  requester host agent that sent the message, returned in the response
 63:24  address   line address ``address[45:6]``
 ====== ========= ===================================================================
+
+The opcode values on every channel are the block's own and differ from those of CXL.mem (0x2 on the request-with-data
+channel is MemWrRetain here and MemWrPtl in CXL.mem). The link layer maps the CXL.mem messages onto these values.
 
 Host request (``m2s_req_data``, 96 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +223,9 @@ Dispatch. The block releases the complete slots of each queue in ring order (pos
 each as one descriptor, with the queue number. A complete slot waits while an earlier slot of its queue is not complete.
 Queues are served round robin among those whose head slot is complete and which are enabled. After dispatch, a slot
 whose line is not marked for recall is free. A slot marked for recall is in recall, and a BISnpInv goes to the holder.
-The slot leaves recall when the BIRspI arrives.
+The slot leaves recall when the BIRspI arrives. Every dispatch takes one of the four places of the snoop queue,
+whether its line is recalled or not. No slot is therefore dispatched while four snoops wait for ``s2m_bisnp_credit``,
+though descriptors already read still leave.
 
 Host rules
 ----------
@@ -250,7 +259,8 @@ Register port
 The management side raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds all four until
 ``reg_ack`` is 1 for one cycle, with ``reg_rdata`` valid in that cycle (zero for a write). It then drops ``reg_req`` for at
 least one cycle before the next access. An access takes at most 16 ``mgmt_clk`` cycles from ``reg_req`` to ``reg_ack`` while
-both clocks run. The registers are in the core domain. Address bits 1:0 are ignored.
+``core_clk`` runs. ``mgmt_clk`` may stop between or during accesses, and an access in progress completes once it runs
+again. The registers are in the core domain. Address bits 1:0 are ignored.
 
 ======= ================= ==== ============ ==============================================================
 address name              type reset        contents
@@ -261,14 +271,15 @@ address name              type reset        contents
 0x0010  QUEUE_ENABLE_LO   RW   0xFFFF_FFFF  bit ``q`` enables dispatch from queue ``q`` (0 to 31)
 0x0014  QUEUE_ENABLE_HI   RW   0xFFFF_FFFF  bit ``q`` enables dispatch from queue ``q + 32``
 0x0018  STATUS            RO   0            bit 0: tracker full; bit 1: a slot is in recall; others 0
-0x0020  WINDOW_ERRORS     RC   0            messages outside the window (16 bits, saturating)
+0x0020  WINDOW_ERRORS     RC   0            requests and writes outside the window (16 bits, saturating)
 0x0024  DISCARDED_WRITES  RC   0            writes discarded because the line was complete (16 bits, saturating)
 0x0028  PROTOCOL_ERRORS   RC   0            unexpected opcodes and BIRspI without a recall (16 bits, saturating)
-0x002C  DISPATCH_COUNT    RC   0            descriptors dispatched (32 bits, wrapping)
+0x002C  DISPATCH_COUNT    RC   0            descriptors transferred on the descriptor port (32 bits, wrapping)
 ======= ================= ==== ============ ==============================================================
 
-RC registers are cleared by a write of any value. A read of any other address returns 0, and a write to it, or to an RO
-register, has no effect. Every access is acknowledged.
+RC registers are cleared by a write of any value. A clear written in the cycle of an event wins, and that event is not
+counted. A read of any other address returns 0, and a write to it, or to an RO register, has no effect. An access to
+any address is acknowledged.
 
 Resets
 ------
@@ -287,9 +298,11 @@ ends, on the reset values, and then acknowledged. One that has already been carr
 ``mgmt_clk`` cycles before its ``reg_ack``, is acknowledged with its result from before the reset, and a write is then
 lost to the reset. Software that resets the core repeats its last write after the reset.
 
-A management reset clears the management side of the register bridge only. An access in progress is given no
-acknowledge, and whether a write in progress took effect is not defined. While the management side is in reset
-``reg_ack`` is 0 and no access is taken. An access that starts in the first cycle after the reset is carried out normally.
+A management reset clears the management side of the register bridge only. While the management side is in reset
+``reg_ack`` is 0 and no access is taken. An access whose ``reg_req`` falls during the reset is given no acknowledge, and
+whether its write took effect is not defined. An access whose ``reg_req`` is still high when the reset ends is taken
+again as a new access and acknowledged. An access that starts in the first cycle after the reset is carried out
+normally.
 
 Where requests meet
 -------------------
@@ -311,7 +324,7 @@ request from the slot's owner                               granted again with t
 request with the tracker full                               stays in the inbound buffer with its credit withheld
                                                             until an entry frees; writes and responses go on
 request outside the window                                  data response with poison and zero data; no state change
-write to a complete line                                    discarded, Cmp with status 2, DISCARDED_WRITES counts it
+write to a complete line, with or without bytes enabled     discarded, Cmp with status 2, DISCARDED_WRITES counts it
 write from a requester that is not the owner                merged; the grant stays with the owner
 write to an owned slot that completes it (any writer)       grant ends; recall if the owner used MemWrRetain or the
                                                             writer was not the owner
