@@ -185,15 +185,20 @@ a MemWr.
 
 A second write to one line waits at decode until the first has left the pipeline, and the request-with-data channel is
 in order, so a host that sends the two halves of one line back to back gets about one line every eight cycles. Lines
-written in halves but interleaved with other lines keep the pipeline full. Forwarding between the two writes would
-shorten this, at the cost of the hazard that the review found in it (Design review, R13).
+written in halves and interleaved with other lines are limited by their merging writes instead. A merging write may
+not book a cycle numbered 3 (Bank reservation), so each bank takes at most one merging write in four cycles, and such
+a stream reaches at most one line every two cycles. Forwarding between the two writes of a line would shorten the
+back-to-back case, at the cost of the hazard that the review found in it (Design review, R13).
 
 A write to a complete line, a write outside the window and a write with an unexpected opcode are answered at decode
 (Cmp with status 2 or 1, or nothing for an unexpected opcode) and take no bank cycle. BIConflict is answered at decode
 with BIConflictAck and changes nothing else. It is held at decode while a request is at stage 2 or later of its pipeline
 or a data response is queued, so that the acknowledge never overtakes a grant decided before it. Without that hold a
 grant held back by missing data-response credits could reach the host after the BIConflictAck, and the host would own a
-line that had already been dispatched.
+line that had already been dispatched. A BIConflict, and the request-with-data messages behind it, therefore wait for
+as long as requests arrive back to back. Requests inside the window cannot keep this up past the host rule on
+``TRACKER_ENTRIES``, because the writes that would end their grants wait behind the BIConflict. Requests outside the
+window have no such bound, and a stream of them at one per cycle holds the BIConflict until the stream ends.
 
 Back-invalidate responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
