@@ -40,10 +40,12 @@ The link layer delivers the six channels unpacked, as described in the interface
 
 * send an inbound message only against a credit, and hold no more than 8 request, 8 request-with-data and 4
   back-invalidate response credits;
-* be able to send within four cycles of a credit pulse if the full rate of one line per cycle is wanted, because the
-  inbound buffers are sized for that credit loop;
+* be able to send within four cycles of a credit pulse (pulse on the pins in cycle c, message on the pins in cycle
+  c+4) if the full rate of one line per cycle is wanted, because the inbound buffers are sized for that credit loop;
 * keep no more than 63 credits outstanding at the block on each outbound channel. The block's counter stops at 63, and
   a further pulse is lost until the next core reset;
+* give ``s2m_bisnp_credit`` as the host frees its snoop entries, because no slot is dispatched, recalled or not, while
+  four snoops wait for it (interface document, Normal operation);
 * reset its credit state with ``core_rst_n`` (see Resets).
 
 A credit pulse on ``s2m_*_credit`` is registered at the port before it reaches the counter, so a message that waits
@@ -61,10 +63,10 @@ Register port
 -------------
 
 The register port is a level request with a one-cycle acknowledge on ``mgmt_clk`` (interface document, Register
-port). With both clocks at speed, ``reg_ack`` rises at the fifth ``mgmt_clk`` edge after ``reg_req``, against the 16
-cycles that the interface document allows. Software sets the window base before the host is given the window, and
-again after every core reset, which returns it to zero. It may disable a queue at any time without losing a
-descriptor.
+port). With both clocks at speed, ``reg_ack`` rises at the fifth rising edge of ``mgmt_clk``, counted from the first
+rising edge after ``reg_req`` rises, against the 16 cycles that the interface document allows. Software sets the
+window base before the host is given the window, and again after every core reset, which returns it to zero. It may
+disable a queue at any time without losing a descriptor.
 
 Port budgets
 ------------
@@ -155,9 +157,8 @@ Resets
 ``core_rst_n`` and ``mgmt_rst_n`` are active low and may be asserted and removed at any time, each alone and in any
 order. Each pin passes two flip-flops of its clock (``sq_sync``) and is then applied synchronously, so the clock
 must run while the pin is low, and the pin must stay low across at least two rising edges so that the synchronizer
-sees it whatever its first sample resolves to. The testbench holds ``core_rst_n`` low for 8 to 60 cycles and
-``mgmt_rst_n`` for 1 to 6 cycles. At power-up the register port answers once both resets have ended, because an access
-is carried out in the core domain.
+sees it whatever its first sample resolves to. The testbench holds ``core_rst_n`` low for 8 to 60 cycles. At
+power-up the register port answers once both resets have ended, because an access is carried out in the core domain.
 
 The cycle counts below follow from the RTL (``sq_sync``, then the port registers of ``sq_link_in``, ``sq_link_out``,
 ``sq_dispatch`` and ``sq_bridge``), with edges counted from the first rising edge of the pin's clock after the pin
@@ -170,7 +171,7 @@ every valid and credit output at 0 after ``core_rst_n`` falls   3rd ``core_clk``
 first pulse on each ``m2s_*_credit`` after ``core_rst_n`` rises 3rd ``core_clk`` edge
 first counted ``s2m_*_credit`` pulse after ``core_rst_n`` rises 3rd ``core_clk`` edge
 ``reg_ack`` and ``reg_rdata`` at 0 after ``mgmt_rst_n`` falls   3rd ``mgmt_clk`` edge, and from then on
-``reg_ack`` of an access raised before ``mgmt_rst_n`` rises     7th ``mgmt_clk`` edge
+``reg_ack`` after ``mgmt_rst_n`` rises, ``reg_req`` held high   7th ``mgmt_clk`` edge
 either reset with ``test_mode`` at 1                            1st edge, since the pin bypasses
                                                                 the synchronizer
 =============================================================== =======================================
@@ -196,9 +197,9 @@ ports               ``core_rst_n`` alone                          ``mgmt_rst_n``
                     Complete lines not yet dispatched are dropped
                     with every slot state.
 ``reg_*``           An access waits for the end of the reset and  ``reg_ack`` and ``reg_rdata`` are 0. An access
-                    is carried out on the reset values. One       in progress gets no acknowledge, and whether
-                    already carried out is acknowledged with its  its write took effect is not defined.
-                    old result (interface document, Resets).
+                    is carried out on the reset values. One       in progress is acknowledged only if its
+                    already carried out is acknowledged with its  ``reg_req`` is still high when the reset ends
+                    old result (interface document, Resets).      (interface document, Resets).
 configuration       Window base, queue enables and counters       unaffected
                     return to their reset values.
 =================== ============================================= ===============================================
