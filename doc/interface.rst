@@ -90,7 +90,10 @@ entries. After the core reset ends, the block returns its full count on each ``m
 The request and request-with-data entries cover a link layer that can send a message four cycles after the credit pulse
 (pulse on the pins in cycle c, message on the pins in cycle c+4), so the block takes one message per cycle on those
 channels when the link layer's credit-to-transfer latency is four cycles or less. The four back-invalidate response
-entries take about two responses in three cycles at that latency, which bounds a sustained stream of recalls.
+entries take about two responses in three cycles at that latency while other traffic keeps the home engine's clock
+running, which bounds a sustained stream of recalls. A stream of BIRspI alone takes four responses in seven cycles,
+because the home engine's clock stops in the idle cycles of each credit loop and the first response of each group waits
+a cycle at decode.
 
 Outbound channels (``s2m_``). The block keeps a credit counter for each channel, which starts at zero after the core
 reset. Each cycle with ``s2m_*_credit`` at 1 adds one credit, and each message sent takes one. The counter holds up to 63
@@ -207,8 +210,11 @@ Normal operation
 
 Grant. A MemRd for a slot that is free or partial, with no owner, no write to it in progress and no waiting request,
 is granted. The requester becomes the owner and receives a data response with the slot's bytes written so far and zeros
-in every other byte. The response is on the pins 5 cycles after the request when the block is busy, and at most 7 cycles
-after it when the request is the first after idle. A request that must wait takes a tracker entry and is granted when its
+in every other byte. The response is on the pins 5 cycles after the request while the home engine's clock runs, and 6
+when the request finds that clock stopped or is queued behind a request that did (Specification, Clocks, gating and
+resets). A request for a partial slot takes one cycle more when its bank's clock is stopped, or when its bank cycle is
+the one in four left to a waiting dispatch (Specification, Bank reservation). Without contention for its slot or its
+bank the response is on the pins within 7 cycles. A request that must wait takes a tracker entry and is granted when its
 slot becomes free (no owner, not complete, not in recall, no write in progress). A waiting request from the slot's
 owner is granted again once the slot is not complete, not in recall and has no write in progress.
 
@@ -345,5 +351,7 @@ queue disabled with descriptors in progress                 those already read a
 queue enabled again                                         no descriptor is lost or repeated
 =========================================================== =========================================================
 
-Between queues the dispatch order is round robin among eligible queues and is otherwise free. Within a queue it is ring
+Between queues the dispatch order is round robin among eligible queues and is otherwise free. A queue is eligible when
+it is enabled, its head slot is complete and not in recall, and its head's bank is not taken in that cycle by a write or
+a grant read. Within a queue it is ring
 order, exactly once per completion.

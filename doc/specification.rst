@@ -203,7 +203,8 @@ window have no such bound, and a stream of them at one per cycle holds the BICon
 Back-invalidate responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A BIRspI is decoded in cycle 1 and clears ``recall`` of its slot at the end of that cycle. One is taken every cycle. If
+A BIRspI is decoded in cycle 1 and clears ``recall`` of its slot at the end of that cycle. One is taken every cycle
+while the home engine's clock runs. If
 the slot is not in recall, it is discarded and counted.
 
 Dispatch pipeline
@@ -213,8 +214,8 @@ Dispatch pipeline
 cycle dispatch
 ===== ====================================================================================================================
 0     arbitration among queues whose head slot is complete and not in recall, whose queue is enabled, whose bank is free
-      in cycle 1, and for which the descriptor queue and the snoop queue have room; bank read booked; queue head
-      advanced
+      in cycle 1, and for which the descriptor queue and the snoop queue have room; the pick is held while its bank's
+      root gate is closed; bank read booked; queue head advanced
 1     bank read of the four data macros and the record; ``complete`` cleared
 2     capture in the bank channel; if the record wants a recall, ``recall`` is set and a BISnpInv is queued; else the
       snoop reservation is returned
@@ -238,10 +239,13 @@ grant read of the same cycle. A booking is never withdrawn, so a discarded grant
 With full lines alternating banks, each bank is written every other cycle and is free for a read in the others. Merging
 partial writes take two cycles each, so alternating merges would book both banks in every cycle. To keep dispatch going
 while partial writes stream, a two-cycle write may not book a cycle whose number, counted by a two-bit counter, is 3;
-such a cycle is left for reads. The counter and the booking flags are behind the home engine's root gate (Clocks,
-gating and resets), so they advance only in cycles in which that gate is open and hold while it is closed. The gate
-closes only after 8 cycles without activity, by which time every booking has expired, so a held count only moves which
-later cycles are left for reads. After a core reset the count is therefore the same however long the block then stays
+such a cycle is left for reads. Grant reads would take it in turn while requests for partial lines stream, so a grant
+read may not book a cycle numbered 3 of a bank in which a ready, enabled queue head waited in the cycle before with
+room in the descriptor and snoop queues. That cycle goes to a dispatch read, so while its heads wait a bank dispatches
+at least once in every four cycles that no full write has booked, whatever grants and merging writes stream. The
+refused grant read waits one cycle at decode. The counter and the booking flags are behind the home engine's root gate
+(Clocks, gating and resets), so they advance only in cycles in which that gate is open and hold while it is closed. The
+gate stays open while any booking is outstanding, so a held count only moves which later cycles are left for reads. After a core reset the count is therefore the same however long the block then stays
 idle, and the testbench's ``core_reset`` run checks that a first and a merging partial write to one slot are answered at
 the same latency after 40, 41, 42 and 43 quiet cycles.
 
@@ -250,7 +254,8 @@ Completion tracker and dispatcher
 
 ``sq_complete`` holds a three-bit head pointer per queue. Queue ``q`` is ready when slot ``{q, head[q]}`` is complete and
 not in recall. ``sq_dispatch`` picks among the ready, enabled queues whose head is in a bank free in the next cycle, round
-robin from the queue after the last one picked. The pick advances the head, and ``complete`` is cleared in the next
+robin from the queue after the last one picked. A closed bank gate does not take a queue out of the pick: the pick
+waits for the gate, so the order never depends on which gates are open. The pick advances the head, and ``complete`` is cleared in the next
 cycle, which no reader sees because every reader also waits for the read in flight. A disabled queue is skipped and
 keeps its head.
 
@@ -290,14 +295,23 @@ Clock gating is done at three levels.
   tracker, a recall to the snoop queue). The first request after idle therefore waits up to two cycles at decode for its
   gates, so its grant is on the pins within 7 cycles. The inbound port registers and buffers, the credit counters, the
   reset synchronizers, the registers and the bridge are not root-gated.
+* The dispatcher asks for its gates one cycle ahead of the pick that needs them. While a ready, enabled queue waits
+  and the descriptor queue has a place, or the port takes a descriptor in that cycle, it asks for the home engine's
+  and its own gate, the gate of the bank of each waiting head, and the gate of the other bank for a queue whose next
+  slot is complete as well. So the pick after a stall of the port and the picks of one queue's lines in alternating
+  banks find their gates open.
 * Below the root gates every register group is gated by its own stage valid, inferred in synthesis. A bank's address
   register is the exception (Memories).
 * Each macro has its own gate, opened only in the cycles of its accesses.
 
-With every message answered and no request waiting, the root gates of the home engine, the banks and the dispatcher
-are closed within 8 cycles of the last activity at the ports, and the outbound gate closes once its queues are empty.
-The home engine's gate then costs the first request a cycle at decode, so its grant is on the pins 6 cycles after the
-request instead of 5. The testbench takes 16 quiet cycles as idle and checks that latency.
+The home engine's gate is open in a cycle exactly when, in the cycle before, a message was in one of its inbound
+buffers, a request, write or dispatch read was in its pipeline, a bank booking was outstanding, a tracker entry was
+waiting or woken, or the dispatcher asked for it. After a lone MemRd it is closed from the sixth cycle after the request
+was on the pins. A request that finds it closed waits a cycle at decode, so its grant is on the pins 6 cycles after the
+request instead of 5, and requests queued behind it in the inbound buffer take 6 as well. A partial slot's grant read
+waits one more cycle for a closed bank gate. The bank and dispatcher gates close in the same way once their bookings,
+reads and waiting queues are gone, and the outbound gate once its queues are empty. The testbench takes 16 quiet
+cycles as idle and checks the first request's latency.
 
 While a synchronized reset is asserted it holds every root and stage gate open, so that logic behind a closed gate is
 reset too.
