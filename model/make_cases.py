@@ -449,6 +449,13 @@ def fill_queue(case, queue, skip=(), requester=9, lane=2):
             case.write(queue * 8 + position, requester, lane)
 
 
+def ring_lines(case, heads, queue, count, lane, requester=1):
+    """Full lines at the next count ring positions of a queue, from its head as heads holds it."""
+    for _ in range(count):
+        case.write(queue * 8 + heads[queue] % 8, requester, lane)
+        heads[queue] += 1
+
+
 # runs
 
 def workload():
@@ -1206,14 +1213,36 @@ def ready():
             case.write(12, 1, 1)
             case.barrier()
             case.write(rival, 1, 1)
+            heads[1] += 1
+            heads[rival // 8] += 1
         case.write(head, 1, 1, enables=span(32, 63))
         case.write(head, 3, 1, enables=0, after=AfterDispatch(head))
+        heads[head // 8] += 1
         if pause:
             case.wait(pause)
         grants = [case.request(slot, 4, 0) for slot in reads]
         for slot, grant in zip(reads, grants):
             case.write(slot, 4, 2, enables=0, after=AfterGrant(grant))
         case.barrier()
+
+    # round robin while the port takes one descriptor in every three or four cycles
+    # Six lines of queue 12 fill the descriptor queue, and the port stays stalled until every root
+    # gate has closed. Along the round robin order from queue 12 the four other heads leave a bank
+    # and come back to it, so a pick that passes over a head whose bank gate is closed takes a later
+    # head out of turn. Queues 56 to 63 keep partial slots from above and are left out.
+    for queues, period in (((22, 35, 40, 51), 3), ((15, 26, 33, 44), 3), ((17, 20, 30, 45), 3),
+                           ((46, 49, 0, 3), 3), ((14, 19, 23, 38), 4), ((28, 31, 36, 53), 4)):
+        case.ready(READY_LOW)
+        ring_lines(case, heads, 12, 6, 1)
+        case.wait(20)
+        for queue in queues:
+            ring_lines(case, heads, queue, 1, 1)
+        case.wait(30)
+        case.round_robin(sum(1 << queue for queue in queues), after=12)
+        case.ready(READY_PERIODIC, period=period)
+        case.barrier()
+        case.round_robin(0)
+        case.ready(READY_HIGH)
     case.end()
     return case
 
