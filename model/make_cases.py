@@ -1243,6 +1243,18 @@ def ready():
         case.barrier()
         case.round_robin(0)
         case.ready(READY_HIGH)
+
+    # descriptors back to back once the port takes them again
+    # Eight lines of each queue wait in consecutive ring positions. The stall lasts a cycle for each
+    # line to be sent, 20 cycles in which the descriptor queue fills, and then 5 to 45 quiet cycles.
+    for queues, quiet in (((41,), 5), ((41,), 45), ((9, 41), 15), ((25, 39, 41), 25), ((16, 27, 41, 50), 35)):
+        case.ready(READY_LOW)
+        for queue in queues:
+            ring_lines(case, heads, queue, 8, 1)
+        case.wait(8 * len(queues) + 20 + quiet)
+        case.back_to_back(8 * len(queues))
+        case.ready(READY_HIGH)
+        case.barrier()
     case.end()
     return case
 
