@@ -456,6 +456,40 @@ def ring_lines(case, heads, queue, count, lane, requester=1):
         heads[queue] += 1
 
 
+def grant_chains(case, chains, rounds, rng, first_requester=100):
+    """Each lane asks in turn for the lines of its chain, and each owner gives its grant back at once.
+
+    A line is asked for again only after the Cmp of the write that gave it back. A quarter of those
+    writes merge one more byte of bytes 16 to 31, the others enable none.
+    """
+    owner = {}
+    for slot in (slot for chain in chains for slot in chain):
+        owner[slot] = first_requester + len(owner)
+    given_back = {}
+    for round_number in range(rounds):
+        for lane, chain in enumerate(chains):
+            slot = chain[round_number % len(chain)]
+            earlier = given_back.get(slot)
+            grant = case.request(slot, owner[slot], lane, after=earlier and AfterCmp(earlier))
+            enables = 1 << rng.randrange(16, 32) if rng.random() < 0.25 else 0
+            given_back[slot] = case.write(slot, owner[slot], lane, enables=enables, after=AfterGrant(grant))
+        case.flush()
+
+
+def head_lines(case, queues, cycles, rate, rng, lane, dispatch_within):
+    """Full lines at the heads of queues whose heads are at position 0, each in a cycle drawn with rate."""
+    heads = dict.fromkeys(queues, 0)
+    pause = 0
+    for _ in range(cycles):
+        pause += 1
+        if rng.random() < rate:
+            queue = rng.choice([queue for queue in queues if heads[queue] < 8])
+            case.wait(pause)
+            pause = 0
+            case.write(queue * 8 + heads[queue], 8, lane, dispatch_within=dispatch_within)
+            heads[queue] += 1
+
+
 # runs
 
 def workload():
@@ -650,6 +684,23 @@ def partial():
     case.barrier()
     case.reg_read(REG_DISPATCH_COUNT)
     case.reg_read(REG_STATUS)
+
+    # complete heads while grants and merges stream through bank 1
+    # Ten lanes keep a request outstanding to forty partial lines in bank 1, and their grant reads and
+    # merges keep that bank busy in nearly every cycle. Dispatch keeps the cycle numbered 3 of a bank
+    # while a head in it waits, so a head waits about four cycles for each head of the bank ahead of
+    # it. With 8 cycles from the write to a complete line and 5 from the pick to the port, a few heads
+    # waiting at once come to about 30 cycles, and the limit of 64 leaves twice that. Queues 3, 4 and
+    # 24 to 29 may still hold a partial slot or a moved head here, so they are left out.
+    case.barrier()
+    lines = [queue * 8 + position for queue in range(48, 58) for position in (1, 3, 5, 7)]
+    for slot in lines:
+        case.write(slot, 9, 0, enables=span(16, 31))
+    case.barrier()
+    rng = random.Random(5)
+    grant_chains(case, [lines[lane::10] for lane in range(10)], 220, rng)
+    head_lines(case, list(range(30, 48)) + list(range(58, 64)), 3000, 0.04, rng, 10, 64)
+    case.barrier()
     case.end()
     return case
 
