@@ -241,20 +241,29 @@ class Case:
         group.record = self._add(BARRIER)
         self.groups.append(Group())
 
-    def core_reset(self, cycles=20, address=None, value=None, test_mode=False):
-        """With test_mode, the pin acts directly while it is low; the reset then ends through the synchronizer."""
+    def core_reset(self, cycles=20, address=None, value=None, test_mode=False, after_request_ps=None):
+        """With test_mode, the pin acts directly while it is low; the reset then ends through the synchronizer.
+
+        An access starts after the pin falls and is carried out after the reset. With after_request_ps it
+        starts first, and the pin falls that long after the mgmt_clk edge that takes reg_req, so that the
+        access is carried out before the reset.
+        """
         assert not test_mode or cycles >= 3
-        group = self.groups[-1]
-        group.end = "reset"
         access = address is not None
         write = value is not None
+        early = after_request_ps is not None
+        assert not early or access and 0 < after_request_ps < 1 << 16
         payload = (cycles | int(access) << 16 | int(write) << 17 | (address or 0) << 18 | (value or 0) << 34
-                   | int(test_mode) << 66)
+                   | int(test_mode) << 66 | int(early) << 67 | (after_request_ps or 0) << 68)
         index = self._add(CORE_RESET, payload=payload)
-        self.groups.append(Group())
-        self.base = 0
         if access:
             message = RegisterWrite(index, address, value) if write else RegisterRead(index, address)
+        if early:
+            self._step(message, REGISTER_LANE, None)
+        self.groups[-1].end = "reset"
+        self.groups.append(Group())
+        self.base = 0
+        if access and not early:
             self._step(message, REGISTER_LANE, None)
 
     def end(self):
@@ -1395,6 +1404,21 @@ def core_reset():
             case.same_latency(merging, reference[1])
         else:
             reference = first, merging
+        case.barrier()
+
+    # core resets after the core side has carried an access out and before reg_ack
+    # sq_regs carries the access out 13.5 to 14.7 ns after the mgmt_clk edge that takes reg_req, the acknowledge
+    # rises a core_clk cycle later, and reg_ack is set at the fourth mgmt_clk edge after that edge. The pin falls
+    # a quarter period after the first core_clk edge past the given time and reaches the core three edges later.
+    # At 14.8 ns it falls after the acknowledge and reaches the core before the second mgmt_clk edge samples it,
+    # and at 18.5 ns it reaches the core after that sample. Both pins rise again before reg_ack.
+    for after_request_ps in (14_800, 18_500):
+        case.reg_write(REG_QUEUE_ENABLE_LO, 0)
+        case.barrier()
+        case.core_reset(cycles=8, address=REG_QUEUE_ENABLE_LO, after_request_ps=after_request_ps)
+        case.barrier()
+        case.core_reset(cycles=8, address=REG_QUEUE_ENABLE_LO, value=0x1234, after_request_ps=after_request_ps)
+        case.reg_read(REG_QUEUE_ENABLE_LO)
         case.barrier()
     case.end()
     return case
