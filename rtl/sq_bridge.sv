@@ -55,8 +55,8 @@ module sq_bridge (
   assign start = request_port & ~request_level & ~releasing;
   assign finish = request_level & acknowledge_synced;
 
-  // a new access waits for reg_req to fall as well as the acknowledge, because
-  // a core reset drops the acknowledge while the old request may still be up
+  // a new access waits for reg_req to fall as well as the acknowledge, so that
+  // one request is never taken twice
   always_ff @(posedge mgmt_clock) begin
     if (mgmt_reset) begin
       request_level <= 1'b0;
@@ -96,12 +96,19 @@ module sq_bridge (
   logic busy;
   logic issue;
 
+  // The request synchronizer and the acknowledge level are kept through a core reset, so that an
+  // access carried out before it is acknowledged once and never issued again. Both follow the
+  // request level, which the management reset clears, and access_done, which the core reset clears.
   sq_sync u_request_sync (
     .clock(core_clock),
-    .reset(core_reset),
+    .reset(1'b0),
     .data_in(request_level),
     .data_out(request_synced)
   );
+
+  always_ff @(posedge core_clock) begin
+    acknowledge_level <= access_done | (acknowledge_level & request_synced);
+  end
 
   assign issue = request_synced & ~busy & ~acknowledge_level;
 
@@ -109,11 +116,9 @@ module sq_bridge (
     if (core_reset) begin
       access_valid <= 1'b0;
       busy <= 1'b0;
-      acknowledge_level <= 1'b0;
     end else begin
       access_valid <= issue;
       busy <= issue | (busy & ~access_done);
-      acknowledge_level <= access_done | (acknowledge_level & request_synced);
     end
   end
 
