@@ -268,13 +268,20 @@ counter is not zero.
 Register bridge
 ---------------
 
-``sq_bridge`` takes an access from the port registers on ``mgmt_clk``, raises a request level that ``sq_sync`` brings into
-``core_clk``, and holds address, write data and direction stable while the level is up. On the rising edge of the
-synchronized level, ``sq_regs`` performs the access and the bridge raises an acknowledge level with the read data held
-stable; that level is synchronized back into ``mgmt_clk``, where ``reg_ack`` is pulsed with the data, and the request level
-falls. The core side drops the acknowledge when it sees the request fall, and the management side takes no new access
-until it sees the acknowledge fall. Only the two levels cross the clock domains; the held data are sampled only when the
-synchronized level says they are stable.
+``sq_bridge`` takes an access from the port registers on ``mgmt_clk`` and raises a request level that ``sq_sync`` brings
+into ``core_clk``. The core side issues the access to ``sq_regs`` when it sees the level up and its own acknowledge
+level down. When ``sq_regs`` answers, the bridge stores the read data and raises the acknowledge level, which is
+synchronized back into ``mgmt_clk``. There ``reg_ack`` is pulsed with the stored data and the request level falls. The
+core side drops the acknowledge when it sees the request fall, and the management side takes no new access until it sees
+the acknowledge fall and ``reg_req`` low. Each request level therefore gives exactly one access. Only the two levels
+cross the clock domains. Address, write data and direction change only while the request level is down, and the read
+data only in the cycle that raises the acknowledge, so each is stable whenever the other side samples it.
+
+A core reset clears the bridge's busy flag and ``access_valid``, but not the acknowledge level or the two flip-flops of
+the request synchronizer, which have no reset. An access that ``sq_regs`` has answered keeps its acknowledge and read
+data through the reset and is not issued again. One that was issued and not answered is issued again when the reset
+ends, on the reset values. The flip-flops without reset follow the request level, which the management reset clears, and
+the answer, which the core reset clears, so they are known within three ``core_clk`` cycles once both resets act.
 
 Clocks, gating and resets
 -------------------------

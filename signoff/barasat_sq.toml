@@ -48,12 +48,12 @@ reason = "asynchronous reset pin, synchronized to mgmt_clk in u_mgmt_reset_sync"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request_level*", "u_bridge.acknowledge_level*"]
-reason = "request and acknowledge levels of the register bridge, each through a two-flop sq_sync"
+reason = "request and acknowledge levels of the register bridge, each through a two-flop sq_sync. A core reset clears neither the acknowledge level nor the request synchronizer, so each request level is answered once"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.held_*", "u_bridge.read_data_held*"]
-reason = "held stable while their level is up, and sampled only once the synchronized level says so"
+reason = "held_* change only while the request level is down, and read_data_held only in the core cycle that raises the acknowledge level, which stays up through a core reset until the request level falls. Each is sampled only while its level, as seen through its synchronizer, is up, so it is stable then"
 
 [[allow]]
 what = "constant_output"
