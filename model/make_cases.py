@@ -847,6 +847,31 @@ def contention():
         case.write(head + 1, 93, 3, enables=0, after=AfterGrant(waiter))
         case.flush()
         case.wait(126)
+    case.barrier()
+
+    # a requester that asks again after each grant, with three requests waiting for its slot
+    # Every grant ends with a MemWr without bytes, and the next request follows its Cmp. The first
+    # waiter must be granted before the first requester's third request is sent, and within two
+    # passes of the waiting poll after that requester's first MemWr, where 10 cycles cover the
+    # write pipeline and the woken request's way to the pins.
+    slot = 464
+    rounds = {0x10: 3, 0x11: 2, 0x12: 2, 0x70: 2}
+    lanes = {requester: 2 * n for n, requester in enumerate(rounds)}
+    asks = {requester: [] for requester in rounds}
+    ends = {requester: [] for requester in rounds}
+    for requester in (0x10, 0x11, 0x12):
+        asks[requester].append(case.request(slot, requester, lanes[requester]))
+    case.wait(8)
+    asks[0x70].append(case.request(slot, 0x70, lanes[0x70]))
+    for requester, total in rounds.items():
+        for round_number in range(total):
+            ask = asks[requester][-1]
+            ends[requester].append(case.write(slot, requester, lanes[requester] + 1, enables=0,
+                                              after=AfterGrant(ask)))
+            if round_number + 1 < total:
+                asks[requester].append(case.request(slot, requester, lanes[requester],
+                                                    after=AfterCmp(ends[requester][-1])))
+    case.deadline(asks[0x11][0], 2 * TRACKER_ENTRIES + 10, ends[0x10][0], asks[0x10][2])
     case.end()
     return case
 
