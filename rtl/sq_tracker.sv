@@ -67,8 +67,29 @@ module sq_tracker #(
   logic [8:0]  entry_slot [ENTRIES];
   logic [7:0]  entry_requester [ENTRIES];
   logic [11:0] entry_tag [ENTRIES];
+  logic        entry_first [ENTRIES];
+  logic        entry_followed [ENTRIES];
+  logic [INDEX_WIDTH-1:0] entry_follower [ENTRIES];
   logic [COUNT_WIDTH-1:0] free_count;
   logic [INDEX_WIDTH-1:0] poll_pointer;
+
+  // entry that left its line in the previous cycle
+  logic                   left_valid;
+  logic [INDEX_WIDTH-1:0] left_entry;
+  logic                   left_first;
+  logic                   left_followed;
+  logic [INDEX_WIDTH-1:0] left_follower;
+  logic [ENTRIES-1:0]     ahead_vector;
+
+  assign left_first = entry_first[left_entry];
+  assign left_followed = entry_followed[left_entry];
+  assign left_follower = entry_follower[left_entry];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      ahead_vector[i] = left_valid && (entry_state[i] == WAITING || entry_state[i] == WOKEN)
+                     && entry_followed[i] && entry_follower[i] == left_entry;
+  end
 
   // request match
   logic [ENTRIES-1:0] free_vector;
@@ -76,6 +97,9 @@ module sq_tracker #(
   logic [ENTRIES-1:0] own_vector;
   logic [ENTRIES-1:0] same_vector;
   logic [ENTRIES-1:0] allocate_vector;
+  logic [ENTRIES-1:0] line_vector;
+  logic [ENTRIES-1:0] last_vector;
+  logic [INDEX_WIDTH-1:0] allocate_entry;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -83,10 +107,15 @@ module sq_tracker #(
       hold_vector[i] = entry_state[i] != FREE && entry_slot[i] == request_slot;
       own_vector[i] = entry_state[i] == OWNED && entry_slot[i] == request_slot;
       same_vector[i] = own_vector[i] && entry_requester[i] == request_requester;
+      line_vector[i] = (entry_state[i] == WAITING || entry_state[i] == WOKEN) && entry_slot[i] == request_slot;
+      // the entry ahead of one that left in the previous cycle still points at it, and is
+      // last in its line if the leaving entry was
+      last_vector[i] = line_vector[i] && (!entry_followed[i] || (ahead_vector[i] && !left_followed));
     end
   end
 
   assign allocate_vector = lowest(free_vector);
+  assign allocate_entry = encode(allocate_vector);
 
   logic repeat_grant;
   logic new_owned;
@@ -129,6 +158,8 @@ module sq_tracker #(
   logic [11:0]            polled_tag;
   logic                   polled_taken;
   logic [ENTRIES-1:0]     poll_other_vector;
+  logic [ENTRIES-1:0]     poll_self_vector;
+  logic                   poll_turn;
   logic                   poll_waiting;
   logic                   poll_ready;
   logic                   poll_advance;
@@ -139,12 +170,19 @@ module sq_tracker #(
   // A slot owned by the polled entry's own requester does not keep the entry waiting: the
   // request stage grants it again and frees the entry.
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
+    for (int i = 0; i < ENTRIES; i++) begin
       poll_other_vector[i] = entry_state[i] == OWNED && entry_slot[i] == polled_slot
                           && entry_requester[i] != polled_requester;
+      poll_self_vector[i] = entry_state[i] == OWNED && entry_slot[i] == polled_slot
+                         && entry_requester[i] == polled_requester;
+    end
   end
 
-  assign poll_ready = poll_waiting && poll_slot_free && !(|poll_other_vector);
+  // Only the first entry of a line is woken, so the slot passes down the line in arrival order.
+  // A request of the owner itself may be woken from anywhere in the line, since its repeat
+  // grant takes the slot from nobody.
+  assign poll_turn = entry_first[poll_pointer] || |poll_self_vector;
+  assign poll_ready = poll_waiting && poll_turn && poll_slot_free && !(|poll_other_vector);
   assign poll_advance = !(poll_ready && reentry_valid);
 
   always_ff @(posedge clock) begin
@@ -220,6 +258,45 @@ module sq_tracker #(
     end
   end
 
+  // line order
+  // A woken request leaves its line at the request stage, and the line closes over it one
+  // cycle later, which keeps the relink off the request path.
+  always_ff @(posedge clock) begin
+    if (reset)
+      left_valid <= 1'b0;
+    else
+      left_valid <= woken_owned || woken_free;
+  end
+
+  always_ff @(posedge clock) begin
+    left_entry <= request_entry;
+  end
+
+  // A new request behind a waiting one always waits, and the line fields of an entry that
+  // stays free or becomes owned are never read, so neither write waits for the grant decision.
+  logic joining;
+
+  assign joining = request_valid && !request_woken && !(|same_vector);
+
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (left_valid && left_first && left_followed && left_follower == INDEX_WIDTH'(i))
+        entry_first[i] <= 1'b1;
+      if (ahead_vector[i]) begin
+        entry_followed[i] <= left_followed;
+        entry_follower[i] <= left_follower;
+      end
+      if (joining && last_vector[i]) begin
+        entry_followed[i] <= 1'b1;
+        entry_follower[i] <= allocate_entry;
+      end
+      if (request_valid && !request_woken && allocate_vector[i]) begin
+        entry_first[i] <= !(|line_vector);
+        entry_followed[i] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if ((new_owned || new_waiting) && allocate_vector[i]) begin
@@ -271,6 +348,9 @@ module sq_tracker #(
       assert (!(release_valid && entry_state[release_entry] != OWNED));
       assert (!(returned_valid && entry_state[returned_entry] != WOKEN));
       assert (!(request_valid && (own_vector & (own_vector - 1'b1)) != '0));
+      assert (!(new_waiting && |line_vector && (last_vector == '0 || (last_vector & (last_vector - 1'b1)) != '0)));
+      assert (!(left_valid && left_first && ahead_vector != '0));
+      assert (!(left_valid && !left_first && (ahead_vector == '0 || (ahead_vector & (ahead_vector - 1'b1)) != '0)));
     end
   end
 
