@@ -209,8 +209,9 @@ Grant. A MemRd for a slot that is free or partial, with no owner, no write to it
 is granted. The requester becomes the owner and receives a data response with the slot's bytes written so far and zeros
 in every other byte. The response is on the pins 5 cycles after the request when the block is busy, and at most 7 cycles
 after it when the request is the first after idle. A request that must wait takes a tracker entry and is granted when its
-slot becomes free (no owner, not complete, not in recall, no write in progress). A waiting request from the slot's
-owner is granted again once the slot is not complete, not in recall and has no write in progress.
+slot becomes free (no owner, not complete, not in recall, no write in progress) and every request that waited for the
+slot before it has been granted. A waiting request from the slot's owner is granted again once the slot is not
+complete, not in recall and has no write in progress, wherever it stands among the waiting requests.
 
 Write. A write merges its enabled bytes into the slot and is answered by Cmp with status 0. A MemWr from the owner ends
 the grant. When the slot holds all 64 bytes after a write, the line is complete and the grant, if any, ends. The write
@@ -318,7 +319,8 @@ request and write to one slot, arriving together            either order; a gran
                                                             bytes, never part of them
 request for a slot that has a write in progress             waits until the write has taken effect, then as below
 request for an owned, complete or recalled slot             waits in a tracker entry; granted when the slot is free
-several requests waiting for one slot                       granted one at a time, in a free order
+several requests waiting for one slot                       granted one at a time, in the order in which they
+                                                            arrived, except a request from the owner (below)
 request from the slot's owner                               granted again with the slot's current bytes, without a
                                                             new entry (a host that lost its copy)
 request with the tracker full                               stays in the inbound buffer with its credit withheld

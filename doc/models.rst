@@ -127,6 +127,10 @@ counts an entry freed earlier in the same cycle as free, where the RTL's count o
 later. Each lets the model take interleavings that the RTL does not, so a fault that needs the RTL's exact timing
 can be missed by the model.
 
+The model's poll has no line order. It wakes any waiting entry whose slot is free for it, where the RTL wakes only the
+first entry of the slot's line or a request of the slot's owner (Barasat-SQ specification, Waiting requests), so the
+model's results do not cover the order in which waiting requests are granted.
+
 Writer's decisions
 ------------------
 

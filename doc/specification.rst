@@ -18,7 +18,7 @@ unit               module          contents
 ================== =============== ===================================================================================
 link pipes         sq_link_in      port registers, inbound buffers (8, 8 and 4 entries), inbound credit return
                    sq_link_out     outbound queues (4 entries each), outbound credit counters, port registers
-grant tracker      sq_tracker      ``TRACKER_ENTRIES`` entries (slot, requester, tag, state), matched every cycle
+grant tracker      sq_tracker      ``TRACKER_ENTRIES`` entries (slot, requester, tag, state, line order), matched each cycle
 home engine        sq_home         slot state flops, request and write decode, bank reservation table, response headers
 line store         sq_bank (x2)    six macros per bank, write and merge pipeline, read capture
 completion tracker sq_complete     head pointer per queue, ready vector
@@ -135,8 +135,8 @@ recall, or any entry holds it. Then:
 
 * slot not busy: a free entry is allocated as ``owned`` and the grant goes ahead;
 * an ``owned`` entry of the same requester holds it: the grant is repeated, the entry keeps its index and takes the new tag;
-* otherwise: a free entry is allocated as ``waiting``, and the bank read, if any, is discarded together with the data
-  response reservation.
+* otherwise: a free entry is allocated as ``waiting`` at the end of the slot's line, and the bank read, if any, is
+  discarded together with the data response reservation.
 
 A woken request enters cycle 2 with its own entry. It is granted unless the slot is complete or in recall or another
 entry owns it, in which case the entry goes back to ``waiting``.
@@ -147,15 +147,37 @@ data. A request with an unexpected opcode is discarded at decode.
 Waiting requests
 ~~~~~~~~~~~~~~~~
 
-A waiting entry is woken when its slot is free for it: not complete, not in recall, no ``owned`` entry for it of
-another requester, and no write or dispatch read of it in flight. The tracker checks one entry per cycle, in index order, and marks it ``woken`` if it is waiting and its slot is free.
+The waiting entries of a slot form a line in the order in which their requests reached cycle 2. Each entry holds a
+``first`` flag and the index of the entry behind it, if there is one. A request that must wait joins at the end of its
+slot's line, and it is first only if no other entry waits for the slot. A request for a free slot that other requests
+wait for therefore waits behind them.
+
+The tracker checks one entry per cycle, in index order, and marks it ``woken`` if it is waiting, first in its line,
+and its slot is free for it: not complete, not in recall, no ``owned`` entry for it of another requester, and no write
+or dispatch read of it in flight. A waiting request of the slot's owner is woken wherever it stands in the line,
+because it is granted again and its own entry is freed, which takes the slot from nobody. It still finds the grant at
+cycle 2, since a write that could end the grant would hold it at decode. The entry to be checked is read one cycle
+ahead, so an entry allocated in the cycle before its turn is checked on the next pass.
+
 A woken entry re-enters decode through a single register, and the check pauses while that register is occupied. A
 woken entry that is held at decode for its slot (a write to it at decode or in flight, a dispatch pick or read of it,
 or its grant read's bank cycle taken) goes back to waiting and frees the register, so that a stream of writes to one
-slot cannot stop every other grant of the port. One that waits only for its clock gates to open keeps the register. A woken
-request whose requester already owns the slot is granted again and its own entry is freed. The entry to be checked is read one cycle ahead, so an entry allocated in the cycle before its turn is checked on
-the next pass. A release therefore reaches a waiting request within two passes (``2 * TRACKER_ENTRIES`` cycles), and a
-request for a free slot that other requests wait for waits behind them.
+slot cannot stop every other grant of the port. One that waits only for its clock gates to open keeps the register.
+A woken entry that goes back to waiting, at decode or in cycle 2, keeps its place in the line.
+
+An entry leaves its line in cycle 2, when its woken request is granted or its entry is freed. The line closes over it
+in the next cycle, away from the request path: the entry behind it becomes first if the leaving entry was first, and
+otherwise the entry ahead of it takes over its link. In that cycle the entry ahead still points at the leaving one, so
+a request that joins in that cycle is placed behind the entry ahead when the leaving entry was last. A core reset frees
+every entry and with them every line.
+
+Apart from the owner's repeat grants, which leave the slot with its owner, every grant from a line goes to its first
+entry. A request with k requests ahead of it in its line is therefore granted after at most k + 1 releases of the
+slot: that of the grant or complete line that held the slot when it joined, and one for each request ahead of it. Once
+its slot is free, the first entry is woken within two passes of the check (``2 * TRACKER_ENTRIES`` cycles) unless the
+check pauses, and a woken request that decode takes at once is on the pins 5 cycles after it was woken. A MemWr that
+ends a grant leaves the slot free for the check 6 cycles after it was on the pins, so the grant of the next request in
+line is on the pins at most ``2 * TRACKER_ENTRIES + 10`` cycles after that MemWr.
 
 Write pipeline
 --------------
