@@ -872,6 +872,44 @@ def contention():
                 asks[requester].append(case.request(slot, requester, lanes[requester],
                                                     after=AfterCmp(ends[requester][-1])))
     case.deadline(asks[0x11][0], 2 * TRACKER_ENTRIES + 10, ends[0x10][0], asks[0x10][2])
+    case.barrier()
+
+    # the owner's second waiting request is granted again from the middle of the line
+    slot = 472
+    case.request(slot, 0x20, 0)
+    case.barrier()
+    first = case.request(slot, 0x21, 2)
+    behind = case.request(slot, 0x22, 4)
+    again = case.request(slot, 0x21, 2)
+    last = case.request(slot, 0x23, 6)
+    case.barrier()
+    case.write(slot, 0x20, 1, enables=0)
+    case.write(slot, 0x21, 3, enables=0, opcode=MEM_WR_RETAIN, after=AfterGrant(first))
+    case.write(slot, 0x21, 3, enables=0, after=AfterGrant(again))
+    case.write(slot, 0x22, 5, enables=0, after=AfterGrant(behind))
+    case.write(slot, 0x23, 7, enables=0, after=AfterGrant(last))
+    case.barrier()
+
+    # lines of five slots at once, each asked for in turn by three requesters
+    # Grants held on other slots take the lowest entries, so that each pass puts the lines in
+    # another range of entry indices.
+    for spacers in (0, 15, 30):
+        held = [122 + n for n in range(spacers)]
+        for slot in held:
+            case.request(slot, 0x3F, 0)
+        case.barrier()
+        for n, slot in enumerate(range(480, 485)):
+            for lane in range(3 * n, 3 * n + 3):
+                requester = 0x40 + lane
+                ask = case.request(slot, requester, lane)
+                end = case.write(slot, requester, lane, enables=0, after=AfterGrant(ask))
+                ask = case.request(slot, requester, lane, after=AfterCmp(end))
+                case.write(slot, requester, lane, enables=0, after=AfterGrant(ask))
+            case.flush()
+        case.barrier()
+        for slot in held:
+            case.write(slot, 0x3F, 0, enables=0)
+        case.barrier()
     case.end()
     return case
 
