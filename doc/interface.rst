@@ -215,8 +215,9 @@ when the request finds that clock stopped or is queued behind a request that did
 resets). A request for a partial slot takes one cycle more when its bank's clock is stopped, or when its bank cycle is
 the one in four left to a waiting dispatch (Specification, Bank reservation). Without contention for its slot or its
 bank the response is on the pins within 7 cycles. A request that must wait takes a tracker entry and is granted when its
-slot becomes free (no owner, not complete, not in recall, no write in progress). A waiting request from the slot's
-owner is granted again once the slot is not complete, not in recall and has no write in progress.
+slot becomes free (no owner, not complete, not in recall, no write in progress) and every request that waited for the
+slot before it has been granted. A waiting request from the slot's owner is granted again once the slot is not
+complete, not in recall and has no write in progress, wherever it stands among the waiting requests.
 
 Write. A write merges its enabled bytes into the slot and is answered by Cmp with status 0. A MemWr from the owner ends
 the grant. When the slot holds all 64 bytes after a write, the line is complete and the grant, if any, ends. The write
@@ -324,7 +325,8 @@ request and write to one slot, arriving together            either order; a gran
                                                             bytes, never part of them
 request for a slot that has a write in progress             waits until the write has taken effect, then as below
 request for an owned, complete or recalled slot             waits in a tracker entry; granted when the slot is free
-several requests waiting for one slot                       granted one at a time, in a free order
+several requests waiting for one slot                       granted one at a time, in the order in which they
+                                                            arrived, except a request from the owner (below)
 request from the slot's owner                               granted again with the slot's current bytes, without a
                                                             new entry (a host that lost its copy)
 request with the tracker full                               stays in the inbound buffer with its credit withheld
