@@ -165,11 +165,11 @@ or its grant read's bank cycle taken) goes back to waiting and frees the registe
 slot cannot stop every other grant of the port. One that waits only for its clock gates to open keeps the register.
 A woken entry that goes back to waiting, at decode or in cycle 2, keeps its place in the line.
 
-An entry leaves its line in cycle 2, when its woken request is granted or its entry is freed. The line closes over it
-in the next cycle, away from the request path: the entry behind it becomes first if the leaving entry was first, and
-otherwise the entry ahead of it takes over its link. In that cycle the entry ahead still points at the leaving one, so
-a request that joins in that cycle is placed behind the entry ahead when the leaving entry was last. A core reset frees
-every entry and with them every line.
+A request joins its line, and a woken request leaves it, in the cycle after cycle 2, from registered values, which
+keeps the line off the request path. Cycle 2 takes one request per cycle, so a join and a leave never fall in the same
+cycle. A woken request leaves its line when it is granted or its entry is freed, and the line then closes over its
+entry: the entry behind it becomes first if the leaving entry was first, and otherwise the entry ahead of it takes
+over its link. A core reset frees every entry and with them every line.
 
 Apart from the owner's repeat grants, which leave the slot with its owner, every grant from a line goes to its first
 entry. A request with k requests ahead of it in its line is therefore granted after at most k + 1 releases of the

@@ -73,32 +73,12 @@ module sq_tracker #(
   logic [COUNT_WIDTH-1:0] free_count;
   logic [INDEX_WIDTH-1:0] poll_pointer;
 
-  // entry that left its line in the previous cycle
-  logic                   left_valid;
-  logic [INDEX_WIDTH-1:0] left_entry;
-  logic                   left_first;
-  logic                   left_followed;
-  logic [INDEX_WIDTH-1:0] left_follower;
-  logic [ENTRIES-1:0]     ahead_vector;
-
-  assign left_first = entry_first[left_entry];
-  assign left_followed = entry_followed[left_entry];
-  assign left_follower = entry_follower[left_entry];
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
-      ahead_vector[i] = left_valid && (entry_state[i] == WAITING || entry_state[i] == WOKEN)
-                     && entry_followed[i] && entry_follower[i] == left_entry;
-  end
-
   // request match
   logic [ENTRIES-1:0] free_vector;
   logic [ENTRIES-1:0] hold_vector;
   logic [ENTRIES-1:0] own_vector;
   logic [ENTRIES-1:0] same_vector;
   logic [ENTRIES-1:0] allocate_vector;
-  logic [ENTRIES-1:0] line_vector;
-  logic [ENTRIES-1:0] last_vector;
   logic [INDEX_WIDTH-1:0] allocate_entry;
 
   always_comb begin
@@ -107,10 +87,6 @@ module sq_tracker #(
       hold_vector[i] = entry_state[i] != FREE && entry_slot[i] == request_slot;
       own_vector[i] = entry_state[i] == OWNED && entry_slot[i] == request_slot;
       same_vector[i] = own_vector[i] && entry_requester[i] == request_requester;
-      line_vector[i] = (entry_state[i] == WAITING || entry_state[i] == WOKEN) && entry_slot[i] == request_slot;
-      // the entry ahead of one that left in the previous cycle still points at it, and is
-      // last in its line if the leaving entry was
-      last_vector[i] = line_vector[i] && (!entry_followed[i] || (ahead_vector[i] && !left_followed));
     end
   end
 
@@ -259,40 +235,72 @@ module sq_tracker #(
   end
 
   // line order
-  // A woken request leaves its line at the request stage, and the line closes over it one
-  // cycle later, which keeps the relink off the request path.
+  // A new request joins its line, and a woken one leaves it, one cycle after the request stage,
+  // from registered values only, which keeps the line off the request path. The request stage
+  // takes one request per cycle, so a cycle never holds both a join and a leave.
+  logic                   joined_valid;
+  logic [INDEX_WIDTH-1:0] joined_entry;
+  logic [8:0]             joined_slot;
+  logic                   joined;
+  logic [ENTRIES-1:0]     line_vector;
+  logic [ENTRIES-1:0]     last_vector;
+  logic                   left_valid;
+  logic [INDEX_WIDTH-1:0] left_entry;
+  logic                   left;
+  logic                   left_first;
+  logic                   left_followed;
+  logic [INDEX_WIDTH-1:0] left_follower;
+  logic [ENTRIES-1:0]     ahead_vector;
+
   always_ff @(posedge clock) begin
-    if (reset)
+    if (reset) begin
+      joined_valid <= 1'b0;
       left_valid <= 1'b0;
-    else
-      left_valid <= woken_owned || woken_free;
+    end else begin
+      joined_valid <= request_valid && !request_woken;
+      left_valid <= request_valid && request_woken;
+    end
   end
 
   always_ff @(posedge clock) begin
+    joined_entry <= allocate_entry;
+    joined_slot <= request_slot;
     left_entry <= request_entry;
   end
 
-  // A new request behind a waiting one always waits, and the line fields of an entry that
-  // stays free or becomes owned are never read, so neither write waits for the grant decision.
-  logic joining;
+  // the entry offered to a new request is waiting now only if the request had to wait, and a
+  // woken entry that is waiting again has kept its place
+  assign joined = joined_valid && entry_state[joined_entry] == WAITING;
+  assign left = left_valid && entry_state[left_entry] != WAITING;
+  assign left_first = entry_first[left_entry];
+  assign left_followed = entry_followed[left_entry];
+  assign left_follower = entry_follower[left_entry];
 
-  assign joining = request_valid && !request_woken && !(|same_vector);
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      line_vector[i] = (entry_state[i] == WAITING || entry_state[i] == WOKEN) && entry_slot[i] == joined_slot
+                    && joined_entry != INDEX_WIDTH'(i);
+      last_vector[i] = line_vector[i] && !entry_followed[i];
+      ahead_vector[i] = (entry_state[i] == WAITING || entry_state[i] == WOKEN) && entry_followed[i]
+                     && entry_follower[i] == left_entry;
+    end
+  end
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (left_valid && left_first && left_followed && left_follower == INDEX_WIDTH'(i))
-        entry_first[i] <= 1'b1;
-      if (ahead_vector[i]) begin
-        entry_followed[i] <= left_followed;
-        entry_follower[i] <= left_follower;
-      end
-      if (joining && last_vector[i]) begin
-        entry_followed[i] <= 1'b1;
-        entry_follower[i] <= allocate_entry;
-      end
-      if (request_valid && !request_woken && allocate_vector[i]) begin
+      if (joined && joined_entry == INDEX_WIDTH'(i)) begin
         entry_first[i] <= !(|line_vector);
         entry_followed[i] <= 1'b0;
+      end
+      if (joined && last_vector[i]) begin
+        entry_followed[i] <= 1'b1;
+        entry_follower[i] <= joined_entry;
+      end
+      if (left && left_first && left_followed && left_follower == INDEX_WIDTH'(i))
+        entry_first[i] <= 1'b1;
+      if (left && ahead_vector[i]) begin
+        entry_followed[i] <= left_followed;
+        entry_follower[i] <= left_follower;
       end
     end
   end
@@ -348,9 +356,10 @@ module sq_tracker #(
       assert (!(release_valid && entry_state[release_entry] != OWNED));
       assert (!(returned_valid && entry_state[returned_entry] != WOKEN));
       assert (!(request_valid && (own_vector & (own_vector - 1'b1)) != '0));
-      assert (!(new_waiting && |line_vector && (last_vector == '0 || (last_vector & (last_vector - 1'b1)) != '0)));
-      assert (!(left_valid && left_first && ahead_vector != '0));
-      assert (!(left_valid && !left_first && (ahead_vector == '0 || (ahead_vector & (ahead_vector - 1'b1)) != '0)));
+      assert (!(request_valid && !request_woken && !(|free_vector)));
+      assert (!(joined && |line_vector && (last_vector == '0 || (last_vector & (last_vector - 1'b1)) != '0)));
+      assert (!(left && left_first && ahead_vector != '0));
+      assert (!(left && !left_first && (ahead_vector == '0 || (ahead_vector & (ahead_vector - 1'b1)) != '0)));
     end
   end
 
