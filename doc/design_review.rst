@@ -28,7 +28,8 @@ reading of the plan and its requirements, also before any RTL existed.
        a grant or dispatch read lands on a cycle that a partial already holds
      - serious
      - every macro access is booked per bank before it is issued; writes book at decode and wait in their buffer;
-       grant and dispatch reads book too; two-cycle writes leave cycles numbered 3 to reads
+       grant and dispatch reads book too; two-cycle writes leave cycles numbered 3 to reads, and grant reads leave
+       them to dispatch while a queue head of the bank waits
      - assertions in ``sq_bank`` (one access per bank per cycle) and ``sq_home`` (no double booking), in every run;
        ``test=partial``
    * - R3
@@ -89,7 +90,8 @@ reading of the plan and its requirements, also before any RTL existed.
        and for an owner that dropped its copy clean and asks again
      - serious
      - a waiting entry is woken whenever its slot has no flag, no access in flight and no owner other than its own
-       requester (one waiting entry checked per cycle); a request from the owner, new or waiting, is granted again
+       requester, and it is first among the slot's waiting entries or its requester owns the slot (one waiting entry
+       checked per cycle); a request from the owner, new or waiting, is granted again
      - ``test=contention``, ``test=waiting_owner``; protocol model
    * - R13
      - forwarding between consecutive partials: P1 touches word 0, P2 word 1, and P2 takes P1's forwarded word 1, which
