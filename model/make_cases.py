@@ -1382,6 +1382,22 @@ def ready():
         case.back_to_back(8 * len(queues))
         case.ready(READY_HIGH)
         case.barrier()
+
+    # every queue alone after a stall
+    # The last two of the eight lines leave back to back only if the queue's next slot asked for the
+    # gate of the other bank. A second waiting queue could open that gate through its own head or next
+    # slot, so each queue is stalled on its own. The stall lets the gates close, so the rounds need no
+    # barrier, and 16 cycles are enough for the eight descriptors to leave. The lines of queues 56 to
+    # 63 complete the partial slots left above.
+    for queue in range(QUEUES):
+        case.ready(READY_LOW)
+        ring_lines(case, heads, queue, 8, 1)
+        case.wait(8 + 20 + 5 + 10 * (queue % 5))
+        case.back_to_back(8)
+        case.ready(READY_HIGH)
+        case.wait(16)
+        case.flush()
+    case.barrier()
     case.end()
     return case
 
