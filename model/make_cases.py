@@ -971,6 +971,56 @@ def contention():
     case.write(slot, 0x23, 7, enables=0, after=AfterGrant(last))
     case.barrier()
 
+    # the same, with the entry ahead of the owner's request at every tracker index
+    # Entries are taken lowest free first, so the grants that the request and write race may have left
+    # on slots 200 to 216 are given back first, and grants held on slots from 320 then fill the entries
+    # below the line. For the two lowest indices a grant on slot 487 keeps the entry until the owner
+    # and the first waiter have theirs. For the two highest, held grants are given back to make room
+    # for the rest of the line. A stale link in the entry ahead would leave the request behind it
+    # without its turn, so that request must be granted within the time of the next grant in line.
+    for slot in (200, 208, 216):
+        case.write(slot, 4, 0, enables=0)
+    case.barrier()
+
+    slot = 486
+    spacer_slots = iter(range(320, 320 + TRACKER_ENTRIES))
+    held = []
+    for index in range(TRACKER_ENTRIES):
+        while len(held) < index - 2:
+            held.append(next(spacer_slots))
+            case.request(held[-1], 0x30, 0)
+
+        spare = None
+        if index == 0:
+            spare = case.request(487, 0x30, 0)
+        owner = case.request(slot, 0x24, 0)
+        if index == 1:
+            spare = case.request(487, 0x30, 0)
+        first = case.request(slot, 0x25, 0)
+        if spare is not None:
+            case.write(487, 0x30, 0, enables=0, after=AfterGrant(spare))
+            case.barrier()
+
+        ahead = case.request(slot, 0x26, 0)
+        if index + 3 > TRACKER_ENTRIES:
+            for _ in range(index + 3 - TRACKER_ENTRIES):
+                case.write(held.pop(0), 0x30, 0, enables=0)
+            case.barrier()
+        again = case.request(slot, 0x25, 0)
+        behind = case.request(slot, 0x27, 0)
+
+        case.write(slot, 0x24, 0, enables=0, after=AfterGrant(owner))
+        case.write(slot, 0x25, 1, enables=0, opcode=MEM_WR_RETAIN, after=AfterGrant(first))
+        case.write(slot, 0x25, 1, enables=0, after=AfterGrant(again))
+        end = case.write(slot, 0x26, 2, enables=0, after=AfterGrant(ahead))
+        last = case.write(slot, 0x27, 3, enables=0, after=AfterGrant(behind))
+        case.deadline(behind, 2 * TRACKER_ENTRIES + 10, end, last)
+        case.barrier()
+
+    for spacer in held:
+        case.write(spacer, 0x30, 4, enables=0)
+    case.barrier()
+
     # lines of five slots at once, each asked for in turn by three requesters
     # Grants held on other slots take the lowest entries, so that each pass puts the lines in
     # another range of entry indices.
