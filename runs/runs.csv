@@ -46,3 +46,7 @@ eco_sixth_pass,routed ECO (make signoff FINAL_VARIANT=eco; 0 router violations; 
 eco2_sixth_pass,routed ECO second round (make signoff FINAL_VARIANT=eco2; 0 router violations; ECO route 45 min at 12 threads),1.3,0,7.3,,0,16009,d02cfd8,2026-12-23
 eco3_sixth_pass,routed ECO third round (make signoff: SIGNOFF PASS; 0 router violations; ECO route 55 min at 12 threads),4.9,0,8.1,,0,16009,3a8a427,2026-12-23
 clean_checkout,routed ECO third round from a clean clone (SIGNOFF PASS with 30 passed; sign-off part finished at 5082faa; every stage's result equal to eco3_sixth_pass's; 0 router violations),4.9,0,8.1,,0,16009,dafd283,2026-12-23
+seventh_pass,after the tree and repair (placement parasitics),-35.9,-603,-26.0,,,,67b5246,2026-12-24
+seventh_pass,global route at the end of the stage (setup and hold repaired),-134.4,-6901,-8.3,0,,,67b5246,2026-12-24
+seventh_pass,detailed route (0 violations; 57 min at 12 threads; peak 44.9 GB),,,,,0,,67b5246,2026-12-24
+seventh_pass,final database (the routed ECO's figures before its repair; extracted),-182.4,-43978,-26.0,,0,,67b5246,2026-12-24

@@ -14,7 +14,15 @@ the logic cells that synthesis numbers, the clock tree and the buffers that the 
 
 ## Status
 
-The block is signed off: `SIGNOFF PASS` on the routed ECO's third round (run `eco3_sixth_pass`, 3a8a427, below), and again from a
+The RTL at this commit carries four repairs made after sign-off (Closed, below), and the block is not signed off at
+it. The signed-off database (run `eco3_sixth_pass`, 3a8a427) is of the RTL before them: the table's rows that name
+that run are its figures, not this RTL's, and `make signoff` at this commit rebuilds every stage from synthesis.
+A layout of the repaired RTL from synthesis (run `seventh_pass`, runs/seventh_pass.rst) reached a routed database
+with no router violation, at setup -182.4 ps at SS on 1,168 endpoints and hold -26.0 ps at SS and -21.4 ps at FF.
+The routed ECO's rounds that closed the sixth pass have not been run to their end on it. The bench, coverage, mutants,
+four-state and proof rows below are of this commit's RTL (CI function set at 2a5e75b, runs/seventh_pass.rst).
+
+Before the repairs the block was signed off: `SIGNOFF PASS` on the routed ECO's third round (run `eco3_sixth_pass`, 3a8a427, below), and again from a
 clean checkout (run `clean_checkout`, below).
 Release 1.0 is commit 20adfed, the fifth pass's final database (run `fifth_pass`, RTL
 2d0698a, flow a5762d9) with its hand-off views. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
@@ -65,11 +73,11 @@ Its runs/signoff.csv and IR-drop pictures are byte for byte those of run `eco3_s
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, run `eco3_sixth_pass` | 3a8a427 |
-| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, run `eco3_sixth_pass` | 3a8a427 |
-| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, run `eco3_sixth_pass` | 3a8a427 |
+| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, CI function set | 2a5e75b |
+| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, CI function set | 2a5e75b |
+| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 2a5e75b |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
-| control outputs known after reset | no X | pass | four-state run, project checks, run `eco3_sixth_pass` | 3a8a427 |
+| control outputs known after reset | no X | pass | four-state run, CI function set | 2a5e75b |
 | setup, func, SS, 850 MHz with 5% OCV | no violation | +4.9 ps (`tracker_slot[4]` to a stage gate's enable); TT +188.3 ps, FF +262.8 ps | sign-off slack, run `eco3_sixth_pass` | 3a8a427 |
 | hold, func and shift | no violation | func and shift: SS +11.9 ps, TT +10.4 ps, FF +8.1 ps | sign-off slack, run `eco3_sixth_pass` | 3a8a427 |
 | slew, capacitance, fanout | 320 ps slew | no pin over at any corner (worst 310 ps at SS); no capacitance or fanout miss | sign-off electrical, run `eco3_sixth_pass` | 3a8a427 |
@@ -79,8 +87,8 @@ Its runs/signoff.csv and IR-drop pictures are byte for byte those of run `eco3_s
 | routing on M2 to M7 | no violation | 0 router violations; 1,076,080 um | sign-off routing, run `eco3_sixth_pass` | 3a8a427 |
 | DRC and LVS | no error | both pass (DRC deck of 258 rules; LVS with the macros as black boxes) | sign-off drc, lvs, run `eco3_sixth_pass` | 3a8a427 |
 | gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco3_sixth_pass` | 3a8a427 |
-| mutants | 85% of all, 70% of control | 29 of 30 caught, 1 proved equivalent by the check, 2 set aside; 20 of 20; 28 of 30 in the clean-clone CI at 6cbc12e (survivors 5 and 17, the dispatcher's head) | sign-off mutants, run `eco3_sixth_pass`; clean-clone CI | 3a8a427 |
-| coverage | 90% of lines and of branches | 100% of lines, 99.3% of branches | sign-off coverage, run `eco3_sixth_pass` | 3a8a427 |
+| mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12 and 13 set aside; 20 of 20 | sign-off mutants, CI function set | 2a5e75b |
+| coverage | 90% of lines and of branches | 99.77% of lines, 99.07% of branches | sign-off coverage, CI function set | 2a5e75b |
 | static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.90% (13.3 mV), VDD 1.76% (12.3 mV), at 99.91 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco3_sixth_pass` | 3a8a427 |
 | full-load power, TT |  | 99.91 mW (sign-off, macros' stated figures unscaled); 78.95 mW with Liberty macros, 72.82 mW with stated and scaled | sign-off power; `make power`, run `eco3_sixth_pass` | 3a8a427 |
 | quarter-load power | at most 40% of full load | 39.57% with Liberty macros, 39.13% with the stated figures scaled by enabled cycles | `make power`, run `eco3_sixth_pass` | 3a8a427 |
@@ -105,7 +113,7 @@ own checks, and the checks that pass above. The hand-off models now match the bl
 flow moves every output port buffer to its pin.
 
 RTL freeze was declared at 4adb67e. An RTL change after freeze needs a reason from a report, a review or a failing
-test, written in its commit. There are three: f4d37c1 (fixed fields at the ports), 2d0698a (the waiting poll's wake
+test, written in its commit. Before sign-off there were three: f4d37c1 (fixed fields at the ports), 2d0698a (the waiting poll's wake
 rule) and f5c921d, made after the release: the bank's address register loads in every cycle but a merging write's
 read cycle, so its stage gate's enable is a flip-flop and the dispatcher's pick moves to the register's D input. It
 has an induction proof against the frozen bank (`make bank-equiv`), a bench fault, and a review
@@ -113,11 +121,30 @@ has an induction proof against the frozen bank (`make bank-equiv`), a bench faul
 (runs/bank_address_trial.rst) gave setup -40.0 ps at SS after the global-route repair against -102.7 ps in the
 fifth pass.
 
+After sign-off, four defects with input that keeps every host and link rule were repaired, each with a bench case
+that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pass.rst, Repairs):
+
+* The dispatcher passed over a queue whose bank's root gate was closed, so round robin broke when the descriptor port
+  opened one cycle at a time, and it asked for no gate while the port was stalled, so dispatch idled after a stall.
+  The pick now waits for its bank's gate, and the gates are asked for a cycle ahead (6c372d7; `test=ready`).
+* Grant reads of partial lines could take every bank cycle that merging writes left, and dispatch of that bank
+  stopped. The bank cycle numbered 3 now goes to a waiting dispatch read (6c372d7; `test=partial`).
+* A waiting request could be passed over for ever by a requester that kept taking its slot. Waiting requests of one
+  slot now form a line and are granted in arrival order (3e155dd, 67b5246; `test=contention`).
+* A core reset just after the bridge's core side had answered a register access issued the access again, so a read
+  returned the reset value and its held data could change while the management side sampled it. The request
+  synchronizer and the acknowledge level now keep their state through a core reset (2db0f56; `test=core_reset`).
+
 ### Open
 
-No sign-off item is pending (`signoff/pending` is empty). Open beyond sign-off:
+No sign-off item is pending (`signoff/pending` is empty). Open:
 
-* The margins at sign-off are thin: setup +4.9 ps at SS, hold +8.1 ps at FF, the latest port register 4.4 ps inside
+* The repaired RTL's layout is not closed (run `seventh_pass`). Its final database has setup -182.4 ps at SS, with
+  the worst paths from the dispatcher's queue heads, behind a root gate whose clock arrives 148 ps after the link's,
+  into the write decode. Synthesis grew by 5,779 cells, most of them the tracker's lines. The ECO's three rounds are
+  still the build's stages after `make final`, as they stood for the sixth pass. Which of them the new layout needs
+  is not yet known.
+* The margins at the last sign-off (run `eco3_sixth_pass`) are thin: setup +4.9 ps at SS, hold +8.1 ps at FF, the latest port register 4.4 ps inside
   its bound and the worst slew 10 ps under its limit. Flat timing at a top level, or another full route, can take
   them; neither has run.
 
