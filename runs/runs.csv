@@ -50,3 +50,4 @@ seventh_pass,after the tree and repair (placement parasitics),-35.9,-603,-26.0,,
 seventh_pass,global route at the end of the stage (setup and hold repaired),-134.4,-6901,-8.3,0,,,67b5246,2026-12-24
 seventh_pass,detailed route (0 violations; 57 min at 12 threads; peak 44.9 GB),,,,,0,,67b5246,2026-12-24
 seventh_pass,final database (the routed ECO's figures before its repair; extracted),-182.4,-43978,-26.0,,0,,67b5246,2026-12-24
+seventh_pass,routed ECO first round: repair on its estimates (route stopped at its start),-17.8,-122,10.0,,,,67b5246,2026-12-24

@@ -87,7 +87,17 @@ which is at the link's ungated subtree. This is the path family that the second 
 moving the launching registers one level up the tree. The pick's match with the write now also passes the gate of
 the chosen head's bank (Completion tracker and dispatcher, in the specification), one more mux on that path.
 
-ECO_STATUS
+The routed ECO's first round (``make eco``, ``flow/tcl/eco.tcl`` unchanged) repaired the final database on its
+estimates to setup -17.8 ps at SS on 17 endpoints and hold +10.7 ps at SS and +10.0 ps at FF, with 714 buffers added
+and 558 cells resized::
+
+    FIGURE eco midway func slow setup wns_ps -17.8 tns_ps -122.1
+    FIGURE eco midway func slow hold wns_ps 10.7 tns_ps 0.0
+    FIGURE eco midway func fast hold wns_ps 10.0 tns_ps 0.0
+    FIGURE eco cells buffers_added 714 resized 558 hold_mended 0 nets_rerouted 3023
+
+Its route of the whole design was stopped at its start, because the clean-clone CI run beside it needed the memory
+that the router takes, so the round has no routed result.
 
 Not run at this pass: the routed ECO's second and third rounds, the hand-off views, the sign-off run, the power,
 IR-drop and project checks on a routed database.

@@ -19,7 +19,7 @@ it. The signed-off database (run `eco3_sixth_pass`, 3a8a427) is of the RTL befor
 that run are its figures, not this RTL's, and `make signoff` at this commit rebuilds every stage from synthesis.
 A layout of the repaired RTL from synthesis (run `seventh_pass`, runs/seventh_pass.rst) reached a routed database
 with no router violation, at setup -182.4 ps at SS on 1,168 endpoints and hold -26.0 ps at SS and -21.4 ps at FF.
-The routed ECO's rounds that closed the sixth pass have not been run to their end on it. The bench, coverage, mutants,
+The routed ECO's first round repaired it on its estimates to -17.8 ps on 17 endpoints, and its route was not run. The bench, coverage, mutants,
 four-state and proof rows below are of this commit's RTL (CI function set at 2a5e75b, runs/seventh_pass.rst).
 
 Before the repairs the block was signed off: `SIGNOFF PASS` on the routed ECO's third round (run `eco3_sixth_pass`, 3a8a427, below), and again from a
