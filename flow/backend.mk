@@ -21,11 +21,11 @@ ECO_REPAIR_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco.tcl flow/tc
   flow/tcl/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ROUTE_INPUTS = cat $(STAMPS)/eco_repair.hash; sha256sum flow/tcl/eco_route.tcl
 ECO_INPUTS = cat $(STAMPS)/eco_route.hash; sha256sum flow/tcl/eco_after.tcl
-ECO2_REPAIR_INPUTS = cat $(STAMPS)/eco.hash; sha256sum flow/tcl/eco2.tcl flow/tcl/eco_procs.tcl \
+ECO2_REPAIR_INPUTS = cat $(STAMPS)/eco.hash; sha256sum flow/tcl/eco2.tcl flow/tcl/eco_procs.tcl flow/tcl/eco_slew.tcl \
   flow/tcl/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
 ECO2_ROUTE_INPUTS = cat $(STAMPS)/eco2_repair.hash; sha256sum flow/tcl/eco_route.tcl
 ECO2_INPUTS = cat $(STAMPS)/eco2_route.hash; sha256sum flow/tcl/eco_after.tcl
-ECO3_REPAIR_INPUTS = cat $(STAMPS)/eco2.hash; sha256sum flow/tcl/eco3.tcl flow/tcl/eco_procs.tcl \
+ECO3_REPAIR_INPUTS = cat $(STAMPS)/eco2.hash; sha256sum flow/tcl/eco3.tcl flow/tcl/eco_procs.tcl flow/tcl/eco_slew.tcl \
   flow/tcl/eco_timing.tcl constraints/func.sdc
 ECO3_ROUTE_INPUTS = cat $(STAMPS)/eco3_repair.hash; sha256sum flow/tcl/eco_route.tcl
 ECO3_INPUTS = cat $(STAMPS)/eco3_route.hash; sha256sum flow/tcl/eco_after.tcl

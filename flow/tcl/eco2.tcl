@@ -3,7 +3,8 @@
 # moved setup by up to 35 ps and hold by up to 12.5 ps (run eco_sixth_pass). This round
 # repairs to margins that cover that, gives the registers that launch the worst paths their
 # clock one level up the tree, and brings the port registers that routing left outside the
-# skew bound back inside it from both sides.
+# skew bound back inside it from both sides. Nets with input pins over 305 ps of slew get
+# the third round's buffers here (flow/tcl/eco_slew.tcl), ahead of the route.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
@@ -25,6 +26,7 @@ set hold_floor -15
 
 source flow/tcl/eco_timing.tcl
 source flow/tcl/eco_procs.tcl
+source flow/tcl/eco_slew.tcl
 
 # With scan_en held at 1 through the clock gates' test enables, the timer passes no clock
 # edge through a gate, so that the shift mode of the first round timed only the ungated
@@ -59,6 +61,7 @@ clock_slew_repair 72
 
 # clock arrivals first, in the functional mode, in which sign-off judges them
 load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
+slew_repair 305 30
 late_port_upsize slow $port_bound 40
 port_skew_repair slow $port_bound BUFx4_ASAP7_75t_L
 late_port_repair slow $port_bound $setup_margin
