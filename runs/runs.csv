@@ -51,3 +51,7 @@ seventh_pass,global route at the end of the stage (setup and hold repaired),-134
 seventh_pass,detailed route (0 violations; 57 min at 12 threads; peak 44.9 GB),,,,,0,,67b5246,2026-12-24
 seventh_pass,final database (the routed ECO's figures before its repair; extracted),-182.4,-43978,-26.0,,0,,67b5246,2026-12-24
 seventh_pass,routed ECO first round: repair on its estimates (route stopped at its start),-17.8,-122,10.0,,,,67b5246,2026-12-24
+eco_seventh_pass,routed ECO first round after its route (extracted; 63 min at 12 threads; peak 42.4 GB),-75.2,-2613,1.6,,0,,67b5246,2026-12-24
+eco2_seventh_pass,routed ECO second round: repair on its estimates,10.9,0,15.0,,,,85728a2,2026-12-24
+eco2_seventh_pass,routed ECO second round after its route (extracted; 55 min at 12 threads; peak 42.7 GB),-50.5,-978,8.4,,0,,85728a2,2026-12-24
+eco2_seventh_pass,sign-off (SIGNOFF FAIL: slack clocks electrical rebuilt; quarter-load power 40.61%),-50.5,-978,8.4,,0,16993.8,bcecd03,2026-12-24

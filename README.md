@@ -7,23 +7,30 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Layout of the routed ECO's third round on the sixth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Layout of the routed ECO's second round on the seventh pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units` on the routed ECO's third round's database (run `eco3_sixth_pass`). Grey cells have no unit in their names:
+The picture is `make picture-units` on the routed ECO's second round's database (run `eco2_seventh_pass`). Grey cells have no unit in their names:
 the logic cells that synthesis numbers, the clock tree and the buffers that the flow adds.
 
 ## Status
 
 The RTL at this commit carries four repairs made after sign-off (Closed, below), and the block is not signed off at
-it. The signed-off database (run `eco3_sixth_pass`, 3a8a427) is of the RTL before them: the table's rows that name
-that run are its figures, not this RTL's, and `make signoff` at this commit rebuilds every stage from synthesis.
-A layout of the repaired RTL from synthesis (run `seventh_pass`, runs/seventh_pass.rst) reached a routed database
-with no router violation, at setup -182.4 ps at SS on 1,168 endpoints and hold -26.0 ps at SS and -21.4 ps at FF.
-The routed ECO's first round repaired it on its estimates to -17.8 ps on 17 endpoints, and its route was not run. The bench, coverage, mutants,
-four-state and proof rows below are of this commit's RTL (CI function set at 2a5e75b, runs/seventh_pass.rst).
+it. Its layout (run `seventh_pass`, runs/seventh_pass.rst) went from synthesis through the flow and the routed ECO's
+first two rounds to a database with no router violation. `make signoff FINAL_VARIANT=eco2 SIGNOFF_FLAGS=--record`
+at bcecd03 measured it (run `eco2_seventh_pass`) and took 57 min with the hand-off and the project checks:
 
-Before the repairs the block was signed off: `SIGNOFF PASS` on the routed ECO's third round (run `eco3_sixth_pass`, 3a8a427, below), and again from a
-clean checkout (run `clean_checkout`, below).
+    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt;
+    not applicable: frozen, antenna, levels, record
+
+Setup misses by 50.5 ps at SS on 66 endpoints, one clock pin is at 121.4 ps of slew at TT, and two pins of one scan
+net are over the 320 ps slew limit. The rebuilt check failed because the committed views were still the sixth
+pass's. This commit carries the views of that database, and `signoff run --only lock,rebuilt` passes on them. Of the
+project checks, power fails: quarter-load power is 40.61% of full load against 40%. Every other project check
+passes, and each fails on its bad input. The table below gives this database's figures, and runs/signoff.csv is its
+record. `make signoff` measures the second round's database (`FINAL_VARIANT` defaults to `eco2`).
+
+Before the repairs the block was signed off, with the RTL of f5c921d: `SIGNOFF PASS` on the routed ECO's third round
+(run `eco3_sixth_pass`, 3a8a427, below), and again from a clean checkout (run `clean_checkout`, below).
 Release 1.0 is commit 20adfed, the fifth pass's final database (run `fifth_pass`, RTL
 2d0698a, flow a5762d9) with its hand-off views. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
 commit took 59 min 42 s and ended (runs/release_1.0.rst):
@@ -54,8 +61,7 @@ routes it again and measures it (Running):
     SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
 
 Every check passes, with no pending row, and all project checks pass with their bad inputs
-(runs/eco3_sixth_pass.rst). The third round's database is the default for `make signoff` and the hand-off. Each row
-of the table below names its run; rows without one are release 1.0's.
+(runs/eco3_sixth_pass.rst). Each row of the table below names its run, and rows without one are release 1.0's.
 
 A clean checkout rebuilt that state (run `clean_checkout`, runs/clean_checkout.rst): `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone at dafd283, with an empty build folder, took 5 h 19 min from synthesis to the
@@ -67,7 +73,8 @@ input:
 
     SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
 
-Its runs/signoff.csv and IR-drop pictures are byte for byte those of run `eco3_sixth_pass`.
+Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_sixth_pass`. Run
+`eco2_seventh_pass` has since renewed both.
 
 ## Targets and results
 
@@ -78,26 +85,26 @@ Its runs/signoff.csv and IR-drop pictures are byte for byte those of run `eco3_s
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 2a5e75b |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
 | control outputs known after reset | no X | pass | four-state run, CI function set | 2a5e75b |
-| setup, func, SS, 850 MHz with 5% OCV | no violation | +4.9 ps (`tracker_slot[4]` to a stage gate's enable); TT +188.3 ps, FF +262.8 ps | sign-off slack, run `eco3_sixth_pass` | 3a8a427 |
-| hold, func and shift | no violation | func and shift: SS +11.9 ps, TT +10.4 ps, FF +8.1 ps | sign-off slack, run `eco3_sixth_pass` | 3a8a427 |
-| slew, capacitance, fanout | 320 ps slew | no pin over at any corner (worst 310 ps at SS); no capacitance or fanout miss | sign-off electrical, run `eco3_sixth_pass` | 3a8a427 |
-| clock-pin slew at TT | 60 ps | 47.4 ps | sign-off clocks, run `eco3_sixth_pass` | 3a8a427 |
-| port registers from the register mean | 58.8 ps | SS 54.4 ps (`s2m_drs_data[536]`), none of 1,864 over; TT 40.7 ps, FF 32.3 ps | sign-off clocks; `make clock-report`, run `eco3_sixth_pass` | 3a8a427 |
-| clock insertion, register mean | about 350 ps aimed at SS | SS 557.4 ps (460.6 to 634.2 ps), FF 339.1 ps (282.6 to 397.9 ps) | `make clock-report`, run `eco3_sixth_pass` | 3a8a427 |
-| routing on M2 to M7 | no violation | 0 router violations; 1,076,080 um | sign-off routing, run `eco3_sixth_pass` | 3a8a427 |
-| DRC and LVS | no error | both pass (DRC deck of 258 rules; LVS with the macros as black boxes) | sign-off drc, lvs, run `eco3_sixth_pass` | 3a8a427 |
-| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco3_sixth_pass` | 3a8a427 |
+| setup, func, SS, 850 MHz with 5% OCV | no violation | **-50.5 ps** (`u_link_in.write_select[7]` to `u_home.write2_pipe`), 66 of 45,042 endpoints, -0.98 ns in all; TT +200.1 ps, FF +275.7 ps | sign-off slack, run `eco2_seventh_pass` | bcecd03 |
+| hold, func and shift | no violation | func and shift: SS +12.8 ps, TT +13.9 ps, FF +8.4 ps | sign-off slack, run `eco2_seventh_pass` | bcecd03 |
+| slew, capacitance, fanout | 320 ps slew | **2 pins over at SS**, one scan-input net (`hold25560/Y` 349.7 ps, `eco2_slew_326717/A` 351.7 ps); no capacitance or fanout miss | sign-off electrical, run `eco2_seventh_pass` | bcecd03 |
+| clock-pin slew at TT | 60 ps | **121.4 ps** at `u_dispatch.ready_registered`, 1 of 21,063 pins over | sign-off clocks, run `eco2_seventh_pass` | bcecd03 |
+| port registers from the register mean | 58.8 ps | SS 45.3 ps, none of 1,868 over; FF 35.6 ps | sign-off clocks; `make clock-report`, run `eco2_seventh_pass` | bcecd03 |
+| clock insertion, register mean | about 350 ps aimed at SS | SS 578.9 ps (489.9 to 652.0 ps), FF 354.2 ps (305.7 to 406.3 ps) | `make clock-report`, run `eco2_seventh_pass` | bcecd03 |
+| routing on M2 to M7 | no violation | 0 router violations; 1,236,130 um | sign-off routing, run `eco2_seventh_pass` | bcecd03 |
+| DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `eco2_seventh_pass` | bcecd03 |
+| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco2_seventh_pass` | bcecd03 |
 | mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12 and 13 set aside; 20 of 20 | sign-off mutants, CI function set | 2a5e75b |
 | coverage | 90% of lines and of branches | 99.77% of lines, 99.07% of branches | sign-off coverage, CI function set | 2a5e75b |
-| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VSS 1.90% (13.3 mV), VDD 1.76% (12.3 mV), at 99.91 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco3_sixth_pass` | 3a8a427 |
-| full-load power, TT |  | 99.91 mW (sign-off, macros' stated figures unscaled); 78.95 mW with Liberty macros, 72.82 mW with stated and scaled | sign-off power; `make power`, run `eco3_sixth_pass` | 3a8a427 |
-| quarter-load power | at most 40% of full load | 39.57% with Liberty macros, 39.13% with the stated figures scaled by enabled cycles | `make power`, run `eco3_sixth_pass` | 3a8a427 |
-| idle standard-cell power | at most 12% of full load | 5.35% (2.91 mW) | `make power`, run `eco3_sixth_pass` | 3a8a427 |
-| SLVT share | at most 32% of cells | 5.40% of 100,688 cells | `make vt-share`, run `eco3_sixth_pass` | 3a8a427 |
-| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 52.87% at the floorplan, 58.21% routed | `make utilization`; sign-off size, run `eco3_sixth_pass` | 3a8a427 |
-| placed cells | about 50,000 planned | 84,197 after synthesis at `TRACKER_ENTRIES` 48; 100,688 routed with the tree, 6,211 hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco3_sixth_pass` | 3a8a427 |
-| scan chains | 16, every flip-flop | 20,654 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco3_sixth_pass` | 3a8a427 |
-| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 1.32 ps at SS, 0.97 ps at FF) | `make view-check`, run `eco3_sixth_pass` | 3a8a427 |
+| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VDD 1.85% (12.97 mV), VSS 1.76% (12.33 mV), at 103.19 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco2_seventh_pass` | bcecd03 |
+| full-load power, TT |  | 103.19 mW (sign-off, macros' stated figures unscaled); 82.17 mW with Liberty macros, 76.04 mW with stated and scaled | sign-off power; `make power`, run `eco2_seventh_pass` | bcecd03 |
+| quarter-load power | at most 40% of full load | **40.61%** with Liberty macros, **40.27%** with the stated figures scaled by enabled cycles | `make power`, run `eco2_seventh_pass` | bcecd03 |
+| idle standard-cell power | at most 12% of full load | 6.13% (3.53 mW) | `make power`, run `eco2_seventh_pass` | bcecd03 |
+| SLVT share | at most 32% of cells | 7.71% of 108,619 cells | `make vt-share`, run `eco2_seventh_pass` | bcecd03 |
+| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 54.24% at the floorplan, 60.17% routed | `make utilization`; sign-off size, run `eco2_seventh_pass` | bcecd03 |
+| placed cells | about 50,000 planned | 89,964 after synthesis at `TRACKER_ENTRIES` 48; 108,619 routed with the tree, hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco2_seventh_pass` | bcecd03 |
+| scan chains | 16, every flip-flop | 21,063 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco2_seventh_pass` | bcecd03 |
+| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 1.04 ps at SS, 0.92 ps at FF) | `make view-check`, run `eco2_seventh_pass` | bcecd03 |
 | protocol and pipeline models | no error | pass (21.8 M and 6.1 M states) | `make model` (Barasat-SQ protocol models) | 2d0698a |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
@@ -139,21 +146,31 @@ that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pa
 
 No sign-off item is pending (`signoff/pending` is empty). Open:
 
-* The repaired RTL's layout is not closed (run `seventh_pass`). Its final database has setup -182.4 ps at SS, with
-  the worst paths from the dispatcher's queue heads, behind a root gate whose clock arrives 148 ps after the link's,
-  into the write decode. Synthesis grew by 5,779 cells, most of them the tracker's lines. The ECO's three rounds are
-  still the build's stages after `make final`, as they stood for the sixth pass. Which of them the new layout needs
-  is not yet known.
-* The margins at the last sign-off (run `eco3_sixth_pass`) are thin: setup +4.9 ps at SS, hold +8.1 ps at FF, the latest port register 4.4 ps inside
-  its bound and the worst slew 10 ps under its limit. Flat timing at a top level, or another full route, can take
-  them; neither has run.
+* Setup at SS misses by 50.5 ps on 66 endpoints (run `eco2_seventh_pass`), from the write decode's select
+  registers through a 39-load buffer into the home engine's `write2_pipe`. Each full route of this pass lost 57 to
+  61 ps against the repair's estimate, three times the second round's 20 ps margin, so a further round alike is
+  unlikely to close it. The useful-skew and port moves ahead of the flow's own route, or a margin of the drift seen,
+  are the next steps.
+* The clock pin of `u_dispatch.ready_registered` is at 121.4 ps of slew at TT against 60 ps.
+* One scan-input net (behind the hold buffer `hold25560`) is over the 320 ps slew limit. The slew repair
+  (`flow/tcl/eco_slew.tcl`) places its buffer at the centre of the pins over the bound, which for a single pin does
+  not shorten the slow wire. Such a net needs a stronger driver or a buffer near it.
+* Quarter-load power is 40.61% of full load against 40% (Liberty macros; 40.27% with the stated figures). At
+  quarter load the clock takes 57% of its full-load power. The repaired dispatcher asks for the gates a cycle
+  ahead, which is the likely cause, but no run has split the power by gate. Meeting the limit needs an RTL change
+  to the gate requests and a new layout.
+* The hand-off LEF of this pass keeps each pin on its edge, but 2,058 of 2,127 pins moved along it against the
+  sixth pass's view (median 18.6 um, up to 122.5 um). The flow places pins afresh from each netlist, so the
+  pinout is not frozen between passes.
+* The third ECO round (`make eco3`, `flow/tcl/eco3.tcl`) was not run at this pass. The second round now runs its
+  slew repair, and the round stays outside the build. It last ran at 3a8a427 (run `eco3_sixth_pass`).
 
 * Each ECO round removes every signal wire and routes the whole design again (45 to 55 min at 12 threads, 40.7 GB
   peak). A route of only the changed nets did not converge in the fifth pass (runs/eco_fifth_pass.rst), and a trial
   that kept every other wire around the third round's four buffers gave all nets guides again and was stopped at
-  37 GB in its first pass (runs/eco3_sixth_pass.rst). The full route moves setup by up to 35 ps and hold by up to
-  13 ps against the repair's estimate, which the second round's margins covered.
-* The clock tree's insertion is 557.4 ps at SS against an aim of about 350 ps.
+  37 GB in its first pass (runs/eco3_sixth_pass.rst). The full route moved setup by up to 35 ps in the sixth pass
+  and by up to 61 ps in the seventh (runs/seventh_pass.rst).
+* The clock tree's insertion is 578.9 ps at SS against an aim of about 350 ps.
 * The cell count is about twice the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
@@ -190,15 +207,16 @@ In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57
 at 6b54483 and 41 minutes at f5c921d beside layout runs (runs/ci_clean_clone.rst).
 
 `make signoff` runs the flow from committed files to GDS (`make cts`, `make grt`, `make route` and `make final`)
-and the routed ECO's three rounds on the final database (`make eco`, `make eco2` on its result, `make eco3` on
-that one's: `flow/tcl/eco.tcl`, `eco2.tcl`, `eco3.tcl`, each followed by a route of the whole design), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
+and the routed ECO's first two rounds on the final database (`make eco`, and `make eco2` on its result:
+`flow/tcl/eco.tcl` and `eco2.tcl`, each followed by a route of the whole design), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
 at SS and FF, netlist, SPEF and both mode constraints, into `build/handoff/`), runs `signoff run
 signoff/barasat_sq.toml` with every check, and then the project's own checks (`make project-checks`): the scan shift
 simulation through every chain and the gate-level workload runs on the final netlist, the four-state simulation,
 SLVT share, utilization, the power of the three workloads, the clock arrival groups at SS and FF, the IR-drop map
 pictures, and the port timing of the hand-off models against the block's own (`make view-check`). `make
-project-checks-bad` runs each of them once on a bad input. The measured database is the routed ECO's third round's; `FINAL_VARIANT=eco2`,
-`eco` or `base` selects an earlier round's or the flow's own final database for every one of these targets. Detailed routing and the ECO run at 12
+project-checks-bad` runs each of them once on a bad input. The measured database is the routed ECO's second round's. `FINAL_VARIANT=eco`
+or `base` selects the first round's or the flow's own final database for every one of these targets, and
+`FINAL_VARIANT=eco3` a third round on the second (`flow/tcl/eco3.tcl`, slew only, outside the default build). Detailed routing and the ECO run at 12
 threads (`ROUTE_CORES`), since the router's result depends on the thread count, and need about 44 GB of memory.
 
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, whose figures the sign-off run's record check
