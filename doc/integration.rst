@@ -5,9 +5,12 @@ Barasat-SQ sits between the CXL link layer of one host port, which abuts its wes
 which abuts its east edge. The register port, the clocks, the resets and the scan ports are on the south edge, and the
 north edge has no pins. The DPU carries four copies, one for each host port.
 
-The block is signed off on the routed ECO's third round of the sixth pass (run ``eco3_sixth_pass``, measured state
-3a8a427): ``SIGNOFF PASS`` with 30 checks passed and no pending item, and every project check passing. ``make
-handoff`` writes the views below from that database. Release 1.0 (commit 20adfed) handed over the fifth pass's final
+The views in ``views/`` are of the routed ECO's second round of the seventh pass (run ``eco2_seventh_pass``,
+measured state bcecd03), the RTL with the repairs of the dispatcher, the tracker's waiting lines and the register
+bridge. That database is not signed off. Its sign-off run ended ``SIGNOFF FAIL`` on setup (-50.5 ps at SS), one
+clock pin's slew and one scan net's slew, and its quarter-load power is over the limit (Open items). The last
+signed-off database is the routed ECO's third round of the sixth pass (run ``eco3_sixth_pass``, measured state
+3a8a427), of the RTL before those repairs, whose views were committed at 3a8a427. Release 1.0 (commit 20adfed) handed over the fifth pass's final
 database, whose sign-off run ended ``SIGNOFF FAIL``; its rows are kept where the top may still hold its views. Every
 figure names its run, and a later run replaces the rows of the runs between the two. The margins left to the top are
 in Open items below.
@@ -18,20 +21,21 @@ Pins
 ================ ===== ===== ===== =========================================
 group            edge  layer pins  span along the edge (um)
 ================ ===== ===== ===== =========================================
-link channels    west  M4    1,484 1.452 to 247.308
-descriptor port  east  M4    520   2.988 to 137.772
-register port    south M5    83    0.780 to 70.764
-clocks           south M5    2     19.980 (``core_clk``), 29.580 (``mgmt_clk``)
-resets           south M5    2     69.420 (``core_rst_n``), 69.900 (``mgmt_rst_n``)
-scan             south M5    34    0.972 to 70.284
+link channels    west  M4    1,484 2.988 to 247.308
+descriptor port  east  M4    520   1.356 to 136.716
+register port    south M5    83    1.164 to 18.252
+clocks           south M5    2     4.236 (``core_clk``), 5.868 (``mgmt_clk``)
+resets           south M5    2     49.164 (``core_rst_n``), 4.428 (``mgmt_rst_n``)
+scan             south M5    34    0.780 to 37.836
 ================ ===== ===== ===== =========================================
 
-The table is taken from the pin placements in the final DEF of run ``eco3_sixth_pass``, measured from the
+The table is taken from the pin placements in the final DEF of run ``eco2_seventh_pass``, measured from the
 south-west corner of the die (y on the west and east edges, x on the south edge). Each pin is 0.084 by 0.024 um on M4 or 0.024 by
 0.084 um on M5, and neighbouring pins are at least 0.096 um apart. The flow fixes the edge of each group in the
 floorplan and places the pins after a first global placement, next to their port registers, so the positions move
-from run to run. In the earlier runs every group had the same edge, layer and count, and in run ``second_pass`` the
-descriptor port reached 145.452 um and ``mgmt_clk`` stood at 39.180 um. The top should take the positions from the abstract of the run that it integrates.
+from run to run. In the earlier runs every group had the same edge, layer and count. In run ``eco3_sixth_pass``
+``core_clk`` stood at 19.980 um and ``mgmt_clk`` at 29.580 um, and 2,058 of the 2,127 pins have moved along their
+edge since (median 18.6 um, up to 122.5 um). The top should take the positions from the abstract of the run that it integrates.
 
 Link layer
 ----------
@@ -111,24 +115,29 @@ Clock insertion delay
 them is the register bridge, which is constrained inside the block. The top balances its registers at the ports
 to the mean register arrival below, or takes the difference out of the port budgets.
 
-=============== ======== ====== ========= ==================== ==========================
-run             clock    corner mean (ps) registers, earliest  port registers, farthest
-                                          to latest (ps)       from the mean (ps)
-=============== ======== ====== ========= ==================== ==========================
-eco3_sixth_pass core_clk SS     557.4     460.6 to 634.2       54.4 (1,864 registers)
-eco3_sixth_pass core_clk FF     339.1     282.6 to 397.9       32.3
-eco3_sixth_pass mgmt_clk SS     123.7     116.2 to 135.0       11.3 (all 134 registers)
-eco3_sixth_pass mgmt_clk FF     72.7      68.4 to 77.8         5.1 (all 134 registers)
-release 1.0     core_clk SS     543.4     440.9 to 656.7       48.6
-release 1.0     core_clk FF     336.8     274.0 to 432.8       39.9
-release 1.0     mgmt_clk SS     125.4     118.3 to 137.3       12.0 (all 134 registers)
-release 1.0     mgmt_clk FF     73.2      69.4 to 79.5         6.3 (all 134 registers)
-=============== ======== ====== ========= ==================== ==========================
+================= ======== ====== ========= ==================== ==========================
+run               clock    corner mean (ps) registers, earliest  port registers, farthest
+                                            to latest (ps)       from the mean (ps)
+================= ======== ====== ========= ==================== ==========================
+eco2_seventh_pass core_clk SS     578.9     489.9 to 652.0       45.3 (1,868 registers)
+eco2_seventh_pass core_clk FF     354.2     305.7 to 406.3       35.6
+eco2_seventh_pass mgmt_clk SS     122.2     114.8 to 135.2       13.0 (all 134 registers)
+eco2_seventh_pass mgmt_clk FF     71.2      67.1 to 78.4         7.2 (all 134 registers)
+eco3_sixth_pass   core_clk SS     557.4     460.6 to 634.2       54.4 (1,864 registers)
+eco3_sixth_pass   core_clk FF     339.1     282.6 to 397.9       32.3
+eco3_sixth_pass   mgmt_clk SS     123.7     116.2 to 135.0       11.3 (all 134 registers)
+eco3_sixth_pass   mgmt_clk FF     72.7      68.4 to 77.8         5.1 (all 134 registers)
+release 1.0       core_clk SS     543.4     440.9 to 656.7       48.6
+release 1.0       core_clk FF     336.8     274.0 to 432.8       39.9
+release 1.0       mgmt_clk SS     125.4     118.3 to 137.3       12.0 (all 134 registers)
+release 1.0       mgmt_clk FF     73.2      69.4 to 79.5         6.3 (all 134 registers)
+================= ======== ====== ========= ==================== ==========================
 
 Every row comes from ``scripts/clock_report.tcl`` (``make clock-report``) on the final database with its extracted
-parasitics, one corner a session; the rows of run ``eco3_sixth_pass`` from the project checks of its sign-off run.
-The twelve macros' clock pins lie within 60.9 ps of the register mean at SS (508.4 to 618.3 ps) and 32.1 ps at FF in
-that run. The report times the clocks with ``func.sdc``, which the flow's constraints include, and so counts the BUFx4
+parasitics, one corner a session; the rows of runs ``eco2_seventh_pass`` and ``eco3_sixth_pass`` from the project
+checks of their sign-off runs. The twelve macros' clock pins lie within 58.1 ps of the register mean at SS (573.9 to
+637.0 ps) and 21.7 ps at FF in run ``eco2_seventh_pass``, and within 60.9 ps at SS and 32.1 ps at FF in run
+``eco3_sixth_pass``. The report times the clocks with ``func.sdc``, which the flow's constraints include, and so counts the BUFx4
 that it puts on the clock ports. Sign-off's clocks check holds each port register within
 58.8 ps, 5% of the period, of the mean.
 
@@ -136,20 +145,25 @@ The timing models carry the insertion as ``min_clock_tree_path`` and ``max_clock
 written without the drivers and derates of ``func.sdc`` (see Hand-off views), their figures differ from the arrivals
 above. The views hold, for the rising edge:
 
-=============== ======== ====== ============ ============
-run             clock    corner minimum (ps) maximum (ps)
-=============== ======== ====== ============ ============
-eco3_sixth_pass core_clk SS     421.7        611.2
-eco3_sixth_pass core_clk FF     268.0        393.5
-eco3_sixth_pass mgmt_clk SS     100.4        124.0
-eco3_sixth_pass mgmt_clk FF     61.3         73.1
-release 1.0     core_clk SS     403.0        637.5
-release 1.0     core_clk FF     259.1        429.9
-release 1.0     mgmt_clk SS     100.8        124.7
-release 1.0     mgmt_clk FF     61.7         74.3
-=============== ======== ====== ============ ============
+================= ======== ====== ============ ============
+run               clock    corner minimum (ps) maximum (ps)
+================= ======== ====== ============ ============
+eco2_seventh_pass core_clk SS     450.1        627.8
+eco2_seventh_pass core_clk FF     290.6        400.3
+eco2_seventh_pass mgmt_clk SS     98.7         123.9
+eco2_seventh_pass mgmt_clk FF     59.9         73.6
+eco3_sixth_pass   core_clk SS     421.7        611.2
+eco3_sixth_pass   core_clk FF     268.0        393.5
+eco3_sixth_pass   mgmt_clk SS     100.4        124.0
+eco3_sixth_pass   mgmt_clk FF     61.3         73.1
+release 1.0       core_clk SS     403.0        637.5
+release 1.0       core_clk FF     259.1        429.9
+release 1.0       mgmt_clk SS     100.8        124.7
+release 1.0       mgmt_clk FF     61.7         74.3
+================= ======== ====== ============ ============
 
-The rows of run ``eco3_sixth_pass`` are read from the views committed in ``views/`` at 3a8a427.
+The rows of run ``eco2_seventh_pass`` are read from the views committed in ``views/`` at aed4bce, and those of run
+``eco3_sixth_pass`` from the views committed at 3a8a427.
 
 Resets
 ------
@@ -383,23 +397,25 @@ again to the final views.
 Open items
 ----------
 
-The block is signed off, and the items below are what the top should know of it. Figures are from run
-``eco3_sixth_pass`` unless another run is named.
+The database of the views is not signed off. The items below are what the top should know of it. Figures are from
+run ``eco2_seventh_pass`` unless another run is named.
 
 =================================== =================================================== ====================
 item                                figure                                              run
 =================================== =================================================== ====================
-setup margin, func, SS              +4.9 ps (``tracker_slot[4]`` to a stage gate's      eco3_sixth_pass
-                                    enable); TT +188.3 ps, FF +262.8 ps
-hold margin, func and shift         +11.9 ps at SS, +10.4 ps at TT, +8.1 ps at FF       eco3_sixth_pass
-port registers from the mean        54.4 ps at SS against 58.8 ps                       eco3_sixth_pass
-slew                                worst 310 ps at SS against 320 ps                   eco3_sixth_pass
+setup margin, func, SS              -50.5 ps on 66 endpoints (``write_select[7]`` to    eco2_seventh_pass
+                                    ``write2_pipe``); TT +200.1 ps, FF +275.7 ps
+hold margin, func and shift         +12.8 ps at SS, +13.9 ps at TT, +8.4 ps at FF       eco2_seventh_pass
+port registers from the mean        45.3 ps at SS against 58.8 ps                       eco2_seventh_pass
+slew                                2 pins of one scan net at 351.7 ps at SS against    eco2_seventh_pass
+                                    320 ps; one clock pin at 121.4 ps at TT against 60
+quarter-load power                  40.61% of full load against 40%                     eco2_seventh_pass
 timing at the top                   not run: the margins above are the block's alone,   none
                                     with the port budgets of ``func.sdc``
 capture mode                        ``test_mode`` at 1 and ``scan_en`` at 0 is timed by none
                                     neither constraint file
-clock insertion at SS               557.4 ps, about 350 ps aimed                        eco3_sixth_pass
-cell count                          100,688 routed, about 50,000 planned                eco3_sixth_pass
+clock insertion at SS               578.9 ps, about 350 ps aimed                        eco2_seventh_pass
+cell count                          108,619 routed, about 50,000 planned                eco2_seventh_pass
 SRAM macros                         typical view only: timing through them, power and   all
                                     IR drop are estimates
 =================================== =================================================== ====================
