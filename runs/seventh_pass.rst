@@ -189,7 +189,9 @@ Open
 * Setup at SS, -50.5 ps on 66 endpoints. Each full route has moved setup by 57 to 61 ps against the repair's
   estimate at this pass. A further ECO round with a 20 ps margin is unlikely to close this. Moving the useful-skew
   and port moves ahead of the flow's route, or raising the margin to the drift seen, are the candidates.
-* The clock pin of ``u_dispatch.ready_registered`` at 121.4 ps of slew at TT.
+* The clock pin of ``u_dispatch.ready_registered`` at 121.4 ps of slew at TT. It is a port register that the
+  second round's late-port repair moved off its leaf net (``clknet_leaf_7_dispatch_clock_regs``) to the net above,
+  and that move does not bound the slew on the net that it joins.
 * The scan input net behind ``hold25560``. Its driver must be made stronger, or the buffer placed near the
   driver.
 * Quarter-load power at 40.61%, which needs a change of the gate requests or their hold time, and a new layout.

@@ -151,7 +151,9 @@ No sign-off item is pending (`signoff/pending` is empty). Open:
   61 ps against the repair's estimate, three times the second round's 20 ps margin, so a further round alike is
   unlikely to close it. The useful-skew and port moves ahead of the flow's own route, or a margin of the drift seen,
   are the next steps.
-* The clock pin of `u_dispatch.ready_registered` is at 121.4 ps of slew at TT against 60 ps.
+* The clock pin of `u_dispatch.ready_registered` is at 121.4 ps of slew at TT against 60 ps. The second round's
+  late-port repair moved that port register off its leaf net to the net above, and the move does not bound the
+  slew on the net that it joins.
 * One scan-input net (behind the hold buffer `hold25560`) is over the 320 ps slew limit. The slew repair
   (`flow/tcl/eco_slew.tcl`) places its buffer at the centre of the pins over the bound, which for a single pin does
   not shorten the slow wire. Such a net needs a stronger driver or a buffer near it.
