@@ -144,7 +144,8 @@ that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pa
 
 ### Open
 
-No sign-off item is pending (`signoff/pending` is empty). Open:
+Each sign-off miss of run `eco2_seventh_pass` stands in `signoff/pending` with its figure, as does the
+quarter-load power (a project check, under its own key). Open:
 
 * Setup at SS misses by 50.5 ps on 66 endpoints (run `eco2_seventh_pass`), from the write decode's select
   registers through a 39-load buffer into the home engine's `write2_pipe`. Each full route of this pass lost 57 to
