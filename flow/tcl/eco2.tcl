@@ -57,15 +57,17 @@ remove_fillers
 eco_snapshot
 set ::eco_leaves_removed 0
 
-clock_slew_repair 72
+# clock-pin slew bound at SS
+set clock_slew_bound 72
+clock_slew_repair $clock_slew_bound
 
 # clock arrivals first, in the functional mode, in which sign-off judges them
 load_mode func $::env(RESULTS_DIR)/7_eco_before.spef
 slew_repair 305 30
 late_port_upsize slow $port_bound 40
 port_skew_repair slow $port_bound BUFx4_ASAP7_75t_L
-late_port_repair slow $port_bound $setup_margin
-useful_skew slow $setup_margin $hold_floor
+late_port_repair slow $port_bound $setup_margin $clock_slew_bound
+useful_skew slow $setup_margin $hold_floor $clock_slew_bound
 puts "FIGURE eco clock leaf_buffers_removed $::eco_leaves_removed"
 estimate_edited
 report_figures moved

@@ -218,12 +218,27 @@ proc clock_parent {pin} {
 }
 
 # moves a clock pin to the net above its leaf buffer; a leaf buffer left without loads is
-# removed with its net. The nets keep placement estimates until the route.
-proc move_clock_pin {pin parent} {
+# removed with its net. The nets keep placement estimates until the route. The move is undone
+# when a pin of the net above would then be slower than the slew bound, since the pin may sit
+# far from that net's driver (a port register at 121.4 ps of slew at TT, run eco2_seventh_pass).
+# Returns 1 for a move made.
+proc move_clock_pin {pin parent slew_bound} {
   set leaf_net [get_full_name [get_nets -of_objects [get_pins $pin]]]
   set leaf_driver [get_pins -of_objects [get_nets $leaf_net] -filter "direction == output"]
   disconnect_pin $leaf_net $pin
   connect_pin $parent $pin
+  est::estimate_parasitic_net [get_nets $parent]
+  set slew 0
+  foreach load [get_pins -of_objects [get_nets $parent] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  if {$slew > $slew_bound} {
+    disconnect_pin $parent $pin
+    connect_pin $leaf_net $pin
+    est::estimate_parasitic_net [get_nets $parent]
+    puts [format "eco clock move: %s stays on its leaf, %.1f ps of slew above" $pin $slew]
+    return 0
+  }
   lappend ::eco_edited_nets $parent
   if {![llength [get_pins -quiet -of_objects [get_nets $leaf_net] -filter "direction == input"]]} {
     set block [ord::get_db_block]
@@ -235,6 +250,7 @@ proc move_clock_pin {pin parent} {
   } else {
     lappend ::eco_edited_nets $leaf_net
   }
+  return 1
 }
 
 # the nets that the moves edited get placement estimates again after each change of mode,
@@ -296,7 +312,7 @@ proc late_port_upsize {corner bound slew_bound} {
 # Port registers later than the bound after the mean take their clock one level up, if the
 # level above is not earlier than the bound before it and the setup paths into the register
 # keep the margin after the gain.
-proc late_port_repair {corner bound setup_margin} {
+proc late_port_repair {corner bound setup_margin slew_bound} {
   set ports [port_registers]
   lassign [port_arrivals $corner $ports] mean arrivals
   set mean_ps [expr {$mean * 1e12}]
@@ -322,8 +338,11 @@ proc late_port_repair {corner bound setup_margin} {
       incr kept
       continue
     }
-    move_clock_pin $pin $parent
-    incr moved
+    if {[move_clock_pin $pin $parent $slew_bound]} {
+      incr moved
+    } else {
+      incr kept
+    }
   }
   puts "FIGURE eco late_ports moved $moved kept $kept"
 }
@@ -332,7 +351,7 @@ proc late_port_repair {corner bound setup_margin} {
 # where that raises the worse of its two sides, the paths that it launches and the paths that
 # it captures, by 5 ps or more, and its hold paths at the loaded corners keep the floor.
 # Port registers are left to the port-skew steps.
-proc useful_skew {corner margin hold_floor} {
+proc useful_skew {corner margin hold_floor slew_bound} {
   set ports [port_registers]
   set starts [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
@@ -366,9 +385,9 @@ proc useful_skew {corner margin hold_floor} {
       puts [format "eco useful skew: %s kept (gain %.1f, launch %.1f, capture %s, hold %s)" $inst $gain $out $in $hold]
       continue
     }
+    if {![move_clock_pin $pin $parent $slew_bound]} continue
     puts [format "eco useful skew: %s up one level, %.1f ps earlier: launch %.1f to %.1f, capture %.1f to %.1f" \
       $inst $gain $out [expr {$out + $gain}] $in [expr {$in - $gain}]]
-    move_clock_pin $pin $parent
     incr moved
   }
   puts "FIGURE eco useful_skew candidates [dict size $starts] moved $moved"
