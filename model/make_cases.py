@@ -1041,6 +1041,36 @@ def contention():
         for slot in held:
             case.write(slot, 0x3F, 0, enables=0)
         case.barrier()
+
+    # a waiter for a partial slot released while full lines stream in at one per cycle
+    # The reset puts every queue head at position 0 for the stream, which writes the other 63 queues
+    # in slot order, so consecutive lines alternate banks. A pass of the waiting poll is a multiple of
+    # the four cycles of the bank bookings, so the waiter's wake keeps its phase against them. Its
+    # entry moves up one index in each round, which moves that phase by one cycle.
+    case.core_reset(cycles=8)
+    case.set_window(WINDOW_BASE)
+    case.barrier()
+    order = [slot for slot in range(512) if slot // 8 != 40]
+    sent = 0
+    for spacers in range(4):
+        slot = 321 + 2 * spacers
+        case.write(slot, 0x30, 4, enables=span(0, 15))
+        for n in range(spacers):
+            case.request(320 + 2 * n, 0x33, 3)
+        case.request(slot, 0x31, 1)
+        case.barrier()
+        waiter = case.request(slot, 0x32, 2)
+        case.barrier()
+        for n in range(252):
+            if n == 120:
+                release = case.write(slot, 0x31, 1, enables=0)
+            case.write(order[sent % len(order)], 0x3C, 0)
+            sent += 1
+        last = case.write(slot, 0x32, 2, enables=0, after=AfterGrant(waiter))
+        case.deadline(waiter, 2 * TRACKER_ENTRIES + 10, release, last)
+        for n in range(spacers):
+            case.write(320 + 2 * n, 0x33, 3, enables=0)
+        case.barrier()
     case.end()
     return case
 
