@@ -268,8 +268,7 @@ module sq_home #(
   assign request_accept = (request_go && !request_hit) || request_poison_go || request_discard;
   assign request_pop = request_accept && !reentry_valid;
   assign reentry_taken = request_accept && reentry_valid;
-  assign reentry_held = reentry_valid
-                     && (request_busy || request_write_same || request_hit || (request_partial && read_booked[request_bank]));
+  assign reentry_held = reentry_valid && (request_busy || request_write_same || request_hit);
   assign drs_reserve = (request_go && !request_hit) || request_poison_go;
   assign decode_request_slot = request_slot;
 

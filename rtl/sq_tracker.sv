@@ -184,7 +184,9 @@ module sq_tracker #(
   // reentry register
   // A woken request that decode holds for its slot goes back to waiting in the next cycle and
   // the register is free again, so writes that keep the slot busy cannot stop the other grants.
-  // A request that only waits for its clock gates stays.
+  // A request that waits only for its clock gates or its grant read's bank cycle stays. A pass of
+  // the poll is a multiple of the four cycles of the bank bookings, so a request sent back for its
+  // bank cycle would meet the same taken cycle on every pass.
   logic                   returned_valid;
   logic [INDEX_WIDTH-1:0] returned_entry;
 
