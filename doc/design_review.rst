@@ -91,8 +91,11 @@ reading of the plan and its requirements, also before any RTL existed.
      - serious
      - a waiting entry is woken whenever its slot has no flag, no access in flight and no owner other than its own
        requester, and it is first among the slot's waiting entries or its requester owns the slot (one waiting entry
-       checked per cycle); a request from the owner, new or waiting, is granted again
-     - ``test=contention``, ``test=waiting_owner``; protocol model
+       checked per cycle); a woken entry that waits for its grant read's bank cycle is decoded again in the next cycle,
+       since a pass of the check keeps its phase against the four-cycle bank bookings; a request from the owner, new or
+       waiting, is granted again
+     - ``test=contention`` (a waiter for a partial slot granted while full lines stream at one per cycle),
+       ``test=waiting_owner``; protocol model
    * - R13
      - forwarding between consecutive partials: P1 touches word 0, P2 word 1, and P2 takes P1's forwarded word 1, which
        P1 never read, overwriting valid bytes 16 to 23
@@ -172,7 +175,7 @@ counterexample is kept as a setting of its model, so that ``make -C model/murphi
      - a woken request held at decode by a stream of writes to its slot keeps the single re-entry register, and every
        other grant of the port stops
      - serious
-     - a woken request held at decode goes back to waiting
+     - a woken request held at decode for its slot goes back to waiting
      - pipeline model (``HELD_WOKEN_WAITS``); ``test=contention`` (the other waiter granted within 200 cycles while
        the stream goes on)
    * - M7

@@ -131,6 +131,10 @@ The model's poll has no line order. It wakes any waiting entry whose slot is fre
 first entry of the slot's line or a request of the slot's owner (Barasat-SQ specification, Waiting requests), so the
 model's results do not cover the order in which waiting requests are granted.
 
+The model's decode sends a woken request whose grant read's bank cycle is taken back to waiting. The RTL keeps such a
+request in its re-entry register and decodes it again in the next cycle (Barasat-SQ specification, Waiting requests),
+so the model does not cover that wait.
+
 Writer's decisions
 ------------------
 

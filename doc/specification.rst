@@ -160,10 +160,14 @@ cycle 2, since a write that could end the grant would hold it at decode. The ent
 ahead, so an entry allocated in the cycle before its turn is checked on the next pass.
 
 A woken entry re-enters decode through a single register, and the check pauses while that register is occupied. A
-woken entry that is held at decode for its slot (a write to it at decode or in flight, a dispatch pick or read of it,
-or its grant read's bank cycle taken) goes back to waiting and frees the register, so that a stream of writes to one
-slot cannot stop every other grant of the port. One that waits only for its clock gates to open keeps the register.
-A woken entry that goes back to waiting, at decode or in cycle 2, keeps its place in the line.
+woken entry that is held at decode for its slot (a write to it at decode or in flight, or a dispatch pick or read of it)
+goes back to waiting and frees the register, so that a stream of writes to one slot cannot stop every other grant of
+the port. One that waits for its clock gates to open or for its grant read's bank cycle keeps the register and is
+decoded again in the next cycle, as a new request would be. A pass of the check is a multiple of the four cycles of the
+bank bookings (Bank reservation), so an entry sent back for its bank cycle would come back in the same phase of the
+bookings on every pass, and under full load it could be refused on every pass. With full lines alternating banks, a
+bank has a cycle for the grant read within four cycles. A woken entry that goes back to waiting, at decode or in cycle
+2, keeps its place in the line.
 
 A request joins its line, and a woken request leaves it, in the cycle after cycle 2, from registered values, which
 keeps the line off the request path. Cycle 2 takes one request per cycle, so a join and a leave never fall in the same
