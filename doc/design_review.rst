@@ -95,7 +95,7 @@ reading of the plan and its requirements, also before any RTL existed.
        since a pass of the check keeps its phase against the four-cycle bank bookings; a request from the owner, new or
        waiting, is granted again
      - ``test=contention`` (a waiter for a partial slot granted while full lines stream at one per cycle),
-       ``test=waiting_owner``; protocol model
+       ``test=recall`` (a waiting request of the slot's owner); protocol model
    * - R13
      - forwarding between consecutive partials: P1 touches word 0, P2 word 1, and P2 takes P1's forwarded word 1, which
        P1 never read, overwriting valid bytes 16 to 23
