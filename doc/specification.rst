@@ -190,7 +190,7 @@ cycle request with data (writeback)
       for cycle 4 (and 5 for a merging write), no-data response reservation
 2     tracker match: the ``owned`` entry of the slot, if any, is found and its index carried; Cmp header to the no-data
       response queue
-3     transport to the bank channel
+3     transport to the bank channel; Cmp on the pins
 4     full or first partial write; merging write: read of the touched words and the enables
 5     merging write: merge and write back, record if complete; every write: ``partial`` and ``complete`` updated,
       entry freed by index if the grant ends
@@ -336,11 +336,12 @@ Clock gating is done at three levels.
 The home engine's gate is open in a cycle exactly when, in the cycle before, a message was in one of its inbound
 buffers, a request, write or dispatch read was in its pipeline, a bank booking was outstanding, a tracker entry was
 waiting or woken, or the dispatcher asked for it. After a lone MemRd it is closed from the sixth cycle after the request
-was on the pins. A request that finds it closed waits a cycle at decode, so its grant is on the pins 6 cycles after the
-request instead of 5, and requests queued behind it in the inbound buffer take 6 as well. A partial slot's grant read
-waits one more cycle for a closed bank gate. The bank and dispatcher gates close in the same way once their bookings,
-reads and waiting queues are gone, and the outbound gate once its queues are empty. The testbench takes 16 quiet
-cycles as idle and checks the first request's latency.
+was on the pins. A request or write that finds it closed waits a cycle at decode, and each of its later stages comes a
+cycle later. Its grant is then on the pins 6 cycles after the request instead of 5, or its Cmp 4 cycles after the write
+instead of 3. Requests and writes queued behind it in their inbound buffers take the extra cycle as well. A partial
+slot's grant read waits one more cycle for a closed bank gate. The bank and dispatcher gates close in the same way once
+their bookings, reads and waiting queues are gone, and the outbound gate once its queues are empty. The testbench takes
+16 quiet cycles as idle and checks the first request's latency.
 
 While a synchronized reset is asserted it holds every root and stage gate open, so that logic behind a closed gate is
 reset too.
