@@ -12,7 +12,7 @@ eco2: $(STAMPS)/eco2.done
 eco3: $(STAMPS)/eco3.done
 
 CTS_INPUTS = cat $(STAMPS)/place.hash; sed -n '/^\# clock tree/,/^\# global route/p' flow/config.mk; \
-  sha256sum flow/tcl/clock.tcl flow/tcl/setup.tcl constraints/flow.sdc constraints/func.sdc
+  sha256sum flow/tcl/clock.tcl flow/tcl/eco_procs.tcl flow/tcl/setup.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS = cat $(STAMPS)/cts.hash; sed -n '/^\# global route/,/^\# detailed route/p' flow/config.mk; \
   sha256sum flow/tcl/route.tcl flow/tcl/clock_rules.tcl
 ROUTE_INPUTS = cat $(STAMPS)/grt.hash; sed -n '/^\# detailed route/,/^\# finishing/p' flow/config.mk

@@ -135,6 +135,17 @@ estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc $::env(RESULTS_DIR)/4_1_tree.sdc
 
+# useful skew
+# The registers that launch the worst paths sit behind root gates and see their clock up to
+# 150 ps after the ungated registers that capture them. Each takes its clock one level up the
+# tree where both its sides gain, as in the routed ECO, here with the 100 ps that global
+# routing took from these paths in the seventh pass, and before repair so that repair sees it.
+source flow/tcl/eco_procs.tcl
+set ::eco_tag skew
+set ::eco_leaves_removed 0
+useful_skew slow 100 -15 72
+estimate_parasitics -placement
+
 # setup, then hold
 # Setup repair runs about 13 s a move at this size, so it is bounded, and the rest is left
 # to global routing and the routed ECO. Hold is repaired here on placement parasitics,

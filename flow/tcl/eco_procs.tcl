@@ -1,5 +1,6 @@
 # Procedures of the routed ECO's repair sessions (flow/tcl/eco.tcl, the first round on the
-# flow's final database, and flow/tcl/eco2.tcl, the second round on the first one's).
+# flow's final database, and flow/tcl/eco2.tcl, the second round on the first one's). The
+# clock tree stage (flow/tcl/clock.tcl) uses the useful-skew move.
 
 # the prefix of the cells and nets that a round adds, so that rounds don't reuse names
 if {![info exists ::eco_tag]} { set ::eco_tag eco }
