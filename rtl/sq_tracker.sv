@@ -263,18 +263,32 @@ module sq_tracker #(
   end
 
   always_ff @(posedge clock) begin
-    joined_entry <= allocate_entry;
-    joined_slot <= request_slot;
-    left_entry <= request_entry;
+    if (request_valid) begin
+      joined_entry <= allocate_entry;
+      joined_slot <= request_slot;
+      left_entry <= request_entry;
+    end
   end
 
   // the entry offered to a new request is waiting now only if the request had to wait, and a
   // woken entry that is waiting again has kept its place
   assign joined = joined_valid && entry_state[joined_entry] == WAITING;
-  assign left = left_valid && entry_state[left_entry] != WAITING;
-  assign left_first = entry_first[left_entry];
-  assign left_followed = entry_followed[left_entry];
-  assign left_follower = entry_follower[left_entry];
+
+  // The woken entry is read through a compare per entry, since from indexed reads synthesis
+  // takes left_entry into the read ports and builds a second copy of it there without a clock gate.
+  always_comb begin
+    left = 1'b0;
+    left_first = 1'b0;
+    left_followed = 1'b0;
+    left_follower = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (left_entry == INDEX_WIDTH'(i)) begin
+        left = left_valid && entry_state[i] != WAITING;
+        left_first = entry_first[i];
+        left_followed = entry_followed[i];
+        left_follower = entry_follower[i];
+      end
+  end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -286,21 +300,44 @@ module sq_tracker #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  // line update
+  // All line fields share the enable of a join or leave, and the entries that change are picked
+  // in the data, in and-or form. Per-entry enables would cover 6 flops or 1, too few for a clock
+  // gate, and synthesis folds a select written as a mux back into such enables.
+  logic               line_update;
+  logic [ENTRIES-1:0] join_self;
+  logic [ENTRIES-1:0] join_behind;
+  logic [ENTRIES-1:0] leave_next;
+  logic [ENTRIES-1:0] leave_behind;
+  logic [ENTRIES-1:0] keep_link;
+  logic               first_next [ENTRIES];
+  logic               followed_next [ENTRIES];
+  logic [INDEX_WIDTH-1:0] follower_next [ENTRIES];
+
+  assign line_update = joined || left;
+
+  always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (joined && joined_entry == INDEX_WIDTH'(i)) begin
-        entry_first[i] <= !(|line_vector);
-        entry_followed[i] <= 1'b0;
-      end
-      if (joined && last_vector[i]) begin
-        entry_followed[i] <= 1'b1;
-        entry_follower[i] <= joined_entry;
-      end
-      if (left && left_first && left_followed && left_follower == INDEX_WIDTH'(i))
-        entry_first[i] <= 1'b1;
-      if (left && ahead_vector[i]) begin
-        entry_followed[i] <= left_followed;
-        entry_follower[i] <= left_follower;
+      join_self[i] = joined && joined_entry == INDEX_WIDTH'(i);
+      join_behind[i] = joined && last_vector[i];
+      leave_next[i] = left && left_first && left_followed && left_follower == INDEX_WIDTH'(i);
+      leave_behind[i] = left && ahead_vector[i];
+      keep_link[i] = !(join_self[i] || join_behind[i] || leave_behind[i]);
+
+      first_next[i] = entry_first[i] && !join_self[i] || join_self[i] && !(|line_vector) || leave_next[i];
+      followed_next[i] = entry_followed[i] && keep_link[i] || join_behind[i] || leave_behind[i] && left_followed;
+      follower_next[i] = entry_follower[i] & {INDEX_WIDTH{keep_link[i]}}
+                       | joined_entry & {INDEX_WIDTH{join_behind[i]}}
+                       | left_follower & {INDEX_WIDTH{leave_behind[i]}};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (line_update) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_first[i] <= first_next[i];
+        entry_followed[i] <= followed_next[i];
+        entry_follower[i] <= follower_next[i];
       end
     end
   end
