@@ -105,7 +105,7 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 | placed cells | about 50,000 planned | 89,964 after synthesis at `TRACKER_ENTRIES` 48; 108,619 routed with the tree, hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco2_seventh_pass` | bcecd03 |
 | scan chains | 16, every flip-flop | 21,063 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco2_seventh_pass` | bcecd03 |
 | hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 1.04 ps at SS, 0.92 ps at FF) | `make view-check`, run `eco2_seventh_pass` | bcecd03 |
-| protocol and pipeline models | no error | pass (21.8 M and 6.1 M states) | `make model` (Barasat-SQ protocol models) | 2d0698a |
+| protocol and pipeline models | no error | pass (21,766,352 and 6,068,680 states, 742 s and 579 s at one thread) | `make model THREADS=1` (Barasat-SQ protocol models) | 1492e15 |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
 only, so timing through them is an estimate derated by 10%, and every power and IR figure that includes them is an
@@ -141,6 +141,13 @@ that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pa
 * A core reset just after the bridge's core side had answered a register access issued the access again, so a read
   returned the reset value and its held data could change while the management side sampled it. The request
   synchronizer and the acknowledge level now keep their state through a core reset (2db0f56; `test=core_reset`).
+* A woken request for a partial slot was sent back to waiting when its grant read's bank cycle was taken. A pass of
+  the waiting check is a multiple of the four-cycle bank bookings, so with full lines streaming at the rated rate it
+  came back in the same phase and was refused on every pass. Such a request now keeps the re-entry register and is
+  decoded again in the next cycle (e23fee8; `test=contention`).
+* The line-order registers that the waiting-request repair added (405 flip-flops) were clocked in every cycle of the
+  home engine's clock, which raised quarter-load power over its limit. They now load behind two stage gates
+  (05b941f), with no change at the ports.
 
 ### Open
 
@@ -158,10 +165,20 @@ quarter-load power (a project check, under its own key). Open:
 * One scan-input net (behind the hold buffer `hold25560`) is over the 320 ps slew limit. The slew repair
   (`flow/tcl/eco_slew.tcl`) places its buffer at the centre of the pins over the bound, which for a single pin does
   not shorten the slow wire. Such a net needs a stronger driver or a buffer near it.
-* Quarter-load power is 40.61% of full load against 40% (Liberty macros; 40.27% with the stated figures). At
-  quarter load the clock takes 57% of its full-load power. The repaired dispatcher asks for the gates a cycle
-  ahead, which is the likely cause, but no run has split the power by gate. Meeting the limit needs an RTL change
-  to the gate requests and a new layout.
+* Quarter-load power is 40.61% of full load against 40% (Liberty macros; 40.27% with the stated figures) on run
+  `eco2_seventh_pass`. Every root gate is open for exactly as many cycles as before the repairs, in the quarter and
+  the full-load runs. The rise came from the 405 line-order and request registers of the tracker repair, which were
+  clocked in every cycle. They are now gated (05b941f). An estimate from that run's activity and power gives about
+  39.9%, which is a thin margin, and no layout of that RTL has been measured yet.
+* A woken request now holds the re-entry register while it waits for its grant read's bank cycle. A write stream
+  that takes every such cycle of one bank (about one partial line, one full line and one dispatch every four
+  cycles) leaves no cycle for the grant read, and the held request then pauses the other wakes. A new request in
+  the same place already blocks the request channel in the same way. Under such a stream the bound of
+  `2 * TRACKER_ENTRIES + 10` cycles on the next grant cannot hold. No bench case covers that stream.
+* The bench runs `TRACKER_ENTRIES` at 48 only. The woken-request repair was seen to fail and then pass at 96 with a
+  copy of the RTL and the case built for 96, outside the repository's checks.
+* The pipeline model sends a woken request that waits for its bank cycle back to waiting, unlike the RTL (Barasat-SQ
+  protocol models), so the models do not cover that wait.
 * The hand-off LEF of this pass keeps each pin on its edge, but 2,058 of 2,127 pins moved along it against the
   sixth pass's view (median 18.6 um, up to 122.5 um). The flow places pins afresh from each netlist, so the
   pinout is not frozen between passes.
