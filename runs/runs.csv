@@ -55,3 +55,6 @@ eco_seventh_pass,routed ECO first round after its route (extracted; 63 min at 12
 eco2_seventh_pass,routed ECO second round: repair on its estimates,10.9,0,15.0,,,,85728a2,2026-12-24
 eco2_seventh_pass,routed ECO second round after its route (extracted; 55 min at 12 threads; peak 42.7 GB),-50.5,-978,8.4,,0,,85728a2,2026-12-24
 eco2_seventh_pass,sign-off (SIGNOFF FAIL: slack clocks electrical rebuilt; quarter-load power 40.61%),-50.5,-978,8.4,,0,16993.8,bcecd03,2026-12-24
+eighth_pass,clock tree (useful skew 4 moves; placement parasitics),-24.4,-24,-57.8,,,,1492e15,2026-12-24
+eighth_pass,global route after its repair,-77.8,-3423,-48.6,,,,1492e15,2026-12-24
+eighth_pass,final database (extracted; route 68 min at 12 threads; peak 43.9 GB),-82.5,-5643,-56.2,,0,,1492e15,2026-12-24

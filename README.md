@@ -14,8 +14,14 @@ the logic cells that synthesis numbers, the clock tree and the buffers that the 
 
 ## Status
 
-The RTL at this commit carries four repairs made after sign-off (Closed, below), and the block is not signed off at
-it. Its layout (run `seventh_pass`, runs/seventh_pass.rst) went from synthesis through the flow and the routed ECO's
+The RTL at this commit carries six repairs made after sign-off (Closed, below), and the block is not signed off at
+it. Its layout (run `eighth_pass`, runs/eighth_pass.rst, RTL 1492e15) went from synthesis to a routed final database
+with no router violation in 2 h 33 min. Setup at SS on that database is -82.5 ps on 184 endpoints and hold at FF
+-56.2 ps, both left to the routed ECO, whose rounds, sign-off and the project checks have not run on it yet. Every
+figure of the table below, the views in `views/` and the pictures are still those of the seventh pass's layout of the
+RTL with the first four repairs (67b5246), which the rest of this section describes.
+
+That layout (run `seventh_pass`, runs/seventh_pass.rst) went from synthesis through the flow and the routed ECO's
 first two rounds to a database with no router violation. `make signoff FINAL_VARIANT=eco2 SIGNOFF_FLAGS=--record`
 at bcecd03 measured it (run `eco2_seventh_pass`) and took 57 min with the hand-off and the project checks:
 
@@ -80,11 +86,11 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, CI function set | 2a5e75b |
-| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, CI function set | 2a5e75b |
-| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 2a5e75b |
+| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, CI function set | 1492e15 |
+| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, CI function set | 1492e15 |
+| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 1492e15 |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
-| control outputs known after reset | no X | pass | four-state run, CI function set | 2a5e75b |
+| control outputs known after reset | no X | pass | four-state run, CI function set | 1492e15 |
 | setup, func, SS, 850 MHz with 5% OCV | no violation | **-50.5 ps** (`u_link_in.write_select[7]` to `u_home.write2_pipe`), 66 of 45,042 endpoints, -0.98 ns in all; TT +200.1 ps, FF +275.7 ps | sign-off slack, run `eco2_seventh_pass` | bcecd03 |
 | hold, func and shift | no violation | func and shift: SS +12.8 ps, TT +13.9 ps, FF +8.4 ps | sign-off slack, run `eco2_seventh_pass` | bcecd03 |
 | slew, capacitance, fanout | 320 ps slew | **2 pins over at SS**, one scan-input net (`hold25560/Y` 349.7 ps, `eco2_slew_326717/A` 351.7 ps); no capacitance or fanout miss | sign-off electrical, run `eco2_seventh_pass` | bcecd03 |
@@ -94,8 +100,8 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 | routing on M2 to M7 | no violation | 0 router violations; 1,236,130 um | sign-off routing, run `eco2_seventh_pass` | bcecd03 |
 | DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `eco2_seventh_pass` | bcecd03 |
 | gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco2_seventh_pass` | bcecd03 |
-| mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12 and 13 set aside; 20 of 20 | sign-off mutants, CI function set | 2a5e75b |
-| coverage | 90% of lines and of branches | 99.77% of lines, 99.07% of branches | sign-off coverage, CI function set | 2a5e75b |
+| mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12, 13 and 17 set aside; 20 of 20 | sign-off mutants, CI function set | 1492e15 |
+| coverage | 90% of lines and of branches | 99.77% of lines, 99.07% of branches | sign-off coverage, CI function set | 1492e15 |
 | static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VDD 1.85% (12.97 mV), VSS 1.76% (12.33 mV), at 103.19 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco2_seventh_pass` | bcecd03 |
 | full-load power, TT |  | 103.19 mW (sign-off, macros' stated figures unscaled); 82.17 mW with Liberty macros, 76.04 mW with stated and scaled | sign-off power; `make power`, run `eco2_seventh_pass` | bcecd03 |
 | quarter-load power | at most 40% of full load | **40.61%** with Liberty macros, **40.27%** with the stated figures scaled by enabled cycles | `make power`, run `eco2_seventh_pass` | bcecd03 |
@@ -157,14 +163,16 @@ quarter-load power (a project check, under its own key). Open:
 * Setup at SS misses by 50.5 ps on 66 endpoints (run `eco2_seventh_pass`), from the write decode's select
   registers through a 39-load buffer into the home engine's `write2_pipe`. Each full route of this pass lost 57 to
   61 ps against the repair's estimate, three times the second round's 20 ps margin, so a further round alike is
-  unlikely to close it. The useful-skew and port moves ahead of the flow's own route, or a margin of the drift seen,
-  are the next steps.
+  unlikely to close it. The useful-skew move now also runs at the clock tree stage (89e5433), and the eighth pass's
+  final database starts the ECO at -82.5 ps against -182.4 ps. A repair margin of the drift seen is the next step.
 * The clock pin of `u_dispatch.ready_registered` is at 121.4 ps of slew at TT against 60 ps. The second round's
-  late-port repair moved that port register off its leaf net to the net above, and the move does not bound the
-  slew on the net that it joins.
+  late-port repair moved that port register off its leaf net to the net above. Such a move is now undone when a pin
+  of the net above would pass 72 ps at SS (08dd16c), which kept that register on its leaf in a trial on the first
+  round's database.
 * One scan-input net (behind the hold buffer `hold25560`) is over the 320 ps slew limit. The slew repair
-  (`flow/tcl/eco_slew.tcl`) places its buffer at the centre of the pins over the bound, which for a single pin does
-  not shorten the slow wire. Such a net needs a stronger driver or a buffer near it.
+  (`flow/tcl/eco_slew.tcl`) placed its buffer at the centre of the pins over the bound, which for a single pin does
+  not shorten the slow wire. It now places a single pin's buffer halfway from the driver (08dd16c), which gave
+  286.5 ps on that net's driver in a trial on the first round's database, before any route.
 * Quarter-load power is 40.61% of full load against 40% (Liberty macros; 40.27% with the stated figures) on run
   `eco2_seventh_pass`. Every root gate is open for exactly as many cycles as before the repairs, in the quarter and
   the full-load runs. The rise came from the 405 line-order and request registers of the tracker repair, which were
