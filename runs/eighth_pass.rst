@@ -4,8 +4,9 @@ Eighth pass
 Run ``eighth_pass``: the RTL with two more repairs made after sign-off (RTL 1492e15), and the clock tree stage's
 useful-skew move (89e5433), from synthesis in the build folder of the seventh pass. ``make final NUM_CORES=8`` at
 1492e15 took 2 h 33 min from synthesis to GDS, with detailed routing at 12 threads in 68 min (peak 43.9 GB) ending with
-no violation (38,315, 5,373, and so on down to 54, 18, 9 and 0 by pass). The routed ECO's first round was then started
-on the final database. Sign-off has not run on this pass.
+no violation (38,315, 5,373, and so on down to 54, 18, 9 and 0 by pass). The routed ECO's first round then repaired
+the final database, and was stopped at the start of its route so that the work could be handed over between runs.
+Sign-off has not run on this pass.
 
 Repairs
 -------
@@ -98,5 +99,22 @@ worse, and more of it is left to the ECO's hold repair. At global route the wors
 line-order registers (``u_tracker.entry_follower``), which now sit behind a stage gate of their own. The worst setup
 paths of the final database were not read at this pass.
 
-Not run at this pass: the routed ECO's rounds to their end, sign-off, the power and other project checks, and the
+Routed ECO, first round
+-----------------------
+
+``make eco`` (``flow/tcl/eco.tcl`` unchanged) repaired the final database on its estimates in 36 min, against 8 min in
+the seventh pass, most of it in the setup repair of the 184 endpoints and the hold repair of 592::
+
+    FIGURE eco clock_pins_over_bound 34 drivers 5 resized 5
+    FIGURE eco port_skew buffers 24
+    FIGURE eco midway func slow setup wns_ps 0.1 tns_ps 0.0
+    FIGURE eco midway func slow hold wns_ps 10.6 tns_ps 0.0
+    FIGURE eco midway func fast hold wns_ps 10.0 tns_ps 0.0
+    FIGURE eco cells buffers_added 1343 resized 218 hold_mended 0 nets_rerouted 3345
+
+The make run was stopped at the start of the route, after the repair's database and stamp were written, so ``make
+eco`` goes on from the route. The seventh pass's routes lost 57 to 61 ps against such estimates, so this round's
+route is expected to leave setup misses for the second round.
+
+Not run at this pass: the first round's route and the second round, sign-off, the power and other project checks, and the
 hand-off views. The committed views and the README's layout figures are still those of run ``eco2_seventh_pass``.

@@ -58,3 +58,4 @@ eco2_seventh_pass,sign-off (SIGNOFF FAIL: slack clocks electrical rebuilt; quart
 eighth_pass,clock tree (useful skew 4 moves; placement parasitics),-24.4,-24,-57.8,,,,1492e15,2026-12-24
 eighth_pass,global route after its repair,-77.8,-3423,-48.6,,,,1492e15,2026-12-24
 eighth_pass,final database (extracted; route 68 min at 12 threads; peak 43.9 GB),-82.5,-5643,-56.2,,0,,1492e15,2026-12-24
+eighth_pass,routed ECO first round: repair on its estimates (36 min; route not run),0.1,0,10.0,,,,1492e15,2026-12-24

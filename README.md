@@ -17,7 +17,8 @@ the logic cells that synthesis numbers, the clock tree and the buffers that the 
 The RTL at this commit carries six repairs made after sign-off (Closed, below), and the block is not signed off at
 it. Its layout (run `eighth_pass`, runs/eighth_pass.rst, RTL 1492e15) went from synthesis to a routed final database
 with no router violation in 2 h 33 min. Setup at SS on that database is -82.5 ps on 184 endpoints and hold at FF
--56.2 ps, both left to the routed ECO, whose rounds, sign-off and the project checks have not run on it yet. Every
+-56.2 ps. The routed ECO's first round repaired it on its estimates to setup +0.1 ps and hold +10.0 ps and was
+stopped before its route. The route, the second round, sign-off and the project checks have not run on it yet. Every
 figure of the table below, the views in `views/` and the pictures are still those of the seventh pass's layout of the
 RTL with the first four repairs (67b5246), which the rest of this section describes.
 
