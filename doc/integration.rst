@@ -5,10 +5,13 @@ Barasat-SQ sits between the CXL link layer of one host port, which abuts its wes
 which abuts its east edge. The register port, the clocks, the resets and the scan ports are on the south edge, and the
 north edge has no pins. The DPU carries four copies, one for each host port.
 
-The views in ``views/`` are of the routed ECO's second round of the seventh pass (run ``eco2_seventh_pass``,
-measured state bcecd03), the RTL with the repairs of the dispatcher, the tracker's waiting lines and the register
-bridge. That database is not signed off. Its sign-off run ended ``SIGNOFF FAIL`` on setup (-50.5 ps at SS), one
-clock pin's slew and one scan net's slew, and its quarter-load power is over the limit (Open items). The last
+The views in ``views/`` are of the routed ECO's second round of the eighth pass (run ``eco2_eighth_pass``, RTL
+1492e15), the RTL with the repairs of the dispatcher, the tracker's waiting lines, the woken request, the register
+bridge and the tracker's gated line-order registers. That database is not signed off. Its sign-off run ended
+``SIGNOFF FAIL`` on setup (-36.8 ps at SS) and one clock pin's slew (60.05 ps at TT against 60 ps), with both
+listed as pending (Open items). Its power, IR drop and hold pass, as does every other check once these views are
+committed (the run's rebuilt check compared the seventh pass's views). The views of the seventh
+pass's second round (run ``eco2_seventh_pass``) were committed at aed4bce. The last
 signed-off database is the routed ECO's third round of the sixth pass (run ``eco3_sixth_pass``, measured state
 3a8a427), of the RTL before those repairs, whose views were committed at 3a8a427. Release 1.0 (commit 20adfed) handed over the fifth pass's final
 database, whose sign-off run ended ``SIGNOFF FAIL``; its rows are kept where the top may still hold its views. Every
@@ -21,15 +24,15 @@ Pins
 ================ ===== ===== ===== =========================================
 group            edge  layer pins  span along the edge (um)
 ================ ===== ===== ===== =========================================
-link channels    west  M4    1,484 2.988 to 247.308
-descriptor port  east  M4    520   1.356 to 136.716
-register port    south M5    83    1.164 to 18.252
-clocks           south M5    2     4.236 (``core_clk``), 5.868 (``mgmt_clk``)
-resets           south M5    2     49.164 (``core_rst_n``), 4.428 (``mgmt_rst_n``)
-scan             south M5    34    0.780 to 37.836
+link channels    west  M4    1,484 3.180 to 247.308
+descriptor port  east  M4    520   1.260 to 135.180
+register port    south M5    83    0.780 to 14.316
+clocks           south M5    2     3.276 (``core_clk``), 6.732 (``mgmt_clk``)
+resets           south M5    2     49.164 (``core_rst_n``), 2.412 (``mgmt_rst_n``)
+scan             south M5    34    2.892 to 42.444
 ================ ===== ===== ===== =========================================
 
-The table is taken from the pin placements in the final DEF of run ``eco2_seventh_pass``, measured from the
+The table is taken from the pin placements in the final DEF of run ``eco2_eighth_pass``, measured from the
 south-west corner of the die (y on the west and east edges, x on the south edge). Each pin is 0.084 by 0.024 um on M4 or 0.024 by
 0.084 um on M5, and neighbouring pins are at least 0.096 um apart. The flow fixes the edge of each group in the
 floorplan and places the pins after a first global placement, next to their port registers, so the positions move
@@ -119,6 +122,10 @@ to the mean register arrival below, or takes the difference out of the port budg
 run               clock    corner mean (ps) registers, earliest  port registers, farthest
                                             to latest (ps)       from the mean (ps)
 ================= ======== ====== ========= ==================== ==========================
+eco2_eighth_pass  core_clk SS     571.3     502.3 to 646.9       48.4 (1,868 registers)
+eco2_eighth_pass  core_clk FF     351.3     304.0 to 413.4       48.7
+eco2_eighth_pass  mgmt_clk SS     124.9     116.7 to 139.3       14.4 (all 134 registers)
+eco2_eighth_pass  mgmt_clk FF     72.6      67.8 to 80.7         8.1 (all 134 registers)
 eco2_seventh_pass core_clk SS     578.9     489.9 to 652.0       45.3 (1,868 registers)
 eco2_seventh_pass core_clk FF     354.2     305.7 to 406.3       35.6
 eco2_seventh_pass mgmt_clk SS     122.2     114.8 to 135.2       13.0 (all 134 registers)
@@ -134,9 +141,10 @@ release 1.0       mgmt_clk FF     73.2      69.4 to 79.5         6.3 (all 134 re
 ================= ======== ====== ========= ==================== ==========================
 
 Every row comes from ``scripts/clock_report.tcl`` (``make clock-report``) on the final database with its extracted
-parasitics, one corner a session; the rows of runs ``eco2_seventh_pass`` and ``eco3_sixth_pass`` from the project
-checks of their sign-off runs. The twelve macros' clock pins lie within 58.1 ps of the register mean at SS (573.9 to
-637.0 ps) and 21.7 ps at FF in run ``eco2_seventh_pass``, and within 60.9 ps at SS and 32.1 ps at FF in run
+parasitics, one corner a session; the rows of runs ``eco2_eighth_pass``, ``eco2_seventh_pass`` and
+``eco3_sixth_pass`` from the project checks of their sign-off runs. The twelve macros' clock pins lie within 43.7 ps
+of the register mean at SS (541.1 to 615.0 ps) and 27.5 ps at FF in run ``eco2_eighth_pass``, within 58.1 ps at SS
+(573.9 to 637.0 ps) and 21.7 ps at FF in run ``eco2_seventh_pass``, and within 60.9 ps at SS and 32.1 ps at FF in run
 ``eco3_sixth_pass``. The report times the clocks with ``func.sdc``, which the flow's constraints include, and so counts the BUFx4
 that it puts on the clock ports. Sign-off's clocks check holds each port register within
 58.8 ps, 5% of the period, of the mean.
@@ -148,6 +156,10 @@ above. The views hold, for the rising edge:
 ================= ======== ====== ============ ============
 run               clock    corner minimum (ps) maximum (ps)
 ================= ======== ====== ============ ============
+eco2_eighth_pass  core_clk SS     459.2        624.8
+eco2_eighth_pass  core_clk FF     287.6        409.0
+eco2_eighth_pass  mgmt_clk SS     98.7         126.3
+eco2_eighth_pass  mgmt_clk FF     60.0         75.3
 eco2_seventh_pass core_clk SS     450.1        627.8
 eco2_seventh_pass core_clk FF     290.6        400.3
 eco2_seventh_pass mgmt_clk SS     98.7         123.9
@@ -162,7 +174,8 @@ release 1.0       mgmt_clk SS     100.8        124.7
 release 1.0       mgmt_clk FF     61.7         74.3
 ================= ======== ====== ============ ============
 
-The rows of run ``eco2_seventh_pass`` are read from the views committed in ``views/`` at aed4bce, and those of run
+The rows of run ``eco2_eighth_pass`` are read from the views committed in ``views/`` with them, those of run
+``eco2_seventh_pass`` from the views committed at aed4bce, and those of run
 ``eco3_sixth_pass`` from the views committed at 3a8a427.
 
 Resets
@@ -380,7 +393,9 @@ pin, the block's own wire lies between the load and the driver, and the model is
 resistance times the load: 7.5 ps at SS for ``s2m_drs_data[391]``, whose buffer stood 152 um from its pin on the
 fourth pass's tree database. The flow therefore moves every output port buffer to its pin after detailed placement
 (``flow/tcl/port_buffers.tcl``), which brought every output within 0.25 ps on that database. On the views of run
-``eco3_sixth_pass`` the check passes at both corners over 1,949 ports (worst setup difference 1.32 ps at SS and
+``eco2_eighth_pass`` the check passes at both corners over 1,949 ports (worst setup difference 0.61 ps at SS and at
+FF, worst hold difference -0.60 ps at SS and -0.63 ps at FF), and the output hold spread is 38.3 ps at SS and 19.3 ps
+at FF. On the views of run ``eco3_sixth_pass`` the check passes at both corners over 1,949 ports (worst setup difference 1.32 ps at SS and
 0.97 ps at FF, within 1% of the clock-to-output), and the output hold spread is 35.3 ps at SS and 18.9 ps at FF. On
 those of release 1.0 the figures were 0.82 and 0.77 ps, and 33.1 and 16.7 ps. The models' output slew has
 the same fault and is not compared.
@@ -398,24 +413,24 @@ Open items
 ----------
 
 The database of the views is not signed off. The items below are what the top should know of it. Figures are from
-run ``eco2_seventh_pass`` unless another run is named.
+run ``eco2_eighth_pass`` unless another run is named.
 
 =================================== =================================================== ====================
 item                                figure                                              run
 =================================== =================================================== ====================
-setup margin, func, SS              -50.5 ps on 66 endpoints (``write_select[7]`` to    eco2_seventh_pass
-                                    ``write2_pipe``); TT +200.1 ps, FF +275.7 ps
-hold margin, func and shift         +12.8 ps at SS, +13.9 ps at TT, +8.4 ps at FF       eco2_seventh_pass
-port registers from the mean        45.3 ps at SS against 58.8 ps                       eco2_seventh_pass
-slew                                2 pins of one scan net at 351.7 ps at SS against    eco2_seventh_pass
-                                    320 ps; one clock pin at 121.4 ps at TT against 60
-quarter-load power                  40.61% of full load against 40%                     eco2_seventh_pass
+setup margin, func, SS              -36.8 ps on 32 endpoints (``request_buffer[4][24]`` eco2_eighth_pass
+                                    to ``write_owed[1]``); TT +213.3 ps, FF +282.9 ps
+hold margin, func and shift         +16.2 ps at SS, +15.9 ps at TT, +5.5 ps at FF       eco2_eighth_pass
+port registers from the mean        48.4 ps at SS against 58.8 ps                       eco2_eighth_pass
+slew                                one clock pin at 60.05 ps at TT against 60 ps; no   eco2_eighth_pass
+                                    data pin over 320 ps at SS
+quarter-load power                  39.90% of full load against 40%                     eco2_eighth_pass
 timing at the top                   not run: the margins above are the block's alone,   none
                                     with the port budgets of ``func.sdc``
 capture mode                        ``test_mode`` at 1 and ``scan_en`` at 0 is timed by none
                                     neither constraint file
-clock insertion at SS               578.9 ps, about 350 ps aimed                        eco2_seventh_pass
-cell count                          108,619 routed, about 50,000 planned                eco2_seventh_pass
+clock insertion at SS               571.3 ps, about 350 ps aimed                        eco2_eighth_pass
+cell count                          108,524 routed, about 50,000 planned                eco2_eighth_pass
 SRAM macros                         typical view only: timing through them, power and   all
                                     IR drop are estimates
 =================================== =================================================== ====================

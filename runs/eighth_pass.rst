@@ -5,8 +5,10 @@ Run ``eighth_pass``: the RTL with two more repairs made after sign-off (RTL 1492
 useful-skew move (89e5433), from synthesis in the build folder of the seventh pass. ``make final NUM_CORES=8`` at
 1492e15 took 2 h 33 min from synthesis to GDS, with detailed routing at 12 threads in 68 min (peak 43.9 GB) ending with
 no violation (38,315, 5,373, and so on down to 54, 18, 9 and 0 by pass). The routed ECO's first round then repaired
-the final database, and was stopped at the start of its route so that the work could be handed over between runs.
-Sign-off has not run on this pass.
+the final database, was stopped at the start of its route so that the work could be handed over between runs, and
+went on from the route in the next session. The second round followed (run ``eco2_eighth_pass``), and sign-off at
+d0f8610 measured its database: setup -36.8 ps at SS on 32 endpoints and one clock pin at 60.05 ps of slew at TT
+fail, and every other check and every project check passes, quarter-load power at 39.90%.
 
 Repairs
 -------
@@ -112,9 +114,142 @@ the seventh pass, most of it in the setup repair of the 184 endpoints and the ho
     FIGURE eco midway func fast hold wns_ps 10.0 tns_ps 0.0
     FIGURE eco cells buffers_added 1343 resized 218 hold_mended 0 nets_rerouted 3345
 
-The make run was stopped at the start of the route, after the repair's database and stamp were written, so ``make
-eco`` goes on from the route. The seventh pass's routes lost 57 to 61 ps against such estimates, so this round's
-route is expected to leave setup misses for the second round.
+The make run was stopped at the start of the route, after the repair's database and stamp were written, and ``make
+eco`` went on from the route in the next session. The route of the whole design took 65 min at 12 threads (peak
+43.2 GB, violations by pass 38,729, 5,324, 3,416, 50, 8, 8, 0). The stage's own extraction after the route::
 
-Not run at this pass: the first round's route and the second round, sign-off, the power and other project checks, and the
-hand-off views. The committed views and the README's layout figures are still those of run ``eco2_seventh_pass``.
+    FIGURE eco after func slow setup wns_ps -127.9 tns_ps -15728.6
+    FIGURE eco after func slow hold wns_ps -2.0 tns_ps -2.0
+    FIGURE eco after func fast hold wns_ps -21.4 tns_ps -73.5
+    FIGURE eco after func endpoints setup 341 hold 13
+    FIGURE eco after clock_pins_over_bound 0
+    FIGURE eco after shift fast hold wns_ps 10.4 tns_ps 0.0
+
+Setup came out 128 ps worse than the repair's estimate and 45 ps worse than the final database before the round.
+The stage's report listed the A2 inputs of 24 write-merge gates (``OA211x2``) at 420 to 453 ps of slew at SS
+against 320 ps, all on one net.
+
+Why the route lost 128 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 985 worst setup paths of the routed database were compared, endpoint by endpoint, with the same endpoints
+on the repaired database before its route, timed with the final database's extraction. Both sessions are
+OpenSTA under the flow's setup, func constraints, both corners. They were run by hand, outside the make targets.
+270 of the 341 failing endpoints have their worst path through one net, ``net16448``. That net is the output of
+``place16458`` (BUFx24, added by the placement stage's repair), and it fans out to 92 inputs of the write-merge
+decode in a box of about 27 x 46 um. Its connectivity was the same before and after the round, and like every signal net it was routed again.
+The worst path, read at SS in both databases (the nets that the repair changed keep the final database's
+parasitics in the first):
+
+======================================= ============================ ============================
+figure                                  before the route             after the route
+======================================= ============================ ============================
+net16448, total capacitance             97.0 fF                      93.7 fF
+``place16458/Y`` to ``_082633_/Y``      159.7 ps                     269.1 ps
+every other stage of the path           within 3 ps                  
+slack, ``u_link_in.write_owed[1]``      -13.7 ps                     -127.9 ps
+======================================= ============================ ============================
+
+In the final database's route, the net had 78 M4, 12 M5 and 1 M6 segments beside 466 M2 and 293 M3. In the round's
+route it had 68 M4, 5 M5 and none on M6. Its wire capacitance stayed about the same, but the inputs at the far
+end of the tree from its driver now sit behind more resistance. The wire delay to ``_082633_/A2`` is 138 ps, and the
+slew there is 453 ps.
+
+So the loss is not spread over the nets that the repair changed. The route of one high-fanout select net moved
+by over 100 ps to its far inputs from one full route to the next, and no repair ahead of the route can see that.
+The round's netlist holds 900 signal nets with over 32 loads, 872 of them driven by buffers of the placement
+stage's repair (``place`` in their names), as ``net16448`` is. The comment in ``flow/tcl/route.tcl`` records the same kind of net at up to 420 ps of slew
+after an earlier pass's detailed route.
+
+Routed ECO, second round
+------------------------
+
+``make eco2`` (``flow/tcl/eco2.tcl`` with the clock-pin slew bound and the single-pin slew buffer of 08dd16c) on
+the first round's routed database took 2 h 3 min: the repair session 38 min, the route 77 min with pin access
+(router 71 min, peak 43.4 GB, violations by pass 39,197, 5,322, 3,677, 72, 11, 10, 10, 0), then the extraction,
+the final report and the GDS. The repair::
+
+    FIGURE eco before func slow setup wns_ps -127.9 tns_ps -15728.6
+    FIGURE eco before shift fast hold wns_ps -42.3 tns_ps -115.7
+    FIGURE eco clock_pins_over_bound 0 drivers 0 resized 0
+    FIGURE eco slew nets 8 buffers 8
+    FIGURE eco late_ports late 216 drivers_resized 9
+    FIGURE eco port_skew round 1 mean_ps 569.7 worst_off_ps 65.2 early 30 late 85
+    FIGURE eco port_skew buffers 7
+    FIGURE eco late_ports moved 84 kept 0
+    FIGURE eco useful_skew candidates 9 moved 3
+    FIGURE eco midway func slow setup wns_ps 20.1 tns_ps 0.0
+    FIGURE eco midway func slow hold wns_ps 17.2 tns_ps 0.0
+    FIGURE eco midway func fast hold wns_ps 15.0 tns_ps 0.0
+    FIGURE eco cells buffers_added 1691 resized 303 hold_mended 0 nets_rerouted 4242
+
+The first round's route had also moved the port registers' clocks: 216 were over the 45 ps bound of the repair
+and the worst 65.2 ps from the mean at SS, beyond the specification's 58.8 ps. The slew repair left
+``net16448``'s inputs alone, since their setup slack was under its 30 ps keep, and no repair changed that net: it
+still drives 92 inputs from ``place16458``. After the route::
+
+    FIGURE eco after func slow setup wns_ps -36.8 tns_ps -529.4
+    FIGURE eco after func slow hold wns_ps 16.2 tns_ps 0.0
+    FIGURE eco after func fast hold wns_ps 5.5 tns_ps 0.0
+    FIGURE eco after func endpoints setup 32 hold 0
+    FIGURE eco after clock_pins_over_bound 0
+    FIGURE eco after shift fast hold wns_ps 14.6 tns_ps 0.0
+
+The route lost 57 ps against the repair's estimate, as the seventh pass's routes did. The stage's report listed no
+slew, capacitance or fanout miss, so this route of the unchanged ``net16448`` came out under the slew limit, where
+the first round's had left 24 of its inputs over it.
+
+Sign-off
+--------
+
+``make signoff FINAL_VARIANT=eco2 SIGNOFF_FLAGS=--record`` at d0f8610 took 54 min with the hand-off and the project
+checks, beside a clean-clone CI run at d0f8610 for its first 22 minutes (16 passed, 0 failed)::
+
+    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: electrical, rebuilt; open: slack, clocks;
+    not applicable: frozen, antenna, levels, record
+
+    fail setup/func/SS: -0.036813 ns (at least 0), u_link_in.request_buffer[4][24]$_DFF_P_/QN to
+      u_link_in.write_owed[1]$_SDFFE_PP0P_/D; 32 of 45054 endpoints miss, by 0.5294 ns in all
+    fail slew/func/TT: 60.051 ps (at most 60), u_bank1.u_data3.enable$_SDFF_PP0_/CLK; 1 of 21063 pins over
+    fail pending/*: nothing fails under the pending row barasat_sq:electrical: remove the row
+
+The worst path still runs through ``net16448``: ``place16458`` drives its 92 loads with 95.7 fF, and the
+BUFx12f behind it on the path (``place16452``) reads 146.2 ps. The clock pin over its limit is on a leaf net of the tree
+builder's (``clknet_1_1__leaf_bank1_clock_regs``, 8 loads behind a BUFx12) that no ECO round changed. The electrical
+check has no miss: its pending row, of the seventh pass's scan net, was left with nothing to fail under. The
+rebuilt check compared the seventh pass's views. This pass's views were then committed, and ``signoff run --only
+lock,rebuilt`` passed on them.
+
+Hold passes at every corner in both modes (SS +16.2 ps, TT +15.9 ps, FF +5.5 ps); setup at TT is +213.3 ps and at
+FF +282.9 ps. LVS, DRC, the gate-level runs, equivalence, crossings, IR drop and routing pass. IR drop at the
+full-load power of 102.68 mW is 2.12% on VDD (14.82 mV) and 2.08% on VSS (14.54 mV).
+
+Every project check passes, and each fails on its bad input. Power::
+
+    FIGURE power_full_total_liberty_mw 81.613
+    FIGURE power_quarter_total_liberty_mw 32.567
+    FIGURE power_idle_standard_cell_pct 5.80
+    FIGURE power_quarter_liberty_pct 39.90
+    FIGURE power_quarter_stated_pct 39.50
+
+The estimate of the tracker repair's section above (about 39.9%) holds. At quarter load the clock takes 12.40 mW
+against 12.64 mW in run ``eco2_seventh_pass``.
+
+Other figures of this database: SLVT 6.37% of 108,524 cells, floorplan utilization 54.25% and 60.32% routed, scan
+shift through all 16 chains passes, the hand-off models agree with the block's own port timing at SS and FF
+(worst setup difference 0.61 ps), register insertion at SS 571.3 ps mean (502.3 to 646.9 ps) with port registers
+within 48.4 ps of the mean, the macros' clock pins within 43.7 ps.
+
+The pictures runs/units.png and runs/routed.png (``make picture-units`` and ``make routed-picture`` with
+``FINAL_VARIANT=eco2``) and the IR-drop maps are of this database. Against the seventh pass's LEF, 2,051 of the
+2,125 signal pins moved along their edge (median 12.4 um, up to 105.3 um).
+
+Open
+----
+
+* Setup at SS, -36.8 ps on 32 endpoints, through ``net16448``. Every full route of the ECO moves the far inputs of
+  such select trees. A fanout bound on the placement repair's select buffers (900 nets over 32 loads) in the flow is the
+  next step. It needs a new run from placement and has not been tried.
+* The clock pin of ``u_bank1.u_data3.enable`` at 60.05 ps of slew at TT, on a leaf net that no round changed.
+* Not run at this pass: the third ECO round, flat timing at a top level, and ``make model`` (last run at 1492e15,
+  whose RTL this pass lays out).

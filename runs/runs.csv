@@ -59,3 +59,7 @@ eighth_pass,clock tree (useful skew 4 moves; placement parasitics),-24.4,-24,-57
 eighth_pass,global route after its repair,-77.8,-3423,-48.6,,,,1492e15,2026-12-24
 eighth_pass,final database (extracted; route 68 min at 12 threads; peak 43.9 GB),-82.5,-5643,-56.2,,0,,1492e15,2026-12-24
 eighth_pass,routed ECO first round: repair on its estimates (36 min; route not run),0.1,0,10.0,,,,1492e15,2026-12-24
+eco_eighth_pass,routed ECO first round after its route (route 65 min at 12 threads; peak 43.2 GB),-127.9,-15729,-21.4,,0,,1492e15,2026-12-25
+eco2_eighth_pass,routed ECO second round: repair on its estimates (38 min),20.1,0,15.0,,,,1492e15,2026-12-25
+eco2_eighth_pass,routed ECO second round after its route (route 77 min at 12 threads; peak 43.4 GB),-36.8,-529,5.5,,0,,1492e15,2026-12-25
+eco2_eighth_pass,sign-off (SIGNOFF FAIL: slack clocks electrical rebuilt; quarter-load power 39.90%),-36.8,-529,5.5,,0,17068.3,d0f8610,2026-12-25

@@ -7,34 +7,38 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Layout of the routed ECO's second round on the seventh pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Layout of the routed ECO's second round on the eighth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units` on the routed ECO's second round's database (run `eco2_seventh_pass`). Grey cells have no unit in their names:
+The picture is `make picture-units` on the routed ECO's second round's database (run `eco2_eighth_pass`). Grey cells have no unit in their names:
 the logic cells that synthesis numbers, the clock tree and the buffers that the flow adds.
 
 ## Status
 
 The RTL at this commit carries six repairs made after sign-off (Closed, below), and the block is not signed off at
 it. Its layout (run `eighth_pass`, runs/eighth_pass.rst, RTL 1492e15) went from synthesis to a routed final database
-with no router violation in 2 h 33 min. Setup at SS on that database is -82.5 ps on 184 endpoints and hold at FF
--56.2 ps. The routed ECO's first round repaired it on its estimates to setup +0.1 ps and hold +10.0 ps and was
-stopped before its route. The route, the second round, sign-off and the project checks have not run on it yet. Every
-figure of the table below, the views in `views/` and the pictures are still those of the seventh pass's layout of the
-RTL with the first four repairs (67b5246), which the rest of this section describes.
+with no router violation in 2 h 33 min, and the routed ECO's first two rounds took it to the database that is
+measured and handed over. `make signoff FINAL_VARIANT=eco2 SIGNOFF_FLAGS=--record` at d0f8610 measured it (run
+`eco2_eighth_pass`) and took 54 min with the hand-off and the project checks:
 
-That layout (run `seventh_pass`, runs/seventh_pass.rst) went from synthesis through the flow and the routed ECO's
-first two rounds to a database with no router violation. `make signoff FINAL_VARIANT=eco2 SIGNOFF_FLAGS=--record`
-at bcecd03 measured it (run `eco2_seventh_pass`) and took 57 min with the hand-off and the project checks:
-
-    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt;
+    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: electrical, rebuilt; open: slack, clocks;
     not applicable: frozen, antenna, levels, record
 
-Setup misses by 50.5 ps at SS on 66 endpoints, one clock pin is at 121.4 ps of slew at TT, and two pins of one scan
-net are over the 320 ps slew limit. The rebuilt check failed because the committed views were still the sixth
-pass's. This commit carries the views of that database, and `signoff run --only lock,rebuilt` passes on them. Of the
-project checks, power fails: quarter-load power is 40.61% of full load against 40%. Every other project check
-passes, and each fails on its bad input. The table below gives this database's figures, and runs/signoff.csv is its
-record. `make signoff` measures the second round's database (`FINAL_VARIANT` defaults to `eco2`).
+Setup misses by 36.8 ps at SS on 32 endpoints, and one clock pin is at 60.05 ps of slew at TT against 60 ps. Both
+stand in `signoff/pending` with these figures. The electrical check failed only because its pending row, of the
+seventh pass's scan net, had nothing left to fail under; that row and the power row are removed. The rebuilt check
+failed because the committed views were still the seventh pass's. This commit carries the views of this database,
+and `signoff run --only lock,rebuilt` passes on them. Every project check passes, and each fails on its bad input:
+quarter-load power is 39.90% of full load against 40%, a thin margin. The table below gives this database's
+figures, and runs/signoff.csv is its record. `make signoff` measures the second round's database (`FINAL_VARIANT`
+defaults to `eco2`).
+
+The first round's route lost 128 ps of setup against its repair's estimate, most of it on one select net of 92
+loads whose far inputs came out behind 138 ps of wire (runs/eighth_pass.rst, Why the route lost 128 ps). The second
+round repaired to +20.1 ps, and its route lost 57 ps.
+
+The seventh pass's layout of the RTL with the first four repairs (run `eco2_seventh_pass`, runs/seventh_pass.rst)
+ended `SIGNOFF FAIL` on slack (-50.5 ps), clocks (121.4 ps), electrical (351.7 ps) and rebuilt, with quarter-load
+power at 40.61%.
 
 Before the repairs the block was signed off, with the RTL of f5c921d: `SIGNOFF PASS` on the routed ECO's third round
 (run `eco3_sixth_pass`, 3a8a427, below), and again from a clean checkout (run `clean_checkout`, below).
@@ -80,8 +84,8 @@ input:
 
     SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
 
-Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_sixth_pass`. Run
-`eco2_seventh_pass` has since renewed both.
+Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_sixth_pass`. Runs
+`eco2_seventh_pass` and `eco2_eighth_pass` have since renewed both.
 
 ## Targets and results
 
@@ -92,26 +96,26 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 1492e15 |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
 | control outputs known after reset | no X | pass | four-state run, CI function set | 1492e15 |
-| setup, func, SS, 850 MHz with 5% OCV | no violation | **-50.5 ps** (`u_link_in.write_select[7]` to `u_home.write2_pipe`), 66 of 45,042 endpoints, -0.98 ns in all; TT +200.1 ps, FF +275.7 ps | sign-off slack, run `eco2_seventh_pass` | bcecd03 |
-| hold, func and shift | no violation | func and shift: SS +12.8 ps, TT +13.9 ps, FF +8.4 ps | sign-off slack, run `eco2_seventh_pass` | bcecd03 |
-| slew, capacitance, fanout | 320 ps slew | **2 pins over at SS**, one scan-input net (`hold25560/Y` 349.7 ps, `eco2_slew_326717/A` 351.7 ps); no capacitance or fanout miss | sign-off electrical, run `eco2_seventh_pass` | bcecd03 |
-| clock-pin slew at TT | 60 ps | **121.4 ps** at `u_dispatch.ready_registered`, 1 of 21,063 pins over | sign-off clocks, run `eco2_seventh_pass` | bcecd03 |
-| port registers from the register mean | 58.8 ps | SS 45.3 ps, none of 1,868 over; FF 35.6 ps | sign-off clocks; `make clock-report`, run `eco2_seventh_pass` | bcecd03 |
-| clock insertion, register mean | about 350 ps aimed at SS | SS 578.9 ps (489.9 to 652.0 ps), FF 354.2 ps (305.7 to 406.3 ps) | `make clock-report`, run `eco2_seventh_pass` | bcecd03 |
-| routing on M2 to M7 | no violation | 0 router violations; 1,236,130 um | sign-off routing, run `eco2_seventh_pass` | bcecd03 |
-| DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `eco2_seventh_pass` | bcecd03 |
-| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco2_seventh_pass` | bcecd03 |
+| setup, func, SS, 850 MHz with 5% OCV | no violation | **-36.8 ps** (`u_link_in.request_buffer[4][24]` to `u_link_in.write_owed[1]`), 32 of 45,054 endpoints, -0.53 ns in all; TT +213.3 ps, FF +282.9 ps | sign-off slack, run `eco2_eighth_pass` | d0f8610 |
+| hold, func and shift | no violation | func and shift: SS +16.2 ps, TT +15.9 ps, FF +5.5 ps | sign-off slack, run `eco2_eighth_pass` | d0f8610 |
+| slew, capacitance, fanout | 320 ps slew | none over at any corner | sign-off electrical, run `eco2_eighth_pass` | d0f8610 |
+| clock-pin slew at TT | 60 ps | **60.05 ps** at `u_bank1.u_data3.enable`, 1 of 21,063 pins over | sign-off clocks, run `eco2_eighth_pass` | d0f8610 |
+| port registers from the register mean | 58.8 ps | SS 48.4 ps, none of 1,868 over; FF 48.7 ps | sign-off clocks; `make clock-report`, run `eco2_eighth_pass` | d0f8610 |
+| clock insertion, register mean | about 350 ps aimed at SS | SS 571.3 ps (502.3 to 646.9 ps), FF 351.3 ps (304.0 to 413.4 ps) | `make clock-report`, run `eco2_eighth_pass` | d0f8610 |
+| routing on M2 to M7 | no violation | 0 router violations; 1,221,140 um | sign-off routing, run `eco2_eighth_pass` | d0f8610 |
+| DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `eco2_eighth_pass` | d0f8610 |
+| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco2_eighth_pass` | d0f8610 |
 | mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12, 13 and 17 set aside; 20 of 20 | sign-off mutants, CI function set | 1492e15 |
 | coverage | 90% of lines and of branches | 99.77% of lines, 99.07% of branches | sign-off coverage, CI function set | 1492e15 |
-| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VDD 1.85% (12.97 mV), VSS 1.76% (12.33 mV), at 103.19 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco2_seventh_pass` | bcecd03 |
-| full-load power, TT |  | 103.19 mW (sign-off, macros' stated figures unscaled); 82.17 mW with Liberty macros, 76.04 mW with stated and scaled | sign-off power; `make power`, run `eco2_seventh_pass` | bcecd03 |
-| quarter-load power | at most 40% of full load | **40.61%** with Liberty macros, **40.27%** with the stated figures scaled by enabled cycles | `make power`, run `eco2_seventh_pass` | bcecd03 |
-| idle standard-cell power | at most 12% of full load | 6.13% (3.53 mW) | `make power`, run `eco2_seventh_pass` | bcecd03 |
-| SLVT share | at most 32% of cells | 7.71% of 108,619 cells | `make vt-share`, run `eco2_seventh_pass` | bcecd03 |
-| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 54.24% at the floorplan, 60.17% routed | `make utilization`; sign-off size, run `eco2_seventh_pass` | bcecd03 |
-| placed cells | about 50,000 planned | 89,964 after synthesis at `TRACKER_ENTRIES` 48; 108,619 routed with the tree, hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco2_seventh_pass` | bcecd03 |
-| scan chains | 16, every flip-flop | 21,063 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco2_seventh_pass` | bcecd03 |
-| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 1.04 ps at SS, 0.92 ps at FF) | `make view-check`, run `eco2_seventh_pass` | bcecd03 |
+| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VDD 2.12% (14.82 mV), VSS 2.08% (14.54 mV), at 102.68 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco2_eighth_pass` | d0f8610 |
+| full-load power, TT |  | 102.68 mW (sign-off, macros' stated figures unscaled); 81.61 mW with Liberty macros, 75.48 mW with stated and scaled | sign-off power; `make power`, run `eco2_eighth_pass` | d0f8610 |
+| quarter-load power | at most 40% of full load | 39.90% with Liberty macros, 39.50% with the stated figures scaled by enabled cycles | `make power`, run `eco2_eighth_pass` | d0f8610 |
+| idle standard-cell power | at most 12% of full load | 5.80% (3.31 mW) | `make power`, run `eco2_eighth_pass` | d0f8610 |
+| SLVT share | at most 32% of cells | 6.37% of 108,524 cells | `make vt-share`, run `eco2_eighth_pass` | d0f8610 |
+| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 54.25% at the floorplan, 60.32% routed | `make utilization`; sign-off size, run `eco2_eighth_pass` | d0f8610 |
+| placed cells | about 50,000 planned | 89,470 after synthesis at `TRACKER_ENTRIES` 48; 108,524 routed with the tree, hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco2_eighth_pass` | d0f8610 |
+| scan chains | 16, every flip-flop | 21,063 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco2_eighth_pass` | d0f8610 |
+| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 0.61 ps at both corners) | `make view-check`, run `eco2_eighth_pass` | d0f8610 |
 | protocol and pipeline models | no error | pass (21,766,352 and 6,068,680 states, 742 s and 579 s at one thread) | `make model THREADS=1` (Barasat-SQ protocol models) | 1492e15 |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
@@ -158,27 +162,23 @@ that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pa
 
 ### Open
 
-Each sign-off miss of run `eco2_seventh_pass` stands in `signoff/pending` with its figure, as does the
-quarter-load power (a project check, under its own key). Open:
+Each sign-off miss of run `eco2_eighth_pass` stands in `signoff/pending` with its figure. Open:
 
-* Setup at SS misses by 50.5 ps on 66 endpoints (run `eco2_seventh_pass`), from the write decode's select
-  registers through a 39-load buffer into the home engine's `write2_pipe`. Each full route of this pass lost 57 to
-  61 ps against the repair's estimate, three times the second round's 20 ps margin, so a further round alike is
-  unlikely to close it. The useful-skew move now also runs at the clock tree stage (89e5433), and the eighth pass's
-  final database starts the ECO at -82.5 ps against -182.4 ps. A repair margin of the drift seen is the next step.
-* The clock pin of `u_dispatch.ready_registered` is at 121.4 ps of slew at TT against 60 ps. The second round's
-  late-port repair moved that port register off its leaf net to the net above. Such a move is now undone when a pin
-  of the net above would pass 72 ps at SS (08dd16c), which kept that register on its leaf in a trial on the first
-  round's database.
-* One scan-input net (behind the hold buffer `hold25560`) is over the 320 ps slew limit. The slew repair
-  (`flow/tcl/eco_slew.tcl`) placed its buffer at the centre of the pins over the bound, which for a single pin does
-  not shorten the slow wire. It now places a single pin's buffer halfway from the driver (08dd16c), which gave
-  286.5 ps on that net's driver in a trial on the first round's database, before any route.
-* Quarter-load power is 40.61% of full load against 40% (Liberty macros; 40.27% with the stated figures) on run
-  `eco2_seventh_pass`. Every root gate is open for exactly as many cycles as before the repairs, in the quarter and
-  the full-load runs. The rise came from the 405 line-order and request registers of the tracker repair, which were
-  clocked in every cycle. They are now gated (05b941f). An estimate from that run's activity and power gives about
-  39.9%, which is a thin margin, and no layout of that RTL has been measured yet.
+* Setup at SS misses by 36.8 ps on 32 endpoints (run `eco2_eighth_pass`), from the link's request buffer through
+  the write-merge decode into `u_link_in.write_owed[1]`. Each full route of the ECO moves setup against the repair's
+  estimate: by 57 ps in the second round, and by 128 ps in the first, where one select net of 92 loads
+  (`net16448`, behind the placement repair's `place16458`) came out with 138 ps of wire to its far inputs and 453 ps
+  of slew. On the final database's route the same path was 109 ps faster through that net, and the second round's
+  route, with the net unchanged, left it under the slew limit (runs/eighth_pass.rst). The netlist holds
+  900 signal nets of over 32 loads, 872 of them behind the placement repair's buffers. A fanout bound on those nets
+  in the flow, so that no route can leave such a tree behind one driver, is the next step; it needs a new run from
+  placement, and has not been tried.
+* The clock pin of `u_bank1.u_data3.enable` is at 60.05 ps of slew at TT against 60 ps. Its leaf net
+  (`clknet_1_1__leaf_bank1_clock_regs`, 8 loads behind a BUFx12) is the tree builder's and no ECO round changed it.
+  The clock-pin moves of the second round stayed within their 72 ps bound at SS (`clock_pins_over_bound 0` after the
+  route), and the seventh pass's 121.4 ps pin is gone.
+* Quarter-load power is 39.90% of full load against 40% (Liberty macros; 39.50% with the stated figures) on run
+  `eco2_eighth_pass`, after the tracker's line-order registers were gated (05b941f). It passes, by 0.10 points.
 * A woken request now holds the re-entry register while it waits for its grant read's bank cycle. A write stream
   that takes every such cycle of one bank (about one partial line, one full line and one dispatch every four
   cycles) leaves no cycle for the grant read, and the held request then pauses the other wakes. A new request in
@@ -188,18 +188,19 @@ quarter-load power (a project check, under its own key). Open:
   copy of the RTL and the case built for 96, outside the repository's checks.
 * The pipeline model sends a woken request that waits for its bank cycle back to waiting, unlike the RTL (Barasat-SQ
   protocol models), so the models do not cover that wait.
-* The hand-off LEF of this pass keeps each pin on its edge, but 2,058 of 2,127 pins moved along it against the
-  sixth pass's view (median 18.6 um, up to 122.5 um). The flow places pins afresh from each netlist, so the
+* The hand-off LEF of this pass keeps each pin on its edge, but 2,051 of 2,125 signal pins moved along it against
+  the seventh pass's view (median 12.4 um, up to 105.3 um). The flow places pins afresh from each netlist, so the
   pinout is not frozen between passes.
-* The third ECO round (`make eco3`, `flow/tcl/eco3.tcl`) was not run at this pass. The second round now runs its
+* The third ECO round (`make eco3`, `flow/tcl/eco3.tcl`) was not run at the seventh or eighth pass. The second round now runs its
   slew repair, and the round stays outside the build. It last ran at 3a8a427 (run `eco3_sixth_pass`).
 
 * Each ECO round removes every signal wire and routes the whole design again (45 to 55 min at 12 threads, 40.7 GB
   peak). A route of only the changed nets did not converge in the fifth pass (runs/eco_fifth_pass.rst), and a trial
   that kept every other wire around the third round's four buffers gave all nets guides again and was stopped at
-  37 GB in its first pass (runs/eco3_sixth_pass.rst). The full route moved setup by up to 35 ps in the sixth pass
-  and by up to 61 ps in the seventh (runs/seventh_pass.rst).
-* The clock tree's insertion is 578.9 ps at SS against an aim of about 350 ps.
+  37 GB in its first pass (runs/eco3_sixth_pass.rst). The full route moved setup by up to 35 ps in the sixth pass,
+  by up to 61 ps in the seventh (runs/seventh_pass.rst) and by 57 and 128 ps in the eighth, whose routes took 65 and
+  77 min at 12 threads with a peak of 43.4 GB (runs/eighth_pass.rst).
+* The clock tree's insertion is 571.3 ps at SS against an aim of about 350 ps (run `eco2_eighth_pass`).
 * The cell count is about twice the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
