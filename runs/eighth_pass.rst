@@ -249,7 +249,27 @@ Open
 
 * Setup at SS, -36.8 ps on 32 endpoints, through ``net16448``. Every full route of the ECO moves the far inputs of
   such select trees. A fanout bound on the placement repair's select buffers (900 nets over 32 loads) in the flow is the
-  next step. It needs a new run from placement and has not been tried.
+  candidate. It was tried only to placement (below).
 * The clock pin of ``u_bank1.u_data3.enable`` at 60.05 ps of slew at TT, on a leaf net that no round changed.
 * Not run at this pass: the third ECO round, flat timing at a top level, and ``make model`` (last run at 1492e15,
   whose RTL this pass lays out).
+
+Fanout bound trial, to placement
+--------------------------------
+
+To judge a fanout bound on the select trees, one line was added to ``constraints/flow.sdc`` outside main,
+``set_max_fanout 32 [current_design]``, and ``make place NUM_CORES=4`` ran from an empty build folder at 4389c52 with
+that change (about 27 min). The placement stage's repair then bounds every net. Against this pass's own placement:
+
+=================================== ============================== ==============================
+figure                              eighth pass                    trial
+=================================== ============================== ==============================
+signal nets over 32 loads, placed   1,020 (largest 101)            102 (largest 48)
+cells after placement               102,435 (28,485 um2)           103,681 (28,555 um2)
+setup at placement, SS              -80.3 ps, -7.06 ns             -104.3 ps, -18.65 ns
+hold at placement                   -12.6 ps                       -12.0 ps
+=================================== ============================== ==============================
+
+The bound costs 24 ps of setup and more than twice the total at placement, where every net is estimated from its
+Steiner tree, so that stage cannot show what it would gain in the route. The 102 nets left over 32 loads were not
+read. The trial was not taken further than placement, and the flow on main is unchanged.

@@ -63,3 +63,4 @@ eco_eighth_pass,routed ECO first round after its route (route 65 min at 12 threa
 eco2_eighth_pass,routed ECO second round: repair on its estimates (38 min),20.1,0,15.0,,,,1492e15,2026-12-25
 eco2_eighth_pass,routed ECO second round after its route (route 77 min at 12 threads; peak 43.4 GB),-36.8,-529,5.5,,0,,1492e15,2026-12-25
 eco2_eighth_pass,sign-off (SIGNOFF FAIL: slack clocks electrical rebuilt; quarter-load power 39.90%),-36.8,-529,5.5,,0,17068.3,d0f8610,2026-12-25
+fanout_trial,placement (set_max_fanout 32 in the flow constraints; not on main),-104.3,-18653,-12.0,,,28554.7,4389c52,2026-12-25

@@ -171,8 +171,10 @@ Each sign-off miss of run `eco2_eighth_pass` stands in `signoff/pending` with it
   of slew. On the final database's route the same path was 109 ps faster through that net, and the second round's
   route, with the net unchanged, left it under the slew limit (runs/eighth_pass.rst). The netlist holds
   900 signal nets of over 32 loads, 872 of them behind the placement repair's buffers. A fanout bound on those nets
-  in the flow, so that no route can leave such a tree behind one driver, is the next step; it needs a new run from
-  placement, and has not been tried.
+  in the flow is the candidate. A trial to placement (`set_max_fanout 32` in the flow's constraints, not on main)
+  left 102 nets over 32 loads against 1,020, for 1,246 more cells and setup at placement of -104.3 ps against
+  -80.3 ps (runs/eighth_pass.rst). Whether it holds the routes steadier needs a run through detailed routing, which
+  has not been made.
 * The clock pin of `u_bank1.u_data3.enable` is at 60.05 ps of slew at TT against 60 ps. Its leaf net
   (`clknet_1_1__leaf_bank1_clock_regs`, 8 loads behind a BUFx12) is the tree builder's and no ECO round changed it.
   The clock-pin moves of the second round stayed within their 72 ps bound at SS (`clock_pins_over_bound 0` after the
