@@ -259,7 +259,7 @@ Fanout bound trial, to placement
 
 To judge a fanout bound on the select trees, one line was added to ``constraints/flow.sdc`` outside main,
 ``set_max_fanout 32 [current_design]``, and ``make place NUM_CORES=4`` ran from an empty build folder at 4389c52 with
-that change (about 27 min). The placement stage's repair then bounds every net. Against this pass's own placement:
+that change (about 25 min). The placement stage's repair then bounds every net. Against this pass's own placement:
 
 =================================== ============================== ==============================
 figure                              eighth pass                    trial
