@@ -924,7 +924,7 @@ def contention():
         case.wait(7)
         case.write(head, 90, 1, enables=0, after=AfterDispatch(head))
         case.write(120, 90, 1, enables=0)
-        case.write(head + 1, 91, 1, enables=span(0, 15), after=AfterDispatch(head + 1, ahead_of_waiters=True))
+        case.write(head + 1, 91, 1, enables=span(0, 15), after=AfterDispatch(head + 1))
         case.write(head + 1, 93, 3, enables=0, after=AfterGrant(waiter))
         case.flush()
         case.wait(126)

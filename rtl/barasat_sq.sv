@@ -220,7 +220,9 @@ module barasat_sq #(
   logic                   release_valid;
   logic [INDEX_WIDTH-1:0] release_entry;
   logic [8:0]             poll_slot;
-  logic                   poll_slot_free;
+  logic                   poll_slot_open;
+  logic                   poll_slot_idle;
+  logic                   poll_claim;
   logic                   reentry_valid;
   logic [INDEX_WIDTH-1:0] reentry_entry;
   logic [8:0]             reentry_slot;
@@ -252,7 +254,9 @@ module barasat_sq #(
     .release_valid(release_valid),
     .release_entry(release_entry),
     .poll_slot(poll_slot),
-    .poll_slot_free(poll_slot_free),
+    .poll_slot_open(poll_slot_open),
+    .poll_slot_idle(poll_slot_idle),
+    .poll_claim(poll_claim),
     .reentry_valid(reentry_valid),
     .reentry_entry(reentry_entry),
     .reentry_slot(reentry_slot),
@@ -354,7 +358,9 @@ module barasat_sq #(
     .release_valid(release_valid),
     .release_entry(release_entry),
     .poll_slot(poll_slot),
-    .poll_slot_free(poll_slot_free),
+    .poll_slot_open(poll_slot_open),
+    .poll_slot_idle(poll_slot_idle),
+    .poll_claim(poll_claim),
     .reentry_valid(reentry_valid),
     .reentry_entry(reentry_entry),
     .reentry_slot(reentry_slot),

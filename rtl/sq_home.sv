@@ -44,7 +44,9 @@ module sq_home #(
   output logic                   release_valid,
   output logic [INDEX_WIDTH-1:0] release_entry,
   input  logic [8:0]             poll_slot,
-  output logic                   poll_slot_free,
+  output logic                   poll_slot_open,
+  output logic                   poll_slot_idle,
+  input  logic                   poll_claim,
   input  logic                   reentry_valid,
   input  logic [INDEX_WIDTH-1:0] reentry_entry,
   input  logic [8:0]             reentry_slot,
@@ -228,6 +230,9 @@ module sq_home #(
   logic         request_busy;
   logic         request_write_same;
   logic         request_read_ok;
+  logic         request_ready;
+  logic [1:0]   request_bank_wait;
+  logic [1:0]   grant_waiting;
   logic         request_go;
   logic         request_poison_go;
   logic         request_discard;
@@ -252,11 +257,19 @@ module sq_home #(
                                   write2_pipe && write2_valid, write2_slot, write3_valid, write3_slot,
                                   write4_valid, write4_slot, write5_valid, write5_slot,
                                   dispatch1_valid, dispatch1_slot, dispatch2_valid, dispatch2_slot);
-  assign request_write_same = write_valid && write_is_write && write_window && write_slot == request_slot;
+  // a woken request goes ahead of a write to its slot at decode, a new one waits behind it
+  assign request_write_same = !reentry_valid && write_valid && write_is_write && write_window
+                           && write_slot == request_slot;
   assign request_read_ok = !request_partial || (!read_booked[request_bank] && gate_bank[request_bank]);
 
-  assign request_go = request_source_valid && request_read && request_window && gate_home && drs_room
-                   && !request_busy && !request_write_same && (reentry_valid || tracker_room) && request_read_ok;
+  assign request_ready = request_source_valid && request_read && request_window && gate_home && drs_room
+                      && !request_busy && !request_write_same && (reentry_valid || tracker_room);
+  assign request_go = request_ready && request_read_ok;
+
+  // A grant read refused only for its bank cycle holds new writes to that bank from the next cycle.
+  // Bookings already made run out within four cycles, so the read is booked within five.
+  assign request_bank_wait[0] = request_ready && request_partial && !request_bank && read_booked[0];
+  assign request_bank_wait[1] = request_ready && request_partial && request_bank && read_booked[1];
   assign request_poison_go = request_source_valid && request_read && !request_window && gate_home && drs_room;
   assign request_discard = request_source_valid && !request_read && gate_home;
 
@@ -268,7 +281,7 @@ module sq_home #(
   assign request_accept = (request_go && !request_hit) || request_poison_go || request_discard;
   assign request_pop = request_accept && !reentry_valid;
   assign reentry_taken = request_accept && reentry_valid;
-  assign reentry_held = reentry_valid && (request_busy || request_write_same || request_hit);
+  assign reentry_held = reentry_valid && (request_busy || request_hit);
   assign drs_reserve = (request_go && !request_hit) || request_poison_go;
   assign decode_request_slot = request_slot;
 
@@ -292,6 +305,7 @@ module sq_home #(
   logic         write_busy;
   logic         write_bank;
   logic         write_bank_ok;
+  logic         write_slot_claimed;
   logic         write_go;
   logic         write_claim;
   logic         write_accept_all;
@@ -326,14 +340,23 @@ module sq_home #(
 
   // a two-cycle write leaves every cycle numbered 3 to the reads
   assign write_bank_ok = write_empty
-                      || (!booked3[write_bank] && (!write_merge || cycle_number == 2'd1 || cycle_number == 2'd2));
+                      || (!booked3[write_bank] && !grant_waiting[write_bank]
+                          && (!write_merge || cycle_number == 2'd1 || cycle_number == 2'd2));
+
+  // A write waits while the waiting poll holds its slot for the next request in line, and while that
+  // request is woken and ready at decode. Otherwise a write stream in step with the poll could keep
+  // the slot busy at every check. Without data credit the woken request cannot go, and the write does.
+  assign write_slot_claimed = write_is_write && write_window
+                           && ((poll_claim && !reentry_valid && write_slot == poll_slot)
+                               || (reentry_valid && drs_room && write_slot == reentry_slot));
 
   // an acknowledge may not pass a grant decided before it, so BIConflict waits for the grants to leave
   assign write_conflict_held = write_conflict && (request2_valid || request3_valid || request4_valid || drs_queued);
 
   assign write_go = write_valid && gate_home
                  && (write_unexpected
-                     || (ndr_room && !write_busy && !write_conflict_held && (!write_proceed || write_bank_ok)));
+                     || (ndr_room && !write_busy && !write_slot_claimed && !write_conflict_held
+                         && (!write_proceed || write_bank_ok)));
   // the grant booking picks among the outcomes for each dispatch pick, as the last gate
   assign write_claim = write_is_write && write_window;
   assign write_accept_all = write_go && !(write_hit_all && write_claim);
@@ -370,8 +393,10 @@ module sq_home #(
       booked2 <= '0;
       booked3 <= '0;
       cycle_number <= '0;
+      grant_waiting <= '0;
     end else begin
       cycle_number <= cycle_number + 2'd1;
+      grant_waiting <= request_bank_wait;
       booked1 <= booked2;
       for (int b = 0; b < 2; b++) begin
         booked2[b] <= booked3[b] || (write_book && write_bank == 1'(b));
@@ -577,8 +602,8 @@ module sq_home #(
   assign recall_pending = |recall;
 
   // waiting poll
-  assign poll_slot_free = !complete[poll_slot] && !recall[poll_slot]
-                       && !in_flight(poll_slot,
+  assign poll_slot_open = !complete[poll_slot] && !recall[poll_slot];
+  assign poll_slot_idle = !in_flight(poll_slot,
                                      write2_pipe && write2_valid, write2_slot, write3_valid, write3_slot,
                                      write4_valid, write4_slot, write5_valid, write5_slot,
                                      dispatch1_valid, dispatch1_slot, dispatch2_valid, dispatch2_slot);
@@ -599,6 +624,12 @@ module sq_home #(
       reset_applied <= 1'b1;
   end
 
+  // a woken request lets writes to its slot pass only while it has no data credit
+  bit reentry_credit_lost = 1'b0;
+
+  always_ff @(posedge clock)
+    reentry_credit_lost <= reentry_valid && !reentry_taken && !reentry_held && (reentry_credit_lost || !drs_room);
+
   always_ff @(posedge clock) begin
     if (reset_applied && !reset) begin
       assert (!(write_book && booked3[write_bank]));
@@ -611,6 +642,7 @@ module sq_home #(
       assert (!(dispatch2_valid && !dispatch_record_valid));
       assert (!(write5_valid && write5_full && complete[write5_slot]));
       assert ((partial & complete) == '0);
+      assert (!(reentry_valid && !reentry_credit_lost && (request_busy || request_hit)));
     end
   end
 

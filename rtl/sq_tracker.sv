@@ -26,7 +26,9 @@ module sq_tracker #(
   input  logic [INDEX_WIDTH-1:0] release_entry,
 
   output logic [8:0]             poll_slot,
-  input  logic                   poll_slot_free,
+  input  logic                   poll_slot_open,
+  input  logic                   poll_slot_idle,
+  output logic                   poll_claim,
 
   output logic                   reentry_valid,
   output logic [INDEX_WIDTH-1:0] reentry_entry,
@@ -158,8 +160,13 @@ module sq_tracker #(
   // A request of the owner itself may be woken from anywhere in the line, since its repeat
   // grant takes the slot from nobody.
   assign poll_turn = entry_first[poll_pointer] || |poll_self_vector;
-  assign poll_ready = poll_waiting && poll_turn && poll_slot_free && !(|poll_other_vector);
-  assign poll_advance = !(poll_ready && reentry_valid);
+
+  // The poll stops at an entry whose turn it is until the writes in flight to its slot have taken
+  // effect, while decode holds new writes to the slot. A check that moved on would meet a write stream
+  // whose period divides the pass at the same point on every pass.
+  assign poll_claim = poll_waiting && poll_turn && poll_slot_open && !(|poll_other_vector);
+  assign poll_ready = poll_claim && poll_slot_idle;
+  assign poll_advance = !(poll_claim && (reentry_valid || !poll_slot_idle));
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -182,11 +189,9 @@ module sq_tracker #(
   end
 
   // reentry register
-  // A woken request that decode holds for its slot goes back to waiting in the next cycle and
-  // the register is free again, so writes that keep the slot busy cannot stop the other grants.
-  // A request that waits only for its clock gates or its grant read's bank cycle stays. A pass of
-  // the poll is a multiple of the four cycles of the bank bookings, so a request sent back for its
-  // bank cycle would meet the same taken cycle on every pass.
+  // A woken request stays until decode takes it, since its waits for the clock gates, data credit
+  // and its grant read's bank cycle are short. Writes to its slot wait behind it, so it is sent back
+  // to waiting only if one went ahead while it had no data credit.
   logic                   returned_valid;
   logic [INDEX_WIDTH-1:0] returned_entry;
 
