@@ -499,6 +499,33 @@ def head_lines(case, queues, cycles, rate, rng, lane, dispatch_within):
             heads[queue] += 1
 
 
+class BankStream:
+    """Turns of three writes on one lane: bytes 0 to 7 into the next partial slot, then full lines at the
+    next even and odd ring positions of the next queue, from its head as heads holds it."""
+
+    def __init__(self, case, heads, queues, partial_slots, data, lane=0):
+        self.case = case
+        self.heads = heads
+        self.queues = queues
+        self.partial_slots = partial_slots
+        self.data = data
+        self.lane = lane
+        self.sent = 0
+
+    def send(self, count):
+        for _ in range(count):
+            turn, step = divmod(self.sent, 3)
+            if step == 0:
+                slot = self.partial_slots[turn % len(self.partial_slots)]
+                self.case.write(slot, 0x3A, self.lane, enables=span(0, 7), data=self.data)
+            else:
+                queue = self.queues[turn % len(self.queues)]
+                self.case.write(queue * 8 + (self.heads[queue] + step - 1) % 8, 0x3C, self.lane)
+                if step == 2:
+                    self.heads[queue] += 2
+            self.sent += 1
+
+
 # runs
 
 def workload():
@@ -1071,6 +1098,102 @@ def contention():
         for n in range(spacers):
             case.write(320 + 2 * n, 0x33, 3, enables=0)
         case.barrier()
+
+    # waiting and new requests while merges, full lines and dispatch reads fill bank 1
+    # Each turn of the stream merges bytes 0 to 7 into one of eight partial slots of bank 1 and writes
+    # full lines at the next two ring positions of the next of 53 queues, so that the stream alone can
+    # take every cycle of bank 1. The owners of slots 323 (bank 1, partial) and 330 (bank 0, free) give
+    # them back 15 writes apart early in the stream, and requests for free slots 338 and 340 follow
+    # about 20 cycles later. Each waiter must be granted within 2 * TRACKER_ENTRIES + 10 cycles of its
+    # release. A request held at decode for its grant read's bank cycle is decoded within 5 cycles, so
+    # it is granted within 7 + 5 cycles of its send, and a new request right behind it within 12 + 7.
+    # The bench keeps one deadline open at a time, so the two new requests take turns, and each
+    # deadline opens only once the one before it must have closed. A lone write and a pause of 0 to 7
+    # cycles move the start of the stream against the bank cycle count, and each round gives the slots
+    # back one write later than the round before.
+    merged = case.data("fill", 0x3A)
+    partial_slots = [queue * 8 + 5 for queue in range(50, 58)]
+    for slot in partial_slots + [321, 325, 341, 343]:
+        case.write(slot, 0x30, 5, enables=span(0, 7), data=merged)
+    case.write(323, 0x30, 5, enables=span(0, 15))
+    case.barrier()
+    heads = dict.fromkeys(range(QUEUES), 0)
+    queues = [queue for queue in range(QUEUES) if queue not in (40, 41, 42) and not 50 <= queue < 58]
+    turns = BankStream(case, heads, queues, partial_slots, merged)
+    for offset in range(8):
+        case.request(323, 0x31, 1)
+        case.request(330, 0x33, 3)
+        case.barrier()
+        first = case.request(323, 0x32, 2)
+        second = case.request(330, 0x34, 4)
+        case.barrier()
+        case.write(335, 0x39, 5, enables=0)
+        if offset:
+            case.wait(offset)
+        turns.send(45 + offset)
+        first_release = case.write(323, 0x31, 1, enables=0)
+        first_back = case.write(323, 0x32, 2, enables=0, after=AfterGrant(first))
+        turns.send(15)
+        second_release = case.write(330, 0x33, 3, enables=0)
+        second_back = case.write(330, 0x34, 4, enables=0, after=AfterGrant(second))
+        turns.send(100)
+        case.wait(93 + offset * 4 // 3)
+        new = [case.request(338, 0x35, 6), case.request(340, 0x36, 6)]
+        new_back = [case.write(338, 0x35, 7, enables=0, after=AfterGrant(new[0])),
+                    case.write(340, 0x36, 7, enables=0, after=AfterGrant(new[1]))]
+        case.deadline(new[offset % 2], 12 + 7, new[offset % 2], new_back[offset % 2])
+        case.wait(30)
+        case.deadline(first, 2 * TRACKER_ENTRIES + 10, first_release, first_back)
+        case.wait(45)
+        case.deadline(second, 2 * TRACKER_ENTRIES + 10, second_release, second_back)
+        case.barrier()
+
+    # grant reads of partial bank 1 slots in the same stream, with no waiting request
+    # A request for a partial slot contends only for its grant read's bank cycle, so it must be granted
+    # within 7 + 5 cycles, and a request for a free bank 0 slot right behind it within 12 + 7. Four such
+    # pairs come 29 cycles apart, one in each phase of the bank cycle count.
+    for offset in (0, 2):
+        case.write(335, 0x39, 5, enables=0)
+        if offset:
+            case.wait(offset)
+        turns.send(140)
+        case.wait(40)
+        for partial_slot, free_slot in ((341, 338), (343, 340), (321, 342), (325, 322)):
+            read = case.request(partial_slot, 0x37, 8)
+            behind = case.request(free_slot, 0x38, 8)
+            read_back = case.write(partial_slot, 0x37, 9, enables=0, after=AfterGrant(read))
+            behind_back = case.write(free_slot, 0x38, 9, enables=0, after=AfterGrant(behind))
+            case.deadline(read, 7 + 5, read, read_back)
+            case.wait(17)
+            case.deadline(behind, 12 + 7, behind, behind_back)
+            case.wait(12)
+        case.barrier()
+
+    # a waiter passed over while another requester merges into its slot at a steady period
+    # Requester 0x3A writes bytes 0 to 7 of slot 323 once every 6, 8, 12 or 16 cycles, and the owner's
+    # release takes the place of one of those writes. The slot is free between the writes, so the
+    # waiter must be granted within 2 * TRACKER_ENTRIES + 10 cycles of the release. These periods divide
+    # a pass of the waiting poll and keep their phase against it, so each one starts at four offsets
+    # spread over the period.
+    for period in (6, 8, 12, 16):
+        for quarter in range(4):
+            case.request(323, 0x31, 1)
+            case.barrier()
+            waiter = case.request(323, 0x32, 2)
+            case.barrier()
+            case.write(335, 0x39, 5, enables=0)
+            if quarter:
+                case.wait(quarter * period // 4)
+            for _ in range(TRACKER_ENTRIES // period):
+                case.write(323, 0x3A, 0, enables=span(0, 7), data=merged)
+                case.wait(period)
+            release = case.write(323, 0x31, 0, enables=0)
+            back = case.write(323, 0x32, 2, enables=0, after=AfterGrant(waiter))
+            case.deadline(waiter, 2 * TRACKER_ENTRIES + 10, release, back)
+            for _ in range((2 * TRACKER_ENTRIES + 30) // period + 1):
+                case.wait(period)
+                case.write(323, 0x3A, 0, enables=span(0, 7), data=merged)
+            case.barrier()
     case.end()
     return case
 
