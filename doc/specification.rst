@@ -128,7 +128,8 @@ cycle request (grant)
 A request is held at decode (stays in its inbound buffer, credit withheld) while any of these holds: a write to its slot
 is decoded in the same cycle or is in the write pipeline; the dispatcher picks its slot in the same cycle or has a read of
 it in flight; no tracker entry is free after this cycle's allocation; the data response queue has no free place; the
-grant read cannot be booked. A request woken from the waiting state re-enters decode ahead of new requests.
+grant read cannot be booked, which lasts at most five cycles (Bank reservation). A request woken from the waiting state
+re-enters decode ahead of new requests, and ahead of a write to its slot that is decoded in the same cycle.
 
 In cycle 2 the tracker compares the request's slot with every valid entry. The slot is busy if it is complete or in
 recall, or any entry holds it. Then:
@@ -152,22 +153,27 @@ The waiting entries of a slot form a line in the order in which their requests r
 slot's line, and it is first only if no other entry waits for the slot. A request for a free slot that other requests
 wait for therefore waits behind them.
 
-The tracker checks one entry per cycle, in index order, and marks it ``woken`` if it is waiting, first in its line,
-and its slot is free for it: not complete, not in recall, no ``owned`` entry for it of another requester, and no write
-or dispatch read of it in flight. A waiting request of the slot's owner is woken wherever it stands in the line,
-because it is granted again and its own entry is freed, which takes the slot from nobody. It still finds the grant at
-cycle 2, since a write that could end the grant would hold it at decode. The entry to be checked is read one cycle
-ahead, so an entry allocated in the cycle before its turn is checked on the next pass.
+The tracker checks one entry per cycle, in index order. The check claims the slot of an entry that is waiting and whose
+turn it is, which is the first entry of the line, or any entry of the slot's owner, when the slot is open for it: not
+complete, not in recall, and no ``owned`` entry for it of another requester. A waiting request of the slot's owner is
+woken wherever it stands in the line, because it is granted again and its own entry is freed, which takes the slot from
+nobody. It still finds the grant at cycle 2, since a write that could end the grant would hold it at decode. The entry
+to be checked is read one cycle ahead, so an entry allocated in the cycle before its turn is checked on the next pass.
 
-A woken entry re-enters decode through a single register, and the check pauses while that register is occupied. A
-woken entry that is held at decode for its slot (a write to it at decode or in flight, or a dispatch pick or read of it)
-goes back to waiting and frees the register, so that a stream of writes to one slot cannot stop every other grant of
-the port. One that waits for its clock gates to open or for its grant read's bank cycle keeps the register and is
-decoded again in the next cycle, as a new request would be. A pass of the check is a multiple of the four cycles of the
-bank bookings (Bank reservation), so an entry sent back for its bank cycle would come back in the same phase of the
-bookings on every pass, and under full load it could be refused on every pass. With full lines alternating banks, a
-bank has a cycle for the grant read within four cycles. A woken entry that goes back to waiting, at decode or in cycle
-2, keeps its place in the line.
+A claimed entry is marked ``woken`` once no write or dispatch read of its slot is in flight and the single re-entry
+register is free, but not in the first cycle of the claim. Until then the check stays at the entry, and from the
+claim's second cycle decode holds new writes to the slot while the register is free. The hold is taken from a
+register (``poll_claimed``) to keep the tracker's check off the write decode path. A write or dispatch read leaves the pipeline within four cycles, and no dispatch read of an open slot can
+start, so the wait for a busy slot is short. A check that moved on would meet a write stream whose period divides the
+pass (48 or 96 cycles) at the same point of that period on every pass, and could find the slot busy every time.
+
+The woken request re-enters decode through the re-entry register, ahead of new requests and of a write to its slot
+decoded in the same cycle. Writes to its slot wait at decode while it is there and has a data response place. It
+therefore never finds its slot busy, and it stays in the register until decode takes it, waiting only for its clock
+gates, a data response place and its grant read's bank cycle. If the data response queue is full, a write to its slot
+goes ahead rather than waiting on the host's credits, and the request, held at decode for its slot, then goes back to
+waiting and frees the register. A woken entry that goes back to waiting, at decode or in cycle 2, keeps its place in
+the line.
 
 A request joins its line, and a woken request leaves it, in the cycle after cycle 2, from registered values, which
 keeps the line off the request path. Cycle 2 takes one request per cycle, so a join and a leave never fall in the same
@@ -177,11 +183,13 @@ over its link. A core reset frees every entry and with them every line.
 
 Apart from the owner's repeat grants, which leave the slot with its owner, every grant from a line goes to its first
 entry. A request with k requests ahead of it in its line is therefore granted after at most k + 1 releases of the
-slot: that of the grant or complete line that held the slot when it joined, and one for each request ahead of it. Once
-its slot is free, the first entry is woken within two passes of the check (``2 * TRACKER_ENTRIES`` cycles) unless the
-check pauses, and a woken request that decode takes at once is on the pins 5 cycles after it was woken. A MemWr that
-ends a grant leaves the slot free for the check 6 cycles after it was on the pins, so the grant of the next request in
-line is on the pins at most ``2 * TRACKER_ENTRIES + 10`` cycles after that MemWr.
+slot: that of the grant or complete line that held the slot when it joined, and one for each request ahead of it. A
+MemWr that ends a grant leaves the slot open for the check 6 cycles after it was on the pins. The check reaches the
+first entry within one pass (``TRACKER_ENTRIES`` cycles, two passes for an entry allocated in the cycle before its
+turn), waits up to four cycles for writes in flight, and the woken request waits up to five cycles at decode for its
+grant read's bank cycle and is on the pins 5 cycles after it was woken. Unless the check also stops for other
+entries, the grant of the next request in line is on the pins at most ``2 * TRACKER_ENTRIES + 10`` cycles after that
+MemWr, since the spare pass covers the two short waits at any allowed ``TRACKER_ENTRIES``.
 
 Write pipeline
 --------------
@@ -201,8 +209,10 @@ cycle request with data (writeback)
 ===== ====================================================================================================================
 
 A write is held at decode while a write to its slot is in the pipeline, while the dispatcher picks its slot in the same
-cycle, while its bank cycles are taken, or while the no-data response queue has no free place. A write never needs a
-tracker entry, so writes always drain, even with every entry in use.
+cycle, while its bank cycles are taken or a grant read waits for its bank (Bank reservation), while the waiting check
+claims its slot or a woken request for its slot is at decode (Waiting requests), or while the no-data response queue has
+no free place. A write never needs a tracker entry, and each of these holds ends within a few cycles whatever the
+request channel does, so writes always drain, even with every entry in use.
 
 A grant ends at cycle 5 when the owner's write is a MemWr, or when any write completes the line. The completing write
 also decides the record. A recall is wanted when the slot is owned and that write is the owner's MemWrRetain or comes
@@ -268,8 +278,14 @@ while partial writes stream, a two-cycle write may not book a cycle whose number
 such a cycle is left for reads. Grant reads would take it in turn while requests for partial lines stream, so a grant
 read may not book a cycle numbered 3 of a bank in which a ready, enabled queue head waited in the cycle before with
 room in the descriptor and snoop queues. That cycle goes to a dispatch read, so while its heads wait a bank dispatches
-at least once in every four cycles that no full write has booked, whatever grants and merging writes stream. The
-refused grant read waits one cycle at decode. The counter and the booking flags are behind the home engine's root gate
+at least once in every four cycles that no full write has booked, whatever grants and merging writes stream.
+
+Writes and dispatch reads together can book every cycle of a bank, for example a merging write in the cycles numbered
+0 and 1, a full line in cycle 2 and a dispatch read in cycle 3, for as long as the write stream lasts. A request whose
+grant read is refused only for its bank cycle therefore holds new writes to that bank at decode from the next cycle
+(``grant_waiting``). The bookings already made end within four cycles, and of the free cycles that follow at most
+one in four is left to dispatch, so the grant read is booked at most five cycles after its first refusal. Requests and
+wakes behind it in the inbound buffer or the re-entry register wait no longer than that. The counter and the booking flags are behind the home engine's root gate
 (Clocks, gating and resets), so they advance only in cycles in which that gate is open and hold while it is closed. The
 gate stays open while any booking is outstanding, so a held count only moves which later cycles are left for reads. After a core reset the count is therefore the same however long the block then stays
 idle, and the testbench's ``core_reset`` run checks that a first and a merging partial write to one slot are answered at

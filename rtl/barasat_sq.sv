@@ -222,7 +222,7 @@ module barasat_sq #(
   logic [8:0]             poll_slot;
   logic                   poll_slot_open;
   logic                   poll_slot_idle;
-  logic                   poll_claim;
+  logic                   poll_claimed;
   logic                   reentry_valid;
   logic [INDEX_WIDTH-1:0] reentry_entry;
   logic [8:0]             reentry_slot;
@@ -256,7 +256,7 @@ module barasat_sq #(
     .poll_slot(poll_slot),
     .poll_slot_open(poll_slot_open),
     .poll_slot_idle(poll_slot_idle),
-    .poll_claim(poll_claim),
+    .poll_claimed(poll_claimed),
     .reentry_valid(reentry_valid),
     .reentry_entry(reentry_entry),
     .reentry_slot(reentry_slot),
@@ -360,7 +360,7 @@ module barasat_sq #(
     .poll_slot(poll_slot),
     .poll_slot_open(poll_slot_open),
     .poll_slot_idle(poll_slot_idle),
-    .poll_claim(poll_claim),
+    .poll_claimed(poll_claimed),
     .reentry_valid(reentry_valid),
     .reentry_entry(reentry_entry),
     .reentry_slot(reentry_slot),

@@ -46,7 +46,7 @@ module sq_home #(
   input  logic [8:0]             poll_slot,
   output logic                   poll_slot_open,
   output logic                   poll_slot_idle,
-  input  logic                   poll_claim,
+  input  logic                   poll_claimed,
   input  logic                   reentry_valid,
   input  logic [INDEX_WIDTH-1:0] reentry_entry,
   input  logic [8:0]             reentry_slot,
@@ -347,7 +347,7 @@ module sq_home #(
   // request is woken and ready at decode. Otherwise a write stream in step with the poll could keep
   // the slot busy at every check. Without data credit the woken request cannot go, and the write does.
   assign write_slot_claimed = write_is_write && write_window
-                           && ((poll_claim && !reentry_valid && write_slot == poll_slot)
+                           && ((poll_claimed && !reentry_valid && write_slot == poll_slot)
                                || (reentry_valid && drs_room && write_slot == reentry_slot));
 
   // an acknowledge may not pass a grant decided before it, so BIConflict waits for the grants to leave

@@ -28,7 +28,7 @@ module sq_tracker #(
   output logic [8:0]             poll_slot,
   input  logic                   poll_slot_open,
   input  logic                   poll_slot_idle,
-  output logic                   poll_claim,
+  output logic                   poll_claimed,
 
   output logic                   reentry_valid,
   output logic [INDEX_WIDTH-1:0] reentry_entry,
@@ -139,6 +139,7 @@ module sq_tracker #(
   logic [ENTRIES-1:0]     poll_self_vector;
   logic                   poll_turn;
   logic                   poll_waiting;
+  logic                   poll_claim;
   logic                   poll_ready;
   logic                   poll_advance;
 
@@ -163,10 +164,18 @@ module sq_tracker #(
 
   // The poll stops at an entry whose turn it is until the writes in flight to its slot have taken
   // effect, while decode holds new writes to the slot. A check that moved on would meet a write stream
-  // whose period divides the pass at the same point on every pass.
+  // whose period divides the pass at the same point on every pass. Decode holds the writes from the
+  // claim's second cycle, from a register, and the entry is woken only from then on.
   assign poll_claim = poll_waiting && poll_turn && poll_slot_open && !(|poll_other_vector);
-  assign poll_ready = poll_claim && poll_slot_idle;
-  assign poll_advance = !(poll_claim && (reentry_valid || !poll_slot_idle));
+  assign poll_ready = poll_claim && poll_claimed && poll_slot_idle;
+  assign poll_advance = !(poll_claim && (reentry_valid || !poll_slot_idle || !poll_claimed));
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      poll_claimed <= 1'b0;
+    else
+      poll_claimed <= poll_claim && !poll_advance;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
