@@ -29,9 +29,11 @@ reading of the plan and its requirements, also before any RTL existed.
      - serious
      - every macro access is booked per bank before it is issued; writes book at decode and wait in their buffer;
        grant and dispatch reads book too; two-cycle writes leave cycles numbered 3 to reads, and grant reads leave
-       them to dispatch while a queue head of the bank waits
+       them to dispatch while a queue head of the bank waits; a grant read refused for its bank cycle holds new
+       writes to that bank, so it is booked within five cycles
      - assertions in ``sq_bank`` (one access per bank per cycle) and ``sq_home`` (no double booking), in every run;
-       ``test=partial``
+       ``test=partial``; ``test=contention`` (requests for partial slots while merging writes, full lines and dispatch
+       take every cycle of their bank)
    * - R3
      - record written one cycle after the data: under full load bank 0 has no cycle with data and record both free
      - serious
@@ -89,13 +91,15 @@ reading of the plan and its requirements, also before any RTL existed.
        that its owner wrote back half-way never gets it; the same for a request that meets a partial write in flight
        and for an owner that dropped its copy clean and asks again
      - serious
-     - a waiting entry is woken whenever its slot has no flag, no access in flight and no owner other than its own
-       requester, and it is first among the slot's waiting entries or its requester owns the slot (one waiting entry
-       checked per cycle); a woken entry that waits for its grant read's bank cycle is decoded again in the next cycle,
-       since a pass of the check keeps its phase against the four-cycle bank bookings; a request from the owner, new or
-       waiting, is granted again
-     - ``test=contention`` (a waiter for a partial slot granted while full lines stream at one per cycle),
-       ``test=recall`` (a waiting request of the slot's owner); protocol model
+     - a waiting entry is woken whenever its slot has no flag and no owner other than its own requester, and it is
+       first among the slot's waiting entries or its requester owns the slot (one waiting entry checked per cycle);
+       the check stays at such an entry while accesses to its slot drain, and writes to the slot wait until the woken
+       request has been decoded, since a pass of the check keeps its phase against a write stream whose period divides
+       it; a woken entry waits in the re-entry register for its grant read's bank cycle; a request from the owner, new
+       or waiting, is granted again
+     - ``test=contention`` (a waiter for a partial slot granted while full lines stream at one per cycle, and while
+       another requester writes the slot at a steady period), ``test=recall`` (a waiting request of the slot's
+       owner); protocol model
    * - R13
      - forwarding between consecutive partials: P1 touches word 0, P2 word 1, and P2 takes P1's forwarded word 1, which
        P1 never read, overwriting valid bytes 16 to 23
@@ -175,9 +179,9 @@ counterexample is kept as a setting of its model, so that ``make -C model/murphi
      - a woken request held at decode by a stream of writes to its slot keeps the single re-entry register, and every
        other grant of the port stops
      - serious
-     - a woken request held at decode for its slot goes back to waiting
-     - pipeline model (``HELD_WOKEN_WAITS``); ``test=contention`` (the other waiter granted within 200 cycles while
-       the stream goes on)
+     - writes to a woken request's slot wait behind it at decode, so it is held there only for short waits; a write
+       goes ahead only while the request has no data response place, and the request then goes back to waiting
+     - pipeline model; ``test=contention`` (the other waiter granted within 200 cycles while the stream goes on)
    * - M7
      - the tracker entry freed at the tracker stage (the plan's R4 case) lets a second requester be granted while the
        owner's partial write is still in the pipeline

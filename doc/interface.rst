@@ -214,7 +214,8 @@ in every other byte. The response is on the pins 5 cycles after the request whil
 when the request finds that clock stopped or is queued behind a request that did (Specification, Clocks, gating and
 resets). A request for a partial slot takes one cycle more when its bank's clock is stopped, or when its bank cycle is
 the one in four left to a waiting dispatch (Specification, Bank reservation). Without contention for its slot or its
-bank the response is on the pins within 7 cycles. A request that must wait takes a tracker entry and is granted when its
+bank the response is on the pins within 7 cycles. When writes and dispatch reads take every cycle of its bank, it waits
+at most five cycles more, and so does every request behind it. A request that must wait takes a tracker entry and is granted when its
 slot becomes free (no owner, not complete, not in recall, no write in progress) and every request that waited for the
 slot before it has been granted. A waiting request from the slot's owner is granted again once the slot is not
 complete, not in recall and has no write in progress, wherever it stands among the waiting requests.

@@ -159,6 +159,14 @@ that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pa
 * The line-order registers that the waiting-request repair added (405 flip-flops) were clocked in every cycle of the
   home engine's clock, which raised quarter-load power over its limit. They now load behind two stage gates
   (05b941f), with no change at the ports.
+* Merging writes, full lines and dispatch could take every cycle of a bank for as long as a write stream lasted, and a
+  grant read of that bank, with every request and wake behind it, then waited for the whole stream. A grant read
+  refused for its bank cycle now holds new writes to that bank, so it is booked within five cycles (1d27e0b;
+  `test=contention`).
+* A waiting request could be passed over for as long as another requester wrote its slot at a period that divides
+  the waiting check's pass, since every check met the same point of the write period. The check now claims the slot
+  of the entry whose turn it is, stays there while accesses drain and holds new writes to it, and writes to a woken
+  request's slot wait behind it at decode (1d27e0b, 81166a1; `test=contention`).
 
 ### Open
 
@@ -181,13 +189,14 @@ Each sign-off miss of run `eco2_eighth_pass` stands in `signoff/pending` with it
   route), and the seventh pass's 121.4 ps pin is gone.
 * Quarter-load power is 39.90% of full load against 40% (Liberty macros; 39.50% with the stated figures) on run
   `eco2_eighth_pass`, after the tracker's line-order registers were gated (05b941f). It passes, by 0.10 points.
-* A woken request now holds the re-entry register while it waits for its grant read's bank cycle. A write stream
-  that takes every such cycle of one bank (about one partial line, one full line and one dispatch every four
-  cycles) leaves no cycle for the grant read, and the held request then pauses the other wakes. A new request in
-  the same place already blocks the request channel in the same way. Under such a stream the bound of
-  `2 * TRACKER_ENTRIES + 10` cycles on the next grant cannot hold. No bench case covers that stream.
-* The bench runs `TRACKER_ENTRIES` at 48 only. The woken-request repair was seen to fail and then pass at 96 with a
-  copy of the RTL and the case built for 96, outside the repository's checks.
+* The bench runs `TRACKER_ENTRIES` at 48 only. The contention cases of a bank that writes fill and of a slot merged
+  at a steady period were run at 96 with a copy of the RTL and of the cases built for 96 (deadlines of 202 cycles),
+  outside the repository's checks. At 81166a1 every deadline passed when each group was checked alone, but the run
+  as built failed: the case with waiters released during the stream opens each deadline at a fixed time after the one
+  before, and the bench keeps one open at a time, which holds at 48 but not at 96 ("deadline at record 1447 while
+  another is open"). On b106f2c the cases of a read behind a filled bank and of the steady period missed their
+  bounds at 96, while the waiters released during the stream were granted 150 to 170 cycles after their releases,
+  once the stream ended, within the 202 cycles that apply at 96. That case detects the fault at 48 only.
 * The pipeline model sends a woken request that waits for its bank cycle back to waiting, unlike the RTL (Barasat-SQ
   protocol models), so the models do not cover that wait.
 * The hand-off LEF of this pass keeps each pin on its edge, but 2,051 of 2,125 signal pins moved along it against
