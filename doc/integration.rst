@@ -7,7 +7,10 @@ north edge has no pins. The DPU carries four copies, one for each host port.
 
 The views in ``views/`` are of the routed ECO's second round of the eighth pass (run ``eco2_eighth_pass``, RTL
 1492e15), the RTL with the repairs of the dispatcher, the tracker's waiting lines, the woken request, the register
-bridge and the tracker's gated line-order registers. That database is not signed off. Its sign-off run ended
+bridge and the tracker's gated line-order registers. The RTL has since been repaired again (81166a1: a grant read's
+wait for its bank cycle is bounded, and the waiting check holds a slot's writes until its next request is woken),
+with no change at the ports, and no database of that RTL has been handed off. The eighth pass's database is not
+signed off. Its sign-off run ended
 ``SIGNOFF FAIL`` on setup (-36.8 ps at SS) and one clock pin's slew (60.05 ps at TT against 60 ps), with both
 listed as pending (Open items). Its power, IR drop and hold pass, as does every other check once these views are
 committed (the run's rebuilt check compared the seventh pass's views). The views of the seventh

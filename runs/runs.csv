@@ -64,3 +64,10 @@ eco2_eighth_pass,routed ECO second round: repair on its estimates (38 min),20.1,
 eco2_eighth_pass,routed ECO second round after its route (route 77 min at 12 threads; peak 43.4 GB),-36.8,-529,5.5,,0,,1492e15,2026-12-25
 eco2_eighth_pass,sign-off (SIGNOFF FAIL: slack clocks electrical rebuilt; quarter-load power 39.90%),-36.8,-529,5.5,,0,17068.3,d0f8610,2026-12-25
 fanout_trial,placement (set_max_fanout 32 in the flow constraints; not on main),-104.3,-18653,-12.0,,,28554.7,4389c52,2026-12-25
+ninth_pass,detailed placement (first start at 1d27e0b; stopped after placement),-107.5,-18488,-7.7,,,,1d27e0b,2026-12-25
+ninth_pass,detailed placement,-93.4,-4335,-6.5,,,,81166a1,2026-12-25
+ninth_pass,clock tree after repair (hold at FF),-31.2,-224,-67.6,,,,81166a1,2026-12-25
+ninth_pass,global route after repair (hold at FF),-103.5,-5626,-45.1,0,,,81166a1,2026-12-25
+ninth_pass,final database (route 59 min at 12 threads; peak 43.9 GB),-150.1,-9414,-52.4,,0,,81166a1,2026-12-25
+eco_ninth_pass,routed ECO first round: repair on its estimates (28 min),-76.5,-3529,10.0,,,,81166a1,2026-12-25
+eco_ninth_pass,routed ECO first round after its route (route 55 min at 12 threads; peak 42.5 GB),-102.8,-5474,-5.4,,0,,81166a1,2026-12-25

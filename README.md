@@ -7,33 +7,46 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Layout of the routed ECO's second round on the eighth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Layout of the routed ECO's first round on the ninth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units` on the routed ECO's second round's database (run `eco2_eighth_pass`). Grey cells have no unit in their names:
+The picture is `make picture-units FINAL_VARIANT=eco` on the routed ECO's first round's database of the ninth pass
+(run `eco_ninth_pass`). Grey cells have no unit in their names:
 the logic cells that synthesis numbers, the clock tree and the buffers that the flow adds.
 
 ## Status
 
-The RTL at this commit carries six repairs made after sign-off (Closed, below), and the block is not signed off at
-it. Its layout (run `eighth_pass`, runs/eighth_pass.rst, RTL 1492e15) went from synthesis to a routed final database
-with no router violation in 2 h 33 min, and the routed ECO's first two rounds took it to the database that is
-measured and handed over. `make signoff FINAL_VARIANT=eco2 SIGNOFF_FLAGS=--record` at d0f8610 measured it (run
-`eco2_eighth_pass`) and took 54 min with the hand-off and the project checks:
+The RTL at this commit carries eight repairs made after sign-off (Closed, below), and the block is not signed off at
+it. Sign-off has not been run on this RTL. Its layout (run `ninth_pass`, runs/ninth_pass.rst, RTL 81166a1) went from
+synthesis to a routed final database with no router violation in 2 h 03 min, with setup at -150.1 ps at SS on 148
+endpoints and hold at -52.4 ps (SS) and -44.6 ps (FF). The routed ECO's first round (`make eco`, run
+`eco_ninth_pass`) repaired it in 28 min to an estimate of -76.5 ps and routed it in 55 min, after which its own
+extraction reads:
+
+    FIGURE eco after func slow setup wns_ps -102.8 tns_ps -5474.4
+    FIGURE eco after func fast hold wns_ps -5.4 tns_ps -10.0
+    FIGURE eco after func endpoints setup 112 hold 4
+
+The worst path runs from the link's request select through a placement buffer of 55 loads into bank 0's address
+register, and launches 78 ps after it captures. The clock tree of this pass left port registers up to 122.8 ps from
+the register mean at SS after the round (all of the 41 latest are `s2m_drs_data` registers), against the 58.8 ps that
+sign-off allows, since the round's port repair moves only early ones. The second round, which moves late
+port registers, has not been run on this pass, nor has sign-off. Both misses stand in `signoff/pending`.
+
+The views in `views/`, runs/signoff.csv, runs/routed.png, the IR-drop maps and the layout rows of the table below
+are still those of the eighth pass (run `eco2_eighth_pass`, RTL 1492e15), the last database that sign-off measured. That
+layout does not hold the last two repairs. `make signoff` measures the second round's database (`FINAL_VARIANT`
+defaults to `eco2`), so on this commit it builds and measures the ninth pass's. Sign-off at d0f8610 on the eighth
+pass took 54 min with the hand-off and the project checks:
 
     SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: electrical, rebuilt; open: slack, clocks;
     not applicable: frozen, antenna, levels, record
 
-Setup misses by 36.8 ps at SS on 32 endpoints, and one clock pin is at 60.05 ps of slew at TT against 60 ps. Both
-stand in `signoff/pending` with these figures. The electrical check failed only because its pending row, of the
-seventh pass's scan net, had nothing left to fail under; that row and the power row are removed. The rebuilt check
-failed because the committed views were still the seventh pass's. This commit carries the views of this database,
-and `signoff run --only lock,rebuilt` passes on them. Every project check passes, and each fails on its bad input:
-quarter-load power is 39.90% of full load against 40%, a thin margin. The table below gives this database's
-figures, and runs/signoff.csv is its record. `make signoff` measures the second round's database (`FINAL_VARIANT`
-defaults to `eco2`).
+Setup missed by 36.8 ps at SS on 32 endpoints there, and one clock pin was at 60.05 ps of slew at TT against 60 ps.
+Every project check passed on that database, each failing on its bad input, with quarter-load power at 39.90% of full
+load against 40%.
 
-The first round's route lost 128 ps of setup against its repair's estimate, most of it on one select net of 92
-loads whose far inputs came out behind 138 ps of wire (runs/eighth_pass.rst, Why the route lost 128 ps). The second
+In the eighth pass the first round's route lost 128 ps of setup against its repair's estimate, most of it on one
+select net of 92 loads whose far inputs came out behind 138 ps of wire (runs/eighth_pass.rst, Why the route lost 128 ps). The second
 round repaired to +20.1 ps, and its route lost 57 ps.
 
 The seventh pass's layout of the RTL with the first four repairs (run `eco2_seventh_pass`, runs/seventh_pass.rst)
@@ -91,11 +104,11 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, CI function set | 1492e15 |
-| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, CI function set | 1492e15 |
-| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 1492e15 |
+| full-load accept and dispatch rates | 1000 per 1000 cycles | 1000 and 1000 | sign-off bench `test=workload`, CI function set | 81166a1 |
+| grant latency, uncontended and first after idle | at most 7 and 9 cycles | 6 and 6 | sign-off bench `test=latency`, CI function set | 81166a1 |
+| memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 81166a1 |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
-| control outputs known after reset | no X | pass | four-state run, CI function set | 1492e15 |
+| control outputs known after reset | no X | pass | four-state run, CI function set | 81166a1 |
 | setup, func, SS, 850 MHz with 5% OCV | no violation | **-36.8 ps** (`u_link_in.request_buffer[4][24]` to `u_link_in.write_owed[1]`), 32 of 45,054 endpoints, -0.53 ns in all; TT +213.3 ps, FF +282.9 ps | sign-off slack, run `eco2_eighth_pass` | d0f8610 |
 | hold, func and shift | no violation | func and shift: SS +16.2 ps, TT +15.9 ps, FF +5.5 ps | sign-off slack, run `eco2_eighth_pass` | d0f8610 |
 | slew, capacitance, fanout | 320 ps slew | none over at any corner | sign-off electrical, run `eco2_eighth_pass` | d0f8610 |
@@ -105,8 +118,8 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 | routing on M2 to M7 | no violation | 0 router violations; 1,221,140 um | sign-off routing, run `eco2_eighth_pass` | d0f8610 |
 | DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `eco2_eighth_pass` | d0f8610 |
 | gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco2_eighth_pass` | d0f8610 |
-| mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12, 13 and 17 set aside; 20 of 20 | sign-off mutants, CI function set | 1492e15 |
-| coverage | 90% of lines and of branches | 99.77% of lines, 99.07% of branches | sign-off coverage, CI function set | 1492e15 |
+| mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12 and 13 set aside; 20 of 20 | sign-off mutants, CI function set | 81166a1 |
+| coverage | 90% of lines and of branches | 99.55% of lines, 98.84% of branches | sign-off coverage, CI function set | 81166a1 |
 | static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VDD 2.12% (14.82 mV), VSS 2.08% (14.54 mV), at 102.68 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco2_eighth_pass` | d0f8610 |
 | full-load power, TT |  | 102.68 mW (sign-off, macros' stated figures unscaled); 81.61 mW with Liberty macros, 75.48 mW with stated and scaled | sign-off power; `make power`, run `eco2_eighth_pass` | d0f8610 |
 | quarter-load power | at most 40% of full load | 39.90% with Liberty macros, 39.50% with the stated figures scaled by enabled cycles | `make power`, run `eco2_eighth_pass` | d0f8610 |
@@ -170,25 +183,26 @@ that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pa
 
 ### Open
 
-Each sign-off miss of run `eco2_eighth_pass` stands in `signoff/pending` with its figure. Open:
+The misses known on this RTL stand in `signoff/pending` with their figures. Open:
 
-* Setup at SS misses by 36.8 ps on 32 endpoints (run `eco2_eighth_pass`), from the link's request buffer through
-  the write-merge decode into `u_link_in.write_owed[1]`. Each full route of the ECO moves setup against the repair's
-  estimate: by 57 ps in the second round, and by 128 ps in the first, where one select net of 92 loads
-  (`net16448`, behind the placement repair's `place16458`) came out with 138 ps of wire to its far inputs and 453 ps
-  of slew. On the final database's route the same path was 109 ps faster through that net, and the second round's
-  route, with the net unchanged, left it under the slew limit (runs/eighth_pass.rst). The netlist holds
-  900 signal nets of over 32 loads, 872 of them behind the placement repair's buffers. A fanout bound on those nets
-  in the flow is the candidate. A trial to placement (`set_max_fanout 32` in the flow's constraints, not on main)
-  left 102 nets over 32 loads against 1,020, for 1,246 more cells and setup at placement of -104.3 ps against
-  -80.3 ps (runs/eighth_pass.rst). Whether it holds the routes steadier needs a run through detailed routing, which
-  has not been made.
-* The clock pin of `u_bank1.u_data3.enable` is at 60.05 ps of slew at TT against 60 ps. Its leaf net
-  (`clknet_1_1__leaf_bank1_clock_regs`, 8 loads behind a BUFx12) is the tree builder's and no ECO round changed it.
-  The clock-pin moves of the second round stayed within their 72 ps bound at SS (`clock_pins_over_bound 0` after the
-  route), and the seventh pass's 121.4 ps pin is gone.
-* Quarter-load power is 39.90% of full load against 40% (Liberty macros; 39.50% with the stated figures) on run
-  `eco2_eighth_pass`, after the tracker's line-order registers were gated (05b941f). It passes, by 0.10 points.
+* Sign-off, the routed ECO's second round and the project checks (power, hand-off views, pictures) have not been run
+  on the ninth pass. Quarter-load power, which passed by 0.10 points on the eighth pass (39.90% against 40%), is
+  therefore not measured on this RTL. The two repairs add two flip-flops to the home engine and one to the tracker.
+* Setup at SS misses by 102.8 ps on 112 endpoints after the first round (run `eco_ninth_pass`), against an estimate of
+  -76.5 ps before its route; the repair stopped at its 300-iteration bound. The worst paths run from the link's
+  request select and the write buffer through the request and write decode into bank 0's address register, the
+  link's credit counters and the event registers. The worst one crosses a placement buffer of 55 loads and then
+  168 ps of a single gate's delay at its far end. In the eighth pass the same kind of net (92 loads, `net16448`)
+  moved setup by 128 ps in a route, and the netlist there held 900 signal nets of over 32 loads, 872 of them behind
+  the placement repair's buffers. A fanout bound on those nets in the flow is the candidate. A trial to placement
+  (`set_max_fanout 32` in the flow's constraints, not on main) left 102 nets over 32 loads against 1,020, for 1,246
+  more cells and setup at placement of -104.3 ps against -80.3 ps (runs/eighth_pass.rst). Whether it holds the
+  routes steadier needs a run through detailed routing, which has not been made.
+* The clock tree of the ninth pass spreads wider than the eighth pass's (620.5 ps mean, 481.0 to 763.4 ps at global
+  route, against 612.7 ps and 521.4 to 696.5 ps), and the `s2m_drs_data` registers sit up to 122.8 ps after the
+  register mean after the first round, against 58.8 ps. The clock tree stage moved 9 of 15 candidates up the tree
+  for useful skew, against 4 of 8 in the eighth pass. The cause has not been read. The eighth pass's clock pin at
+  60.05 ps of slew (`u_bank1.u_data3.enable`, run `eco2_eighth_pass`) is on a tree that this pass rebuilt.
 * The bench runs `TRACKER_ENTRIES` at 48 only. The contention cases of a bank that writes fill and of a slot merged
   at a steady period were run at 96 with a copy of the RTL and of the cases built for 96 (deadlines of 202 cycles),
   outside the repository's checks. At 81166a1 every deadline passed when each group was checked alone, but the run
@@ -197,12 +211,13 @@ Each sign-off miss of run `eco2_eighth_pass` stands in `signoff/pending` with it
   another is open"). On b106f2c the cases of a read behind a filled bank and of the steady period missed their
   bounds at 96, while the waiters released during the stream were granted 150 to 170 cycles after their releases,
   once the stream ended, within the 202 cycles that apply at 96. That case detects the fault at 48 only.
-* The pipeline model sends a woken request that waits for its bank cycle back to waiting, unlike the RTL (Barasat-SQ
-  protocol models), so the models do not cover that wait.
-* The hand-off LEF of this pass keeps each pin on its edge, but 2,051 of 2,125 signal pins moved along it against
+* The pipeline model sends a woken request that waits for its bank cycle back to waiting, and it has neither the
+  waiting check's claim nor the hold of writes behind a grant read (Barasat-SQ protocol models), so the models do not
+  cover the two latest repairs.
+* The hand-off LEF of the eighth pass keeps each pin on its edge, but 2,051 of 2,125 signal pins moved along it against
   the seventh pass's view (median 12.4 um, up to 105.3 um). The flow places pins afresh from each netlist, so the
   pinout is not frozen between passes.
-* The third ECO round (`make eco3`, `flow/tcl/eco3.tcl`) was not run at the seventh or eighth pass. The second round now runs its
+* The third ECO round (`make eco3`, `flow/tcl/eco3.tcl`) was not run at the seventh, eighth or ninth pass. The second round now runs its
   slew repair, and the round stays outside the build. It last ran at 3a8a427 (run `eco3_sixth_pass`).
 
 * Each ECO round removes every signal wire and routes the whole design again (45 to 55 min at 12 threads, 40.7 GB
