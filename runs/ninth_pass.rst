@@ -129,7 +129,10 @@ the route, outside the make targets). The worst path::
 
 The 40 worst endpoints are bank 0's address register, the link's request pointers, selects and credit counters,
 ``m2s_req_credit``, ``m2s_rwd_credit`` and the event registers. The 41 port registers latest against the register mean
-(582.2 ps at SS) are all ``s2m_drs_data`` registers, 94.6 to 122.8 ps after it.
+(582.2 ps at SS) are all ``s2m_drs_data`` registers, 94.6 to 122.8 ps after it. The clock of ``s2m_drs_data[59]``
+arrives at 662 ps: the link-out root gate at 316 ps, then five buffers of its tree (400 ps), then a stage gate
+(``ICGx2``, 614 ps) and two more buffers behind it (662 ps). The tree builder balanced the stage gate's clock pin with
+the other sinks of the link-out tree, and the gate and its own two-level tree come on top of that.
 
 Not run at this pass
 --------------------
@@ -137,4 +140,4 @@ Not run at this pass
 The routed ECO's second round, sign-off, the hand-off views, the project checks (power, SLVT share, scan shift,
 clock report, IR maps, view check), the pictures and the third round. The committed views, runs/signoff.csv,
 runs/routed.png and the IR maps are still the eighth pass's. runs/units.png is ``make picture-units FINAL_VARIANT=eco``
-on this round's database. The cause of the wider clock tree was not read.
+on this round's database. Why the tree builder put those stage gates at the depth of the registers was not read further.

@@ -201,7 +201,9 @@ The misses known on this RTL stand in `signoff/pending` with their figures. Open
 * The clock tree of the ninth pass spreads wider than the eighth pass's (620.5 ps mean, 481.0 to 763.4 ps at global
   route, against 612.7 ps and 521.4 to 696.5 ps), and the `s2m_drs_data` registers sit up to 122.8 ps after the
   register mean after the first round, against 58.8 ps. The clock tree stage moved 9 of 15 candidates up the tree
-  for useful skew, against 4 of 8 in the eighth pass. The cause has not been read. The eighth pass's clock pin at
+  for useful skew, against 4 of 8 in the eighth pass. On `s2m_drs_data[59]` (662 ps) the tree builder balanced the
+  clock pin of its stage gate with the registers of the link-out tree, and the gate and the two buffers behind it
+  (about 75 ps) come on top (runs/ninth_pass.rst). The eighth pass's clock pin at
   60.05 ps of slew (`u_bank1.u_data3.enable`, run `eco2_eighth_pass`) is on a tree that this pass rebuilt.
 * The bench runs `TRACKER_ENTRIES` at 48 only. The contention cases of a bank that writes fill and of a slot merged
   at a steady period were run at 96 with a copy of the RTL and of the cases built for 96 (deadlines of 202 cycles),
