@@ -5,7 +5,7 @@ CC := cc -O2 -mcx16
 
 # host and link rules that each model assumes, and the setting that breaks each one
 PROTOCOL_RULES := HOST_WAITS_FOR_CMP HOSTS_COUNT_ENTRIES OWNER_ENDS_GRANT ACK_AFTER_GRANT RETAIN_ONLY_OWNER
-PIPELINE_RULES := HELD_WOKEN_WAITS
+PIPELINE_RULES := CLAIM_HOLDS_WRITES
 
 .PHONY: all protocol pipeline counterexamples clean
 
@@ -33,7 +33,7 @@ $(BUILD)/pipeline: pipeline.m
 counterexamples:
 	mkdir -p $(BUILD)
 	set -e; for rule in $(PROTOCOL_RULES) FREE_AT_MATCH $(PIPELINE_RULES); do \
-	  case $$rule in HELD_*|FREE_*) model=pipeline; deadlock=off ;; *) model=protocol; deadlock=stuck ;; esac; \
+	  case $$rule in CLAIM_*|FREE_*) model=pipeline; deadlock=off ;; *) model=protocol; deadlock=stuck ;; esac; \
 	  case $$rule in FREE_*) from=false; to=true ;; *) from=true; to=false ;; esac; \
 	  sed "s/^  $$rule: $$from;/  $$rule: $$to;/" $$model.m > $(BUILD)/$$rule.m; \
 	  $(RUMUR) --deadlock-detection $$deadlock $(BUILD)/$$rule.m --output $(BUILD)/$$rule.c; \

@@ -7,11 +7,12 @@ const
   WRITER: 1;
 
   -- pipeline rules, each broken by flipping its setting
-  HELD_WOKEN_WAITS: true;
+  CLAIM_HOLDS_WRITES: true;
   FREE_AT_MATCH: false;
   BOOKING: 4;
-  WRITE_WAIT_LIMIT: 8;
+  WRITE_WAIT_LIMIT: 11;
   FREE_WAIT_LIMIT: 12;
+  OPEN_WAIT_LIMIT: 15;
 
 type
   Host: 1 .. HOSTS;
@@ -76,6 +77,7 @@ var
   dispatch: array [1 .. 2] of DispatchRead;
   booked: array [Ahead] of boolean;
   phase: 0 .. 3;
+  grantWaiting: boolean;
 
   owner: array [Slot] of Host;
   requesting: array [Host] of array [Slot] of 0 .. REQUESTS_PER_HOST;
@@ -83,6 +85,7 @@ var
   snooped: array [Slot] of boolean;
   writeWait: 0 .. WRITE_WAIT_LIMIT;
   freeWait: array [Slot] of 0 .. FREE_WAIT_LIMIT;
+  openWait: array [Entry] of 0 .. OPEN_WAIT_LIMIT;
 
 function Claims(): 0 .. (REQUESTS_PER_HOST + 1) * HOSTS * SLOTS;
 var n: 0 .. (REQUESTS_PER_HOST + 1) * HOSTS * SLOTS;
@@ -145,7 +148,8 @@ begin
 end;
 
 -- one rule is one core clock. Stages are evaluated from the last to the first, so a release in write stage 5
--- is seen by the tracker match and the poll of the same cycle.
+-- is seen by the tracker match of the same cycle. The poll reads the tracker before any stage moves, as the
+-- RTL's poll reads its registers, so that its claim and the write holds that follow from it agree.
 
 ruleset newRequest: 0 .. HOSTS * SLOTS;
         newWrite: 0 .. SLOTS * 3;
@@ -169,6 +173,13 @@ var
   nextDispatch: array [1 .. 2] of DispatchRead;
   woken: Entry;
   found: boolean;
+  reentry: boolean;
+  claimed: boolean;
+  claimedSlot: Slot;
+  idle: boolean;
+  busy: boolean;
+  ready: boolean;
+  bankWait: boolean;
   picked: boolean;
   slot: Slot;
   host: Host;
@@ -180,6 +191,28 @@ begin
   for s: Slot do
     if pick = 0 & slots[s].complete & !slots[s].recall then
       pick := s + 1;
+    end;
+  end;
+
+  -- the woken request and the waiting poll, read before any stage moves
+  reentry := false;
+  for e: Entry do
+    if !reentry & tracker[e].state = EntryWoken then
+      reentry := true;
+      woken := e;
+    end;
+  end;
+  alias polled: tracker[poll] do
+    claimed := polled.state = EntryWaiting
+             & !slots[polled.slot].complete & !slots[polled.slot].recall
+             & !(exists e: Entry do
+                   tracker[e].state = EntryOwned & tracker[e].slot = polled.slot
+                   & tracker[e].requester != polled.requester
+                 end);
+    idle := false;
+    if claimed then
+      claimedSlot := polled.slot;
+      idle := !WriteInPipeline(polled.slot) & !DispatchInFlight(polled.slot);
     end;
   end;
 
@@ -350,15 +383,9 @@ begin
     snooped[response - 1] := false;
   end;
 
-  -- request decode, woken entries ahead of the buffer
-  found := false;
-  for e: Entry do
-    if !found & tracker[e].state = EntryWoken then
-      found := true;
-      woken := e;
-    end;
-  end;
-  if found then
+  -- request decode, the woken request ahead of the buffer
+  bankWait := false;
+  if reentry then
     next[1].valid := true;
     next[1].requester := tracker[woken].requester;
     next[1].slot := tracker[woken].slot;
@@ -370,12 +397,14 @@ begin
   end;
   if next[1].valid then
     alias stage: next[1] do
-      if (writeBuffer.valid & writeBuffer.slot = stage.slot) | WriteInPipeline(stage.slot)
-         | (pick > 0 & pick - 1 = stage.slot) | DispatchInFlight(stage.slot)
-         | (!stage.woken & FreeEntries() = 0)
-         | (slots[stage.slot].partial & booked[1]) then
+      -- a woken request goes ahead of a write to its slot, a new one waits behind it
+      busy := WriteInPipeline(stage.slot) | DispatchInFlight(stage.slot) | (pick > 0 & pick - 1 = stage.slot)
+            | (!stage.woken & writeBuffer.valid & writeBuffer.slot = stage.slot);
+      ready := !busy & (stage.woken | FreeEntries() > 0);
+      bankWait := ready & slots[stage.slot].partial & booked[1];
+      if !ready | bankWait then
         Idle(next[1]);
-        if found & HELD_WOKEN_WAITS then
+        if reentry & busy then
           tracker[woken].state := EntryWaiting;
         end;
       else
@@ -383,7 +412,7 @@ begin
         if stage.read then
           booked[1] := true;
         end;
-        if found then
+        if reentry then
           tracker[woken].state := EntryRetry;
         else
           Idle(requestBuffer);
@@ -406,7 +435,9 @@ begin
   -- write decode
   if writeBuffer.valid then
     alias stage: writeBuffer do
-      if (picked & pick - 1 = stage.slot) | WriteInPipeline(stage.slot) then
+      if (picked & pick - 1 = stage.slot) | WriteInPipeline(stage.slot)
+         | (CLAIM_HOLDS_WRITES & claimed & !reentry & claimedSlot = stage.slot)
+         | (reentry & tracker[woken].slot = stage.slot) then
         writeWait := writeWait + 1;
       elsif slots[stage.slot].complete then
         writing[stage.writer][stage.slot] := writing[stage.writer][stage.slot] - 1;
@@ -414,7 +445,7 @@ begin
         writeWait := 0;
       else
         stage.merging := slots[stage.slot].partial & !(stage.enables[0] & stage.enables[1]);
-        if booked[3] | (stage.merging & (booked[4] | (phase + 3) % 4 = 3 | phase = 3)) then
+        if booked[3] | grantWaiting | (stage.merging & (booked[4] | (phase + 3) % 4 = 3 | phase = 3)) then
           writeWait := writeWait + 1;
         else
           booked[3] := true;
@@ -432,18 +463,13 @@ begin
     writeWait := 0;
   end;
 
-  -- waiting poll, one entry a cycle
-  alias polled: tracker[poll] do
-    if polled.state = EntryWaiting
-       & !slots[polled.slot].complete & !slots[polled.slot].recall
-       & !(exists e: Entry do
-             tracker[e].state = EntryOwned & tracker[e].slot = polled.slot & tracker[e].requester != polled.requester
-           end)
-       & !WriteInPipeline(polled.slot) & !DispatchInFlight(polled.slot) then
-      polled.state := EntryWoken;
-    end;
+  -- waiting poll, one entry a cycle, stopping at a claim until its slot is idle and the register free
+  if claimed & idle & !reentry then
+    tracker[poll].state := EntryWoken;
   end;
-  poll := (poll + 1) % ENTRIES;
+  if !(claimed & (reentry | !idle)) then
+    poll := (poll + 1) % ENTRIES;
+  end;
 
   -- bank: at most one access a cycle, and only a booked one
   assert accesses <= 1 "two accesses of the bank in one cycle";
@@ -461,6 +487,18 @@ begin
       freeWait[s] := freeWait[s] + 1;
     else
       freeWait[s] := 0;
+    end;
+  end;
+  for e: Entry do
+    alias entry: tracker[e] do
+      if entry.state != EntryFree & entry.state != EntryOwned
+         & (isundefined(owner[entry.slot]) | owner[entry.slot] = entry.requester)
+         & !slots[entry.slot].complete & !slots[entry.slot].recall then
+        assert openWait[e] < OPEN_WAIT_LIMIT "waiting request not granted on an open slot";
+        openWait[e] := openWait[e] + 1;
+      else
+        openWait[e] := 0;
+      end;
     end;
   end;
   assert writeWait < WRITE_WAIT_LIMIT "write held at decode too long";
@@ -501,6 +539,7 @@ begin
     end;
   end;
   phase := (phase + 1) % 4;
+  grantWaiting := bankWait;
 end;
 end;
 
@@ -518,6 +557,7 @@ begin
   undefine tracker;
   for e: Entry do
     tracker[e].state := EntryFree;
+    openWait[e] := 0;
   end;
   poll := 0;
   Idle(requestBuffer);
@@ -535,6 +575,7 @@ begin
     booked[a] := false;
   end;
   phase := 0;
+  grantWaiting := false;
   for h: Host do
     for s: Slot do
       requesting[h][s] := 0;
