@@ -78,7 +78,7 @@ Pipeline model
 entries and two requesters, cycle by cycle. One rule is one clock cycle: every stage moves at once, and the rule's
 parameters choose that cycle's arrivals (a request, a write, a BIRspI for a slot in recall). The stages, holds, booking
 and poll are those of the specification (Request pipeline, Waiting requests, Write pipeline, Back-invalidate responses,
-Dispatch pipeline and Bank reservation):
+Dispatch pipeline and Bank reservation) and of the RTL at 1d27e0b:
 
 * request decode with its hold checks, the partial lookup and the grant read booked one cycle ahead; tracker match and
   allocation with the bank read; grant;
@@ -87,8 +87,19 @@ Dispatch pipeline and Bank reservation):
   merge; merge, write back, flags updated and the entry freed by index;
 * dispatch pick, booked after the grant read, that clears ``complete``; bank read; capture that sets ``recall``;
 * BIRspI applied in its decode cycle, and the waiting poll that checks one entry per cycle in index order. An
-  ``owned`` entry of the polled entry's own requester does not keep it waiting, as in the RTL at 2d0698a, and such a
-  woken request is granted again at the tracker stage, which frees its entry.
+  ``owned`` entry of the polled entry's own requester does not keep it waiting, and such a woken request is granted
+  again at the tracker stage, which frees its entry.
+
+The poll claims the slot of the entry that it checks if the entry waits and the slot is open for it (not complete, not
+in recall, no ``owned`` entry of another requester). It stays at a claimed entry until no write or dispatch read of the
+slot is in flight and the re-entry register is free, and then wakes the entry. While the claim stands and the register
+is free, decode holds new writes to the slot. A woken request goes to decode through the one re-entry register, ahead of
+the request buffer and ahead of a write to its slot, and writes to its slot are held while it is at decode. A request
+that is refused only for its grant read's bank cycle sets ``grant_waiting``, which holds every write at decode in the
+next cycle, so the bookings made before it run out and the read is booked within five cycles. A woken request keeps
+the register during that wait. The model has no data credits, so a woken request always holds the writes to its slot.
+Its slot is therefore never busy when it is decoded, and the path that sends a woken request back to waiting is taken
+only with the counterexample setting ``CLAIM_HOLDS_WRITES``.
 
 The two slots share the bank, so every booking conflict between them is reachable. Dispatch picks whenever a head is
 complete, not in recall and its bank cycle is free, which is ``dispatch_ready`` held at 1 with room in the descriptor
@@ -106,11 +117,35 @@ entry freed by index                             the entry carried from the trac
 exact flags                                      ``partial`` and ``complete`` at write stage 5 and ``partial`` at request
                                                  stage 2 equal what decode read; one write per slot in the pipeline
 bank                                             at most one access per cycle, and only in a booked cycle
-writes drain                                     a write at decode is accepted within 8 cycles, with every entry in use
+writes drain                                     a write at decode is accepted within 11 cycles, with every entry in use
 waiting request granted                          a waiting request whose slot has been free for 12 cycles (no owner
                                                  other than its own requester, not complete, not in recall, no write to
                                                  it at decode or in the pipeline) is an error
+waiting request granted on an open slot          a waiting request whose slot has been open for it for 15 cycles
+                                                 (no owner other than its own requester, not complete, not in
+                                                 recall), whatever the writes to it, is an error
 ================================================ ======================================================================
+
+The writes-drain and open-slot bounds follow from the holds, and the model reaches both. A write can be held at decode
+for 10 cycles. It reaches decode in the cycle after the write ahead of it to the same slot and waits three cycles while
+that write is in stages 3 to 5. If that write completed the line, the dispatch pick of the line holds it for one cycle,
+and a claim of the slot for two more while the dispatch read is in flight. The two waiting requests of the slot (the
+model's poll has no line order) are then claimed and woken in turn, and each holds the write for a cycle at the claim
+and a cycle at decode. The write is accepted in its 11th cycle at decode. A merging write instead waits at most two
+cycles for a cycle numbered 1 or 2, but it follows no dispatch, so it is held for at most 9 cycles.
+
+A waiting request can wait 15 cycles with its slot open, in this order:
+
+* one cycle in which the poll passes over its entry, allocated in that cycle;
+* five while the poll's claim of the other entry waits for a write in flight to that entry's slot and then wakes it;
+* one while the other woken request is at decode. The re-entry register is occupied, so the claim of the request's
+  own slot does not hold writes, and a write to that slot is decoded;
+* five while the request's own claim waits for that write to leave stage 5 and then wakes it;
+* three at decode, two of them for its grant read's bank cycle, which a merging write to the other slot booked while
+  only the claimed slot's writes were held.
+
+The free-slot bound of 12 cycles is kept, and the model reaches 9. A write held at decode by a claim takes the slot
+out of the free-slot count, so the claim's holds are checked by the open-slot bound alone.
 
 Covers confirm that both entries are owned while a write is in the pipeline (the second review's case of granted lines
 plus an ungranted write, at this size), that a woken request reads a partial slot, that a woken request of the owner
@@ -118,28 +153,25 @@ reaches the tracker stage, and that a merging write reaches stage 5.
 
 The model leaves out line data (only which halves are written), MemWrRetain (the recall comes only from a line
 completed by a non-owner), the other bank, the inbound buffers beyond one entry per channel, the outbound queues and
-their reservations, the descriptor queue and ``dispatch_ready``, the two-cycle gate opening after idle, and the window
-check. A second writer and MemWrRetain made the run too long for five minutes.
+their reservations with the host's data credits, the descriptor queue and ``dispatch_ready``, the cycle numbered 3 that
+a grant read leaves to a waiting dispatch read, the two-cycle gate opening after idle, and the window check. A second
+writer and MemWrRetain made the run too long for five minutes.
 
-Two timings of the model are looser than the RTL's. Its poll can wake an entry in the cycle in which the entry was
+Two timings of the model are looser than the RTL's. Its poll can wake an entry in the cycle after the entry was
 allocated, where the RTL reads the entry to be checked one cycle ahead and so checks it on the next pass. Its decode
 counts an entry freed earlier in the same cycle as free, where the RTL's count of free entries sees it a cycle
 later. Each lets the model take interleavings that the RTL does not, so a fault that needs the RTL's exact timing
 can be missed by the model.
 
-The model's poll has no line order. It wakes any waiting entry whose slot is free for it, where the RTL wakes only the
-first entry of the slot's line or a request of the slot's owner (Barasat-SQ specification, Waiting requests), so the
-model's results do not cover the order in which waiting requests are granted.
-
-The model's decode sends a woken request whose grant read's bank cycle is taken back to waiting. The RTL keeps such a
-request in its re-entry register and decodes it again in the next cycle (Barasat-SQ specification, Waiting requests),
-so the model does not cover that wait.
+The model's poll has no line order. It claims and wakes any waiting entry whose slot is open for it, where the RTL
+claims only the first entry of the slot's line or a request of the slot's owner (Barasat-SQ specification, Waiting
+requests), so the model's results do not cover the order in which waiting requests are granted.
 
 Writer's decisions
 ------------------
 
-* A request is held at decode whenever a write to its slot is at decode, whether or not that write is accepted in the
-  cycle.
+* A new request is held at decode whenever a write to its slot is at decode, whether or not that write is accepted in
+  the cycle. A woken request goes ahead of that write.
 * A woken request is checked again at the tracker stage against the tracker as it is after that cycle's release, so a
   release in the same cycle counts.
 * A request from the owner of a slot needs no new entry but is still held at decode while the tracker is full, because
@@ -151,22 +183,20 @@ Writer's decisions
 Results
 -------
 
-Both models were run with all settings as committed, the pipeline model following the RTL at 2d0698a, on this
-machine while a layout run shared it. On two threads (``make -C model/murphi all THREADS=2``) the protocol model took
-647 s and the pipeline model 510 s. On the four threads of ``make model`` the pipeline model took 246 s, and the
-protocol model, whose counts are unchanged, took 195 s before the change. The pipeline model as it was before the
-change took 325 s on two threads (4,634,860 states).
+Both models were run with all settings as committed, the pipeline model following the RTL at 1d27e0b, on two threads
+(``make -C model/murphi all THREADS=2``, 1279 s in all) while a layout run was using the machine.
 
 ========== =========== ============= =============== ========
-model      states      rules fired   time, 4 threads result
+model      states      rules fired   time, 2 threads result
 ========== =========== ============= =============== ========
-protocol   21,766,352  96,075,772    195             no error
-pipeline   6,068,680   25,491,812    246             no error
+protocol   21,766,352  96,075,772    329             no error
+pipeline   22,577,396  76,295,684    944             no error
 ========== =========== ============= =============== ========
 
 The message model has the same counts as with the previous wake rule. A host there has at most one request
-outstanding per slot, so a waiting request of the owner never arises. The growth of the pipeline model comes from the
-second request that a host may have outstanding for a slot.
+outstanding per slot, so a waiting request of the owner never arises. The pipeline model runs past five minutes on
+two threads. Without the open-slot check it has 14,174,564 states, so about a third of its states come from that
+check's counter for each entry.
 
 The broken settings give these errors (``make -C model/murphi counterexamples THREADS=2``):
 
@@ -174,22 +204,21 @@ The broken settings give these errors (``make -C model/murphi counterexamples TH
 counterexample             model     error                                               time (s)
 ========================== ========= =================================================== ==========
 ``HOST_WAITS_FOR_CMP``     protocol  a copy that is neither owned nor recalled           < 1
-``HOSTS_COUNT_ENTRIES``    protocol  deadlock                                            4
-``OWNER_ENDS_GRANT``       protocol  deadlock                                            1
-``ACK_AFTER_GRANT``        protocol  a copy that is neither owned nor recalled           1
+``HOSTS_COUNT_ENTRIES``    protocol  deadlock                                            2
+``OWNER_ENDS_GRANT``       protocol  deadlock                                            < 1
+``ACK_AFTER_GRANT``        protocol  a copy that is neither owned nor recalled           < 1
 ``RETAIN_ONLY_OWNER``      protocol  a copy that is neither owned nor recalled           < 1
 ``FREE_AT_MATCH``          pipeline  the owner holds the slot without an ``owned`` entry < 1
-``HELD_WOKEN_WAITS``       pipeline  a waiting request not granted on a free slot        575
+``CLAIM_HOLDS_WRITES``     pipeline  a waiting request not granted on an open slot       591
 ========================== ========= =================================================== ==========
 
 The owner's part of the progress check has no setting of its own. It fires with the poll rule of the RTL before
-2d0698a put back, under which any ``owned`` entry of the slot keeps a waiting entry waiting. The model then reports
-a waiting request not granted on a free slot in cycle 23, after 5,637,701 states and 445 s. H1 is granted S0 in cycle 3,
-and H2's request for S0 waits in entry 1. H1 writes the low half of S0 back with MemWr in cycle 5, which ends the grant
-in cycle 10. In cycle 11 H2 asks for S0 again and H1 writes the low half of S1. Entry 1 is woken in cycle 12, so H2's
-second request finds it at the tracker stage in cycle 13 and waits in entry 0. Entry 1 is granted in cycle 14. Entry 0,
-woken at once, is held at decode in that cycle because the write to S1 has the bank cycle of its grant read, and goes
-back to waiting. H2 now owns S0, and the old poll never wakes entry 0 again.
+2d0698a put back, under which any ``owned`` entry of the slot keeps a waiting entry waiting and its slot unclaimed. The
+model then reports a waiting request not granted on a free slot in cycle 23, after 13,919,210 states and 1030 s on one
+thread. H1 is granted S0 in cycle 3, and H2's request for S0 waits in entry 1. H1 writes the low half of S0 back with
+MemWr in cycle 5, which ends the grant in cycle 10. In cycle 11 H2 asks for S0 again. Entry 1 is woken in cycle 12, so
+H2's second request finds it at the tracker stage in cycle 13 and waits in entry 0. Entry 1 is granted in cycle 14, and
+H2 now owns S0. The old poll never claims or wakes entry 0 again, although S0 stays free.
 
 Counterexamples
 ---------------
@@ -235,15 +264,13 @@ the low half of S1 with MemWr. At the write's tracker stage the entry is freed, 
 cycles until the write takes effect, so a request for S1 in those cycles would be granted to H2. The committed model,
 which frees the entry by index at stage 5, never reaches this state.
 
-Woken request held at decode (``HELD_WOKEN_WAITS``). Cycle 2, H2 is granted S1. Cycle 3, H1 writes S1 in full without
-a grant, which completes S1 and marks it for recall to H2. S1 is dispatched and recalled. Cycle 7, H1 is granted S0,
-which H1 had half written in cycle 1, and in cycle 9 H2's request for S0 waits in entry 1. Cycle 11, H1 writes S0 back
-in full, and S0 is complete in cycle 16 and dispatched in cycle 17. Cycle 17, H2 requests S1, which is still in
-recall, and waits in entry 0. Cycle 19, H2's BIRspI ends the recall of S1, entry 0 is woken, and H1 writes the low
-half of S1 without a grant. Entry 1 (S0) is woken in cycle 20. H1 writes the low half of S1 again in cycle 24, decoded
-as soon as the first write leaves stage 5. The woken request for S1 stays at decode, held by the writes to its slot,
-and the woken request for S0, whose slot is free, stays behind it, as does every new request. The check fires in cycle
-29. The specification sends woken entries to decode one at a time, lowest index first, and does not say what happens
-to one that is held. The committed model returns a held woken entry to the waiting state, so that the poll wakes it
-again and the next woken entry or the request buffer goes ahead. The specification must state that rule, or a stream
-of writes to one slot can stop every grant of the port.
+Writes not held by the poll's claim (``CLAIM_HOLDS_WRITES``). Cycle 5, H1 is granted S1. Cycle 7, H2's request for S1
+waits in entry 1, and H1 writes the low half of S1 back with MemWr, which ends the grant in cycle 12, so S1 is open for
+entry 1 from then on. H1 then writes S1 without a grant, twice the low half and then in full, and each write is decoded
+in a cycle in which the poll wakes entry 1 (cycles 14, 19 and 24). The poll stops at entry 1 while a write is in flight
+and wakes it as soon as the write leaves stage 5, in the cycle in which H1's next write is decoded. In the next cycle
+the woken request finds that write in stage 2 and goes back to waiting. The check fires in cycle 27, after 16,405,521
+states. Decode must hold writes to the claimed slot until the entry is woken, or a write stream in step with the wakes
+passes the waiting request over. With this setting the model's open-slot waits reach 34 cycles. They stay bounded only
+because merging writes take the cycles numbered 1 and 2, so a stream of them falls out of step with the wakes within a
+few rounds.
