@@ -12,7 +12,7 @@ const
   BOOKING: 4;
   WRITE_WAIT_LIMIT: 11;
   FREE_WAIT_LIMIT: 12;
-  OPEN_WAIT_LIMIT: 15;
+  OPEN_WAIT_LIMIT: 17;
 
 type
   Host: 1 .. HOSTS;
@@ -69,6 +69,7 @@ var
   slots: array [Slot] of SlotState;
   tracker: array [Entry] of TrackerEntry;
   poll: Entry;
+  pollClaimed: boolean;
 
   requestBuffer: Request;
   request: array [2 .. 3] of Request;
@@ -149,7 +150,8 @@ end;
 
 -- one rule is one core clock. Stages are evaluated from the last to the first, so a release in write stage 5
 -- is seen by the tracker match of the same cycle. The poll reads the tracker before any stage moves, as the
--- RTL's poll reads its registers, so that its claim and the write holds that follow from it agree.
+-- RTL's poll reads its registers. Decode holds writes on the registered claim, so an entry is woken no earlier
+-- than the claim's second cycle, in which the hold is already in place.
 
 ruleset newRequest: 0 .. HOSTS * SLOTS;
         newWrite: 0 .. SLOTS * 3;
@@ -177,6 +179,8 @@ var
   claimed: boolean;
   claimedSlot: Slot;
   idle: boolean;
+  wake: boolean;
+  advance: boolean;
   busy: boolean;
   ready: boolean;
   bankWait: boolean;
@@ -211,10 +215,14 @@ begin
                  end);
     idle := false;
     if claimed then
-      claimedSlot := polled.slot;
       idle := !WriteInPipeline(polled.slot) & !DispatchInFlight(polled.slot);
     end;
+    if pollClaimed then
+      claimedSlot := polled.slot;
+    end;
   end;
+  wake := claimed & pollClaimed & idle & !reentry;
+  advance := !(claimed & (reentry | !idle | !pollClaimed));
 
   accesses := 0;
   for k: 1 .. 3 do
@@ -436,7 +444,7 @@ begin
   if writeBuffer.valid then
     alias stage: writeBuffer do
       if (picked & pick - 1 = stage.slot) | WriteInPipeline(stage.slot)
-         | (CLAIM_HOLDS_WRITES & claimed & !reentry & claimedSlot = stage.slot)
+         | (CLAIM_HOLDS_WRITES & pollClaimed & !reentry & claimedSlot = stage.slot)
          | (reentry & tracker[woken].slot = stage.slot) then
         writeWait := writeWait + 1;
       elsif slots[stage.slot].complete then
@@ -463,11 +471,11 @@ begin
     writeWait := 0;
   end;
 
-  -- waiting poll, one entry a cycle, stopping at a claim until its slot is idle and the register free
-  if claimed & idle & !reentry then
+  -- waiting poll, one entry a cycle, stopping at a claim until it is registered, its slot idle and the register free
+  if wake then
     tracker[poll].state := EntryWoken;
   end;
-  if !(claimed & (reentry | !idle)) then
+  if advance then
     poll := (poll + 1) % ENTRIES;
   end;
 
@@ -540,6 +548,7 @@ begin
   end;
   phase := (phase + 1) % 4;
   grantWaiting := bankWait;
+  pollClaimed := claimed & !advance;
 end;
 end;
 
@@ -560,6 +569,7 @@ begin
     openWait[e] := 0;
   end;
   poll := 0;
+  pollClaimed := false;
   Idle(requestBuffer);
   for k: 2 .. 3 do
     Idle(request[k]);
