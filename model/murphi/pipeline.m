@@ -154,7 +154,7 @@ end;
 -- than the claim's second cycle, in which the hold is already in place.
 
 ruleset newRequest: 0 .. HOSTS * SLOTS;
-        newWrite: 0 .. SLOTS * 3;
+        newWrite: 0 .. SLOTS * 2;
         response: 0 .. SLOTS do
 rule "clock"
   (newRequest = 0 | (!requestBuffer.valid
@@ -163,8 +163,8 @@ rule "clock"
      & writing[(newRequest - 1) / SLOTS + 1][(newRequest - 1) % SLOTS] = 0
      & Claims() < ENTRIES))
   & (newWrite = 0 | (!writeBuffer.valid
-     & writing[WRITER][((newWrite - 1) / 3) % SLOTS] < WRITES_PER_HOST
-     & requesting[WRITER][((newWrite - 1) / 3) % SLOTS] = 0
+     & writing[WRITER][((newWrite - 1) / 2) % SLOTS] < WRITES_PER_HOST
+     & requesting[WRITER][((newWrite - 1) / 2) % SLOTS] = 0
 ))
   & (response = 0 | snooped[response - 1])
 ==>
@@ -187,7 +187,7 @@ var
   picked: boolean;
   slot: Slot;
   host: Host;
-  kind: 0 .. 2;
+  kind: 0 .. 1;
   full: boolean;
   pick: 0 .. SLOTS;
 begin
@@ -522,13 +522,13 @@ begin
   end;
   if newWrite > 0 then
     host := WRITER;
-    slot := ((newWrite - 1) / 3) % SLOTS;
-    kind := (newWrite - 1) % 3;
+    slot := ((newWrite - 1) / 2) % SLOTS;
+    kind := (newWrite - 1) % 2;
     writeBuffer.valid := true;
     writeBuffer.writer := host;
     writeBuffer.slot := slot;
-    writeBuffer.enables[0] := kind != 1;
-    writeBuffer.enables[1] := kind != 0;
+    writeBuffer.enables[0] := true;
+    writeBuffer.enables[1] := kind = 1;
     writing[host][slot] := writing[host][slot] + 1;
   end;
 
