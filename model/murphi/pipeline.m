@@ -12,7 +12,7 @@ const
   BOOKING: 4;
   WRITE_WAIT_LIMIT: 11;
   FREE_WAIT_LIMIT: 12;
-  OPEN_WAIT_LIMIT: 17;
+  OPEN_WAIT_LIMIT: 16;
 
 type
   Host: 1 .. HOSTS;
