@@ -78,7 +78,7 @@ Pipeline model
 entries and two requesters, cycle by cycle. One rule is one clock cycle: every stage moves at once, and the rule's
 parameters choose that cycle's arrivals (a request, a write, a BIRspI for a slot in recall). The stages, holds, booking
 and poll are those of the specification (Request pipeline, Waiting requests, Write pipeline, Back-invalidate responses,
-Dispatch pipeline and Bank reservation) and of the RTL at 1d27e0b:
+Dispatch pipeline and Bank reservation) and of the RTL at 81166a1:
 
 * request decode with its hold checks, the partial lookup and the grant read booked one cycle ahead; tracker match and
   allocation with the bank read; grant;
@@ -91,21 +91,23 @@ Dispatch pipeline and Bank reservation) and of the RTL at 1d27e0b:
   again at the tracker stage, which frees its entry.
 
 The poll claims the slot of the entry that it checks if the entry waits and the slot is open for it (not complete, not
-in recall, no ``owned`` entry of another requester). It stays at a claimed entry until no write or dispatch read of the
-slot is in flight and the re-entry register is free, and then wakes the entry. While the claim stands and the register
-is free, decode holds new writes to the slot. A woken request goes to decode through the one re-entry register, ahead of
-the request buffer and ahead of a write to its slot, and writes to its slot are held while it is at decode. A request
-that is refused only for its grant read's bank cycle sets ``grant_waiting``, which holds every write at decode in the
-next cycle, so the bookings made before it run out and the read is booked within five cycles. A woken request keeps
-the register during that wait. The model has no data credits, so a woken request always holds the writes to its slot.
+in recall, no ``owned`` entry of another requester). The claim is registered as ``poll_claimed`` while the poll stays on
+the entry, and decode holds new writes to the slot on that register while the re-entry register is free. The poll stays
+at a claimed entry until the claim is registered, no write or dispatch read of the slot is in flight and the re-entry
+register is free, and then wakes the entry. A claim therefore lasts at least one cycle before the wake, and the hold is
+in place in the wake cycle. A woken request goes to decode through the one re-entry register, ahead of the request
+buffer and ahead of a write to its slot, and writes to its slot are held while it is at decode. A request that is
+refused only for its grant read's bank cycle sets ``grant_waiting``, which holds every write at decode in the next
+cycle, so the bookings made before it run out and the read is booked within five cycles. A woken request keeps the
+register during that wait. The model has no data credits, so a woken request always holds the writes to its slot.
 Its slot is therefore never busy when it is decoded, and the path that sends a woken request back to waiting is taken
 only with the counterexample setting ``CLAIM_HOLDS_WRITES``.
 
 The two slots share the bank, so every booking conflict between them is reachable. Dispatch picks whenever a head is
 complete, not in recall and its bank cycle is free, which is ``dispatch_ready`` held at 1 with room in the descriptor
-queue. Host 1 is the only writer (owner or uncached, MemWr full or either half, up to two writes outstanding per slot),
-and both hosts request, each with up to two requests outstanding per slot. A second request of a host can therefore
-wait while its first takes the grant. The host rules of the message model hold here too.
+queue. Host 1 is the only writer (owner or uncached, MemWr full or of the lower half, up to two writes outstanding per
+slot), and both hosts request, each with up to two requests outstanding per slot. A second request of a host can
+therefore wait while its first takes the grant. The host rules of the message model hold here too.
 
 ================================================ ======================================================================
 check                                            how
@@ -118,44 +120,49 @@ exact flags                                      ``partial`` and ``complete`` at
                                                  stage 2 equal what decode read; one write per slot in the pipeline
 bank                                             at most one access per cycle, and only in a booked cycle
 writes drain                                     a write at decode is accepted within 11 cycles, with every entry in use
-waiting request granted                          a waiting request whose slot has been free for 12 cycles (no owner
+waiting request granted                          a waiting request whose slot has been free for 13 cycles (no owner
                                                  other than its own requester, not complete, not in recall, no write to
                                                  it at decode or in the pipeline) is an error
-waiting request granted on an open slot          a waiting request whose slot has been open for it for 15 cycles
+waiting request granted on an open slot          a waiting request whose slot has been open for it for 17 cycles
                                                  (no owner other than its own requester, not complete, not in
                                                  recall), whatever the writes to it, is an error
 ================================================ ======================================================================
 
-The writes-drain and open-slot bounds follow from the holds, and the model reaches both. A write can be held at decode
-for 10 cycles. It reaches decode in the cycle after the write ahead of it to the same slot and waits three cycles while
-that write is in stages 3 to 5. If that write completed the line, the dispatch pick of the line holds it for one cycle,
-and a claim of the slot for two more while the dispatch read is in flight. The two waiting requests of the slot (the
-model's poll has no line order) are then claimed and woken in turn, and each holds the write for a cycle at the claim
-and a cycle at decode. The write is accepted in its 11th cycle at decode. A merging write instead waits at most two
-cycles for a cycle numbered 1 or 2, but it follows no dispatch, so it is held for at most 9 cycles.
+The writes-drain and open-slot bounds follow from the holds. A write is held at decode for at most 9 cycles in the
+model, which reaches that bound as follows. A merging write reaches decode in the cycle after the write ahead of it to
+the same slot and waits three cycles while that write is in stages 3 to 5, and two more for a cycle numbered 1 or 2,
+while the poll claims a waiting entry of the slot. The registered claim holds the write in the wake cycle, and the
+woken request holds it in the next cycle while it is at decode. Those two cycles are the ones numbered 1 and 2, so the
+write waits two more and is accepted in its 10th cycle at decode.
 
-A waiting request can wait 15 cycles with its slot open, in this order:
+A waiting request can wait 16 cycles with its slot open, in this order:
 
-* one cycle in which the poll passes over its entry, allocated in that cycle;
-* five while the poll's claim of the other entry waits for a write in flight to that entry's slot and then wakes it;
-* one while the other woken request is at decode. The re-entry register is occupied, so the claim of the request's
-  own slot does not hold writes, and a write to that slot is decoded;
+* one cycle in which the poll passes over its entry, because the BIRspI that ends the slot's recall is applied in
+  that cycle;
+* six while the poll's claim of the other entry lets a write to that entry's slot pass decode in its first cycle,
+  waits for the write to leave stage 5 and then wakes the entry;
+* one while the other woken request is at decode. The re-entry register is occupied and the claim of the request's
+  own slot is in its first cycle, so a write to that slot is decoded;
 * five while the request's own claim waits for that write to leave stage 5 and then wakes it;
 * three at decode, two of them for its grant read's bank cycle, which a merging write to the other slot booked while
   only the claimed slot's writes were held.
 
-The free-slot bound of 12 cycles is kept, and the model reaches 9. A write held at decode by a claim takes the slot
-out of the free-slot count, so the claim's holds are checked by the open-slot bound alone.
+A request can wait 12 cycles on a free slot, and the model reaches 11. A write held at decode by a claim takes the
+slot out of the free-slot count, so the claim's holds are checked by the open-slot bound alone.
 
 Covers confirm that both entries are owned while a write is in the pipeline (the second review's case of granted lines
 plus an ungranted write, at this size), that a woken request reads a partial slot, that a woken request of the owner
 reaches the tracker stage, and that a merging write reaches stage 5.
 
-The model leaves out line data (only which halves are written), MemWrRetain (the recall comes only from a line
-completed by a non-owner), the other bank, the inbound buffers beyond one entry per channel, the outbound queues and
-their reservations with the host's data credits, the descriptor queue and ``dispatch_ready``, the cycle numbered 3 that
-a grant read leaves to a waiting dispatch read, the two-cycle gate opening after idle, and the window check. A second
-writer and MemWrRetain made the run too long for five minutes.
+The model leaves out line data (only which halves are written), writes of the upper half alone, MemWrRetain (the
+recall comes only from a line completed by a non-owner), the other bank, the inbound buffers beyond one entry per
+channel, the outbound queues and their reservations with the host's data credits, the descriptor queue and
+``dispatch_ready``, the cycle numbered 3 that a grant read leaves to a waiting dispatch read, the two-cycle gate
+opening after idle, and the window check. Without upper-half writes a line is completed only by a full write, and a
+merge of the lower half into a partial line leaves it partial, so no merge completes a line. The merge's read, merge
+and write cycles and their bookings are still reached. Upper-half writes, a second writer and MemWrRetain are left out
+to keep the run within five minutes. The upper-half writes cost the most: a run bounded at 14 cycles on one thread,
+without the free-slot check, has 1,222,065 states with them and 381,113 without.
 
 Two timings of the model are looser than the RTL's. Its poll can wake an entry in the cycle after the entry was
 allocated, where the RTL reads the entry to be checked one cycle ahead and so checks it on the next pass. Its decode
@@ -183,42 +190,44 @@ Writer's decisions
 Results
 -------
 
-Both models were run with all settings as committed, the pipeline model following the RTL at 1d27e0b, on two threads
-(``make -C model/murphi all THREADS=2``, 1279 s in all) while a layout run was using the machine.
+Both models were run with all settings as committed, the pipeline model following the RTL at 81166a1, on four threads
+(``make model``).
 
 ========== =========== ============= =============== ========
-model      states      rules fired   time, 2 threads result
+model      states      rules fired   time, 4 threads result
 ========== =========== ============= =============== ========
-protocol   21,766,352  96,075,772    329             no error
-pipeline   22,577,396  76,295,684    944             no error
+protocol   21,766,352  96,075,772    364             no error
+pipeline   7,136,562   22,841,608    138             no error
 ========== =========== ============= =============== ========
 
 The message model has the same counts as with the previous wake rule. A host there has at most one request
-outstanding per slot, so a waiting request of the owner never arises. The pipeline model runs past five minutes on
-two threads. Without the open-slot check it has 14,174,564 states, so about a third of its states come from that
-check's counter for each entry.
+outstanding per slot, so a waiting request of the owner never arises. Its run takes more than five minutes on four
+threads. With writes of the upper half alone the
+pipeline model did not finish within five minutes. On two threads it had explored 15,110,000 states in 564 s, with
+2.6 million states still queued, when it was stopped.
 
-The broken settings give these errors (``make -C model/murphi counterexamples THREADS=2``):
+The broken settings give these errors (``make -C model/murphi counterexamples``):
 
 ========================== ========= =================================================== ==========
 counterexample             model     error                                               time (s)
 ========================== ========= =================================================== ==========
 ``HOST_WAITS_FOR_CMP``     protocol  a copy that is neither owned nor recalled           < 1
-``HOSTS_COUNT_ENTRIES``    protocol  deadlock                                            2
+``HOSTS_COUNT_ENTRIES``    protocol  deadlock                                            1
 ``OWNER_ENDS_GRANT``       protocol  deadlock                                            < 1
 ``ACK_AFTER_GRANT``        protocol  a copy that is neither owned nor recalled           < 1
 ``RETAIN_ONLY_OWNER``      protocol  a copy that is neither owned nor recalled           < 1
-``FREE_AT_MATCH``          pipeline  the owner holds the slot without an ``owned`` entry < 1
-``CLAIM_HOLDS_WRITES``     pipeline  a waiting request not granted on an open slot       591
+``FREE_AT_MATCH``          pipeline  the owner holds the slot without an ``owned`` entry 1
+``CLAIM_HOLDS_WRITES``     pipeline  a waiting request not granted on an open slot       99
 ========================== ========= =================================================== ==========
 
 The owner's part of the progress check has no setting of its own. It fires with the poll rule of the RTL before
 2d0698a put back, under which any ``owned`` entry of the slot keeps a waiting entry waiting and its slot unclaimed. The
-model then reports a waiting request not granted on a free slot in cycle 23, after 13,919,210 states and 1030 s on one
-thread. H1 is granted S0 in cycle 3, and H2's request for S0 waits in entry 1. H1 writes the low half of S0 back with
-MemWr in cycle 5, which ends the grant in cycle 10. In cycle 11 H2 asks for S0 again. Entry 1 is woken in cycle 12, so
-H2's second request finds it at the tracker stage in cycle 13 and waits in entry 0. Entry 1 is granted in cycle 14, and
-H2 now owns S0. The old poll never claims or wakes entry 0 again, although S0 stays free.
+model then reports a waiting request not granted on a free slot in cycle 26, after 3,990,237 states and 66 s on four
+threads. H1 is granted S0 in cycle 7, and H2's request for S0 waits in entry 1 from cycle 8. H1 writes the lower half
+of S0 back with MemWr in cycle 8, which ends the grant in cycle 13. In cycle 14 H2 asks for S0 again and the poll
+claims entry 1, which is woken in cycle 15. H2's second request finds it at the tracker stage in cycle 16 and waits in
+entry 0. Entry 1 is granted in cycle 17, and H2 now owns S0. The old poll never claims or wakes entry 0 again, although
+S0 stays free.
 
 Counterexamples
 ---------------
@@ -259,18 +268,19 @@ ever reach that copy. If H2 later completes the line with MemWrRetain while H1 o
 holders. The interface must allow MemWrRetain only from the owner, or treat a MemWrRetain from a non-owner as a MemWr.
 
 Entry freed at the tracker stage (``FREE_AT_MATCH``, review finding R4). This mutant frees the owner's entry when its
-MemWr reaches the tracker stage instead of at stage 5. Cycle 3, H1 requests S1 and is granted it. Cycle 7, H1 writes
-the low half of S1 with MemWr. At the write's tracker stage the entry is freed, while H1 holds S1 for three more
-cycles until the write takes effect, so a request for S1 in those cycles would be granted to H2. The committed model,
+MemWr reaches the tracker stage instead of at stage 5. H1 requests S1 in cycle 2 and is granted it in cycle 5. In
+cycle 6 H1 writes the lower half of S1 with MemWr. At the write's tracker stage in cycle 8 the entry is freed, while
+H1 holds S1 for three more cycles until the write takes effect, so a request for S1 in those cycles would be granted to H2. The committed model,
 which frees the entry by index at stage 5, never reaches this state.
 
-Writes not held by the poll's claim (``CLAIM_HOLDS_WRITES``). Cycle 5, H1 is granted S1. Cycle 7, H2's request for S1
-waits in entry 1, and H1 writes the low half of S1 back with MemWr, which ends the grant in cycle 12, so S1 is open for
-entry 1 from then on. H1 then writes S1 without a grant, twice the low half and then in full, and each write is decoded
-in a cycle in which the poll wakes entry 1 (cycles 14, 19 and 24). The poll stops at entry 1 while a write is in flight
-and wakes it as soon as the write leaves stage 5, in the cycle in which H1's next write is decoded. In the next cycle
-the woken request finds that write in stage 2 and goes back to waiting. The check fires in cycle 27, after 16,405,521
-states. Decode must hold writes to the claimed slot until the entry is woken, or a write stream in step with the wakes
-passes the waiting request over. With this setting the model's open-slot waits reach 34 cycles. They stay bounded only
-because merging writes take the cycles numbered 1 and 2, so a stream of them falls out of step with the wakes within a
-few rounds.
+Writes not held by the poll's claim (``CLAIM_HOLDS_WRITES``). H1 is granted S1 in cycle 6. H2's request for S1 waits
+in entry 1 from cycle 7, and H1's MemWr of the lower half of S1 ends the grant in cycle 12, so S1 is open for entry 1
+from then on. H2 asks for S1 again in cycle 13, and the poll claims entry 1 in cycle 14. H1 then writes the lower half
+of S1 twice without a grant, and each write is decoded in a cycle in which the poll wakes a waiting entry of S1
+(cycles 15 and 22). In cycle 15 entry 1 is woken and H2's second request waits in entry 0. In cycle 16 the woken
+request finds the write in stage 2 and goes back to waiting. The poll claims entry 0, stays there until the write
+leaves stage 5, wakes it in cycle 20, and entry 0 is granted at the tracker stage in cycle 22, so H2 owns S1. Entry 1,
+now a request of the owner, is woken in cycle 22 and finds the second write in stage 2 in cycle 23. The poll wakes it
+again in cycle 27, after that write has left stage 5, but the check fires in cycle 28, the 17th cycle with S1 open for
+entry 1, after 5,929,765 states. Decode must hold writes to the claimed slot until the entry is woken, or a write
+stream in step with the wakes passes the waiting request over.
