@@ -181,7 +181,8 @@ counterexample is kept as a setting of its model, so that ``make -C model/murphi
      - serious
      - writes to a woken request's slot wait behind it at decode, so it is held there only for short waits; a write
        goes ahead only while the request has no data response place, and the request then goes back to waiting
-     - pipeline model; ``test=contention`` (the other waiter granted within 200 cycles while the stream goes on)
+     - pipeline model (``CLAIM_HOLDS_WRITES``); ``test=contention`` (the other waiter granted within 200 cycles while
+       the stream goes on)
    * - M7
      - the tracker entry freed at the tracker stage (the plan's R4 case) lets a second requester be granted while the
        owner's partial write is still in the pipeline

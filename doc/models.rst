@@ -196,13 +196,13 @@ Both models were run with all settings as committed, the pipeline model followin
 ========== =========== ============= =============== ========
 model      states      rules fired   time, 4 threads result
 ========== =========== ============= =============== ========
-protocol   21,766,352  96,075,772    364             no error
+protocol   21,766,352  96,075,772    191             no error
 pipeline   7,136,562   22,841,608    138             no error
 ========== =========== ============= =============== ========
 
 The message model has the same counts as with the previous wake rule. A host there has at most one request
-outstanding per slot, so a waiting request of the owner never arises. Its run takes more than five minutes on four
-threads. With writes of the upper half alone the
+outstanding per slot, so a waiting request of the owner never arises. Its time was taken on an idle machine; beside
+a CI run it took 364 s. With writes of the upper half alone the
 pipeline model did not finish within five minutes. On two threads it had explored 15,110,000 states in 564 s, with
 2.6 million states still queued, when it was stopped.
 
