@@ -55,6 +55,12 @@ mille, grant latency 6, first grant after idle 6), coverage passes, mutants 29 o
 flag survives, as before; 12 and 13 set aside). A clean-clone CI run at 0457092 (``.ci/run`` with an empty HOME,
 beside the ECO's repair) passed 16 checks with 0 failed in 16 min.
 
+``make model`` (four threads) at 94bdd94, with the pipeline model following 81166a1 and cut to run within five
+minutes (no writes of the upper half alone), found no error: protocol 21,766,352 states in 191 s, pipeline 7,136,562
+states in 138 s. Every counterexample setting still gives its error, and the new setting ``CLAIM_HOLDS_WRITES``, which
+leaves a slot's writes unheld by the claim, fails the open-slot progress check in cycle 28 (Barasat-SQ protocol
+models).
+
 The new cases were also run at ``TRACKER_ENTRIES`` 96, outside the repository's checks, with a copy of the RTL and of
 the reference model set to 96 and the contention run cut to the new cases and their setup (deadlines of 202 cycles).
 At 81166a1 each group of deadlines passed when it was checked alone. The run as built failed with "deadline at record
