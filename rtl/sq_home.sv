@@ -281,7 +281,9 @@ module sq_home #(
   assign request_accept = (request_go && !request_hit) || request_poison_go || request_discard;
   assign request_pop = request_accept && !reentry_valid;
   assign reentry_taken = request_accept && reentry_valid;
-  assign reentry_held = reentry_valid && (request_busy || request_hit);
+  // a woken request waits at decode while writes or dispatch reads of its slot are in flight,
+  // and goes back to waiting only once its slot is taken
+  assign reentry_held = reentry_valid && request_hit;
   assign drs_reserve = (request_go && !request_hit) || request_poison_go;
   assign decode_request_slot = request_slot;
 
