@@ -182,6 +182,7 @@ var
   wake: boolean;
   advance: boolean;
   busy: boolean;
+  hit: boolean;
   ready: boolean;
   bankWait: boolean;
   picked: boolean;
@@ -406,13 +407,15 @@ begin
   if next[1].valid then
     alias stage: next[1] do
       -- a woken request goes ahead of a write to its slot, a new one waits behind it
-      busy := WriteInPipeline(stage.slot) | DispatchInFlight(stage.slot) | (pick > 0 & pick - 1 = stage.slot)
+      hit := pick > 0 & pick - 1 = stage.slot;
+      busy := WriteInPipeline(stage.slot) | DispatchInFlight(stage.slot) | hit
             | (!stage.woken & writeBuffer.valid & writeBuffer.slot = stage.slot);
       ready := !busy & (stage.woken | FreeEntries() > 0);
       bankWait := ready & slots[stage.slot].partial & booked[1];
       if !ready | bankWait then
         Idle(next[1]);
-        if reentry & busy then
+        -- a woken request waits out writes and reads of its slot, and goes back only when its slot is picked
+        if reentry & hit then
           tracker[woken].state := EntryWaiting;
         end;
       else
