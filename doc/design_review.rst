@@ -180,7 +180,8 @@ counterexample is kept as a setting of its model, so that ``make -C model/murphi
        other grant of the port stops
      - serious
      - writes to a woken request's slot wait behind it at decode, so it is held there only for short waits; a write
-       goes ahead only while the request has no data response place, and the request then goes back to waiting
+       goes ahead only while the request has no data response place, and the request keeps the register until the
+       write has taken effect, when no grant of the port could go in any case
      - pipeline model (``CLAIM_HOLDS_WRITES``); ``test=contention`` (the other waiter granted within 200 cycles while
        the stream goes on)
    * - M7

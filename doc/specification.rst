@@ -168,12 +168,14 @@ start, so the wait for a busy slot is short. A check that moved on would meet a 
 pass (48 or 96 cycles) at the same point of that period on every pass, and could find the slot busy every time.
 
 The woken request re-enters decode through the re-entry register, ahead of new requests and of a write to its slot
-decoded in the same cycle. Writes to its slot wait at decode while it is there and has a data response place. It
-therefore never finds its slot busy, and it stays in the register until decode takes it, waiting only for its clock
-gates, a data response place and its grant read's bank cycle. If the data response queue is full, a write to its slot
-goes ahead rather than waiting on the host's credits, and the request, held at decode for its slot, then goes back to
-waiting and frees the register. A woken entry that goes back to waiting, at decode or in cycle 2, keeps its place in
-the line.
+decoded in the same cycle. Writes to its slot wait at decode while it is there and has a data response place. If the
+data response queue is full, a write to its slot goes ahead rather than waiting on the host's credits, and the request
+waits in the register until that write has taken effect. It stays in the register until decode takes it, waiting only
+for its clock gates, a data response place, writes already in flight to its slot and its grant read's bank cycle. It
+goes back to waiting at decode only when its slot is picked for dispatch in the same cycle, which needs the line to
+have been completed by a write that went ahead. A woken entry that goes back to waiting, at decode or in cycle 2, keeps
+its place in the line. A host that keeps its data response credits short therefore delays a woken request only until a
+place is free, however its credits fall against the tracker's check.
 
 A request joins its line, and a woken request leaves it, in the cycle after cycle 2, from registered values, which
 keeps the line off the request path. Cycle 2 takes one request per cycle, so a join and a leave never fall in the same
