@@ -3,9 +3,9 @@ Barasat-SQ protocol models
 
 The slot protocol of the home engine and the grant tracker with its write pipeline are checked with two Murphi models
 in ``model/murphi``. Both run with rumur (Debian package ``rumur``), whose C output is compiled with ``cc -O2 -mcx16``
-and run on four threads. ``make model`` runs both and fails on any error. ``make -C model/murphi counterexamples``
-breaks each host, link or pipeline rule that the models rely on, one at a time, and fails unless every broken rule
-gives an error, so each check below is shown to fire.
+and run on four threads unless ``THREADS`` is set. ``make model`` runs both and fails on any error.
+``make -C model/murphi counterexamples`` breaks each host, link or pipeline rule that the models rely on, one at a
+time, and fails unless every broken rule gives an error, so each check below is shown to fire.
 
 Message model
 -------------
@@ -78,7 +78,7 @@ Pipeline model
 entries and two requesters, cycle by cycle. One rule is one clock cycle: every stage moves at once, and the rule's
 parameters choose that cycle's arrivals (a request, a write, a BIRspI for a slot in recall). The stages, holds, booking
 and poll are those of the specification (Request pipeline, Waiting requests, Write pipeline, Back-invalidate responses,
-Dispatch pipeline and Bank reservation) and of the RTL at 81166a1:
+Dispatch pipeline and Bank reservation) and of the RTL at 0b66490:
 
 * request decode with its hold checks, the partial lookup and the grant read booked one cycle ahead; tracker match and
   allocation with the bank read; grant;
@@ -96,12 +96,20 @@ the entry, and decode holds new writes to the slot on that register while the re
 at a claimed entry until the claim is registered, no write or dispatch read of the slot is in flight and the re-entry
 register is free, and then wakes the entry. A claim therefore lasts at least one cycle before the wake, and the hold is
 in place in the wake cycle. A woken request goes to decode through the one re-entry register, ahead of the request
-buffer and ahead of a write to its slot, and writes to its slot are held while it is at decode. A request that is
-refused only for its grant read's bank cycle sets ``grant_waiting``, which holds every write at decode in the next
-cycle, so the bookings made before it run out and the read is booked within five cycles. A woken request keeps the
-register during that wait. The model has no data credits, so a woken request always holds the writes to its slot.
-Its slot is therefore never busy when it is decoded, and the path that sends a woken request back to waiting is taken
-only with the counterexample setting ``CLAIM_HOLDS_WRITES``.
+buffer and ahead of a write to its slot, and writes to its slot are held while it is at decode. While a write or
+dispatch read of its slot is in flight, the woken request waits at decode and keeps the register. It goes back to
+waiting only when its slot is picked for dispatch. A request that is refused only for its grant read's bank cycle sets
+``grant_waiting``, which holds every write at decode in the next cycle, so the bookings made before it run out and the
+read is booked within five cycles. A woken request keeps the register during that wait as well.
+
+The model has no data credits, so a woken request always holds the writes to its slot. Since the poll wakes an entry
+only on an open slot with nothing in flight, and the registered claim holds the slot's writes in the wake cycle, a
+woken request never finds a write or dispatch read of its slot in flight at decode, and its slot cannot be completed
+and picked while it is woken. The path back to waiting is taken only with the counterexample setting
+``CLAIM_HOLDS_WRITES``, in cycle 25 of its trace. This was also checked with two assertions on copies of the model,
+which are not part of it. The assertion that a woken request at decode does not find its slot busy held over the
+committed model's whole state space (7,136,562 states). With ``CLAIM_HOLDS_WRITES`` false it fired, and so did the
+assertion that the slot of a woken request at decode is not picked.
 
 The two slots share the bank, so every booking conflict between them is reachable. Dispatch picks whenever a head is
 complete, not in recall and its bank cycle is free, which is ``dispatch_ready`` held at 1 with room in the descriptor
@@ -147,8 +155,10 @@ A waiting request can wait 16 cycles with its slot open, in this order:
 * three at decode, two of them for its grant read's bank cycle, which a merging write to the other slot booked while
   only the claimed slot's writes were held.
 
-A request can wait 12 cycles on a free slot, and the model reaches 11. A write held at decode by a claim takes the
-slot out of the free-slot count, so the claim's holds are checked by the open-slot bound alone.
+A request can wait 12 cycles on a free slot, and the model reaches 11. A write held at decode by a claim takes its
+slot out of the free-slot count, but not the other slot. A write that the claim fails to hold keeps the woken request
+at decode, and with it the re-entry register, so the free-slot bound fires on the other slot's waiting request
+(``CLAIM_HOLDS_WRITES`` below).
 
 Covers confirm that both entries are owned while a write is in the pipeline (the second review's case of granted lines
 plus an ungranted write, at this size), that a woken request reads a partial slot, that a woken request of the owner
@@ -190,34 +200,37 @@ Writer's decisions
 Results
 -------
 
-Both models were run with all settings as committed, the pipeline model following the RTL at 81166a1, on four threads
-(``make model``).
+Both models were run with all settings as committed. The pipeline model, which follows the RTL at 0b66490, was run
+on two threads beside a layout run (``make -C model/murphi pipeline THREADS=2``). Its counts are those of the model
+at 81166a1, since the decode paths that changed are not reached with the committed settings. The protocol model has
+not changed since it was run at 94bdd94 on four threads (``make model``).
 
-========== =========== ============= =============== ========
-model      states      rules fired   time, 4 threads result
-========== =========== ============= =============== ========
-protocol   21,766,352  96,075,772    191             no error
-pipeline   7,136,562   22,841,608    138             no error
-========== =========== ============= =============== ========
+========== =========== ============= ======= ======== ========
+model      states      rules fired   threads time (s) result
+========== =========== ============= ======= ======== ========
+protocol   21,766,352  96,075,772    4       191      no error
+pipeline   7,136,562   22,841,608    2       280      no error
+========== =========== ============= ======= ======== ========
 
 The message model has the same counts as with the previous wake rule. A host there has at most one request
-outstanding per slot, so a waiting request of the owner never arises. Its time was taken on an idle machine; beside
-a CI run it took 364 s. With writes of the upper half alone the
+outstanding per slot, so a waiting request of the owner never arises. Its time was taken on an idle machine, and
+beside a CI run it took 364 s. With writes of the upper half alone the
 pipeline model did not finish within five minutes. On two threads it had explored 15,110,000 states in 564 s, with
 2.6 million states still queued, when it was stopped.
 
-The broken settings give these errors (``make -C model/murphi counterexamples``):
+The broken settings give these errors (``make -C model/murphi counterexamples THREADS=2``, 4 min 34 s in all beside
+a layout run):
 
 ========================== ========= =================================================== ==========
 counterexample             model     error                                               time (s)
 ========================== ========= =================================================== ==========
 ``HOST_WAITS_FOR_CMP``     protocol  a copy that is neither owned nor recalled           < 1
-``HOSTS_COUNT_ENTRIES``    protocol  deadlock                                            1
-``OWNER_ENDS_GRANT``       protocol  deadlock                                            < 1
+``HOSTS_COUNT_ENTRIES``    protocol  deadlock                                            2
+``OWNER_ENDS_GRANT``       protocol  deadlock                                            1
 ``ACK_AFTER_GRANT``        protocol  a copy that is neither owned nor recalled           < 1
 ``RETAIN_ONLY_OWNER``      protocol  a copy that is neither owned nor recalled           < 1
-``FREE_AT_MATCH``          pipeline  the owner holds the slot without an ``owned`` entry 1
-``CLAIM_HOLDS_WRITES``     pipeline  a waiting request not granted on an open slot       99
+``FREE_AT_MATCH``          pipeline  the owner holds the slot without an ``owned`` entry < 1
+``CLAIM_HOLDS_WRITES``     pipeline  a waiting request not granted on a free slot        245
 ========================== ========= =================================================== ==========
 
 The owner's part of the progress check has no setting of its own. It fires with the poll rule of the RTL before
@@ -273,14 +286,20 @@ cycle 6 H1 writes the lower half of S1 with MemWr. At the write's tracker stage 
 H1 holds S1 for three more cycles until the write takes effect, so a request for S1 in those cycles would be granted to H2. The committed model,
 which frees the entry by index at stage 5, never reaches this state.
 
-Writes not held by the poll's claim (``CLAIM_HOLDS_WRITES``). H1 is granted S1 in cycle 6. H2's request for S1 waits
-in entry 1 from cycle 7, and H1's MemWr of the lower half of S1 ends the grant in cycle 12, so S1 is open for entry 1
-from then on. H2 asks for S1 again in cycle 13, and the poll claims entry 1 in cycle 14. H1 then writes the lower half
-of S1 twice without a grant, and each write is decoded in a cycle in which the poll wakes a waiting entry of S1
-(cycles 15 and 22). In cycle 15 entry 1 is woken and H2's second request waits in entry 0. In cycle 16 the woken
-request finds the write in stage 2 and goes back to waiting. The poll claims entry 0, stays there until the write
-leaves stage 5, wakes it in cycle 20, and entry 0 is granted at the tracker stage in cycle 22, so H2 owns S1. Entry 1,
-now a request of the owner, is woken in cycle 22 and finds the second write in stage 2 in cycle 23. The poll wakes it
-again in cycle 27, after that write has left stage 5, but the check fires in cycle 28, the 17th cycle with S1 open for
-entry 1, after 5,929,765 states. Decode must hold writes to the claimed slot until the entry is woken, or a write
-stream in step with the wakes passes the waiting request over.
+Writes not held by the poll's claim (``CLAIM_HOLDS_WRITES``). H2 is granted S0 in cycle 4 and S1 in cycle 6, while H1
+writes both lines in full without a grant (cycles 2 and 4). Each write completes its line while H2 owns it, so S0 and S1
+are dispatched and recalled from H2 (cycles 10 and 12). H2 asks for S0 again in cycle 10 and H1 asks for S1 in cycle 12.
+Both slots are in recall, so the requests wait in entries 0 and 1 from cycles 12 and 14. H2's BIRspI ends the recall of
+S0 in cycle 13 and of S1 in cycle 14, so S1 is free for entry 1 from cycle 14 on. H1 also writes the lower half of S0 in
+cycle 14. The write is decoded in cycle 15, in which the poll claims entry 0 but the claim is not yet registered, so it
+would pass decode with the hold in place as well. The poll stays on entry 0 until the write has left stage 5 in cycle 19
+and wakes it in cycle 20. H1 writes S0 in full in cycle 19, and without the hold that write passes decode in the wake
+cycle. In cycle 21 the woken request finds it in stage 2 and waits at decode, keeping the re-entry register, until the
+write completes S0 in cycle 24. In cycle 25 dispatch picks S0 and the woken request goes back to waiting. The poll has
+claimed entry 1 since cycle 21 but cannot wake it while the register is occupied. It wakes entry 1 in cycle 26, but the
+check fires in that cycle, the 13th with S1 free for entry 1, after 7,165,070 states on three threads. Runs on more than
+one thread do not all find the same trace. The run on two threads in the table found a trace of 36 cycles with the same
+wake, write and pick, after 7,097,518 states. Decode must hold writes to the claimed slot until the entry is woken. A
+write that passes in the wake cycle keeps the woken request at decode, and every other waiting request behind the
+re-entry register, until the write has landed, and a write that completes the line then sends the request back to
+waiting.

@@ -129,7 +129,7 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 | placed cells | about 50,000 planned | 89,470 after synthesis at `TRACKER_ENTRIES` 48; 108,524 routed with the tree, hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco2_eighth_pass` | d0f8610 |
 | scan chains | 16, every flip-flop | 21,063 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco2_eighth_pass` | d0f8610 |
 | hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 0.61 ps at both corners) | `make view-check`, run `eco2_eighth_pass` | d0f8610 |
-| protocol and pipeline models | no error | pass (21,766,352 and 7,136,562 states, 191 s and 138 s at four threads; the pipeline model without writes of the upper half alone) | `make model` (Barasat-SQ protocol models) | 94bdd94 |
+| protocol and pipeline models | no error | pass (protocol 21,766,352 states, 191 s at four threads at 94bdd94; pipeline 7,136,562 states, 280 s at two threads beside a layout run, without writes of the upper half alone) | `make model` (Barasat-SQ protocol models) | 9fd3ad3 |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
 only, so timing through them is an estimate derated by 10%, and every power and IR figure that includes them is an
@@ -213,11 +213,13 @@ The misses known on this RTL stand in `signoff/pending` with their figures. Open
   another is open"). On b106f2c the cases of a read behind a filled bank and of the steady period missed their
   bounds at 96, while the waiters released during the stream were granted 150 to 170 cycles after their releases,
   once the stream ended, within the 202 cycles that apply at 96. That case detects the fault at 48 only.
-* The pipeline model follows the RTL at 81166a1 (the registered claim, the hold of writes behind a grant read, the
-  woken request's place ahead of writes), but it leaves out writes of the upper half alone to run within five minutes,
-  so no merge completes a line there, and it has no data credits, so the path on which a woken request without data
-  credit lets a write pass and goes back to waiting is not modelled (Barasat-SQ protocol models). A woken request that
-  lacks data credit on every wake can be passed over for as long as the host keeps its credits short.
+* The pipeline model follows the RTL at 0b66490 (the registered claim, the hold of writes behind a grant read, the
+  woken request's place ahead of writes and its wait at decode while writes or dispatch reads of its slot are in
+  flight), but it leaves out writes of the upper half alone to run within five minutes, so no merge completes a line
+  there, and it has no data credits, so the path on which a woken request without data credit lets writes to its slot
+  pass is not modelled (Barasat-SQ protocol models). In the RTL such a request keeps the re-entry register, and no
+  other waiting request is woken, until the data response queue has room again and those writes have landed, or until
+  its slot is picked for dispatch.
 * The hand-off LEF of the eighth pass keeps each pin on its edge, but 2,051 of 2,125 signal pins moved along it against
   the seventh pass's view (median 12.4 um, up to 105.3 um). The flow places pins afresh from each netlist, so the
   pinout is not frozen between passes.
