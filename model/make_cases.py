@@ -28,7 +28,7 @@ DATA_ZERO, DATA_PATTERN, DATA_FILL, DATA_LITERAL = range(4)
 REGISTER_LANE = 15
 READY_LOW, READY_HIGH, READY_RANDOM, READY_PERIODIC = range(4)
 CREDIT_NDR, CREDIT_DRS, CREDIT_BISNP = range(3)
-CREDIT_TARGET, CREDIT_RANDOM, CREDIT_BURST = range(3)
+CREDIT_TARGET, CREDIT_RANDOM, CREDIT_BURST, CREDIT_PERIODIC = range(4)
 PROBE_BUSY, PROBE_IDLE = 1, 2
 
 LIMITS = {"script": 16384, "expect": 32768, "lines": 4096}
@@ -200,8 +200,15 @@ class Case:
         assert (mode == READY_PERIODIC) == (period > 0)
         self._add(READY, payload=mode | probability << 8 | period << 16)
 
-    def credit(self, channel, mode, value):
-        self._add(CREDIT, payload=channel | mode << 2 | value << 8)
+    def credit(self, channel, mode, value, period=0, withheld=0):
+        """Target mode keeps value credits unused at the block, random mode gives one with probability value
+        out of 256 in each cycle, and burst mode gives value credits once. Periodic mode keeps value credits
+        unused like target mode, but gives none in the first withheld cycles of every period cycles, counted
+        from this record.
+        """
+        assert (mode == CREDIT_PERIODIC) == (period > 0)
+        assert 0 <= withheld < period < 256 or not period
+        self._add(CREDIT, payload=channel | mode << 2 | value << 8 | period << 16 | withheld << 24)
 
     def credits(self, mode, value):
         for channel in (CREDIT_NDR, CREDIT_DRS, CREDIT_BISNP):
@@ -1193,6 +1200,42 @@ def contention():
             for _ in range((2 * TRACKER_ENTRIES + 30) // period + 1):
                 case.wait(period)
                 case.write(323, 0x3A, 0, enables=span(0, 7), data=merged)
+            case.barrier()
+
+    # a waiter woken without a data response place while data credits come in step with the waiting poll
+    # The link layer keeps two data response credits unused at the block but gives none in the first 24
+    # cycles of every credit period, 0x3A merges into slot 323 once every 8 cycles, and 0x40 to 0x47 each
+    # ask for a free slot of their own queue and end each grant at once. A woken request can wait for a data
+    # response place for as long as credits are withheld, so the waiter must be granted within
+    # 2 * TRACKER_ENTRIES + 10 + 24 cycles of the owner's release. Credit periods from one pass of the
+    # waiting poll to six cycles more each start at three offsets against the release. A round of the
+    # other requesters takes about 20 cycles against these credits, so they still ask after the deadline.
+    withheld = 24
+    own_slots = [queue * 8 + 4 for queue in range(48, 56)]
+    for period in range(TRACKER_ENTRIES, TRACKER_ENTRIES + 7):
+        for third in range(3):
+            case.request(323, 0x31, 1)
+            case.barrier()
+            waiter = case.request(323, 0x32, 2)
+            case.barrier()
+            case.credit(CREDIT_DRS, CREDIT_PERIODIC, 2, period=period, withheld=withheld)
+            case.wait(10 + third * period // 3)
+            ends = {}
+            for _ in range((2 * TRACKER_ENTRIES + 160) // 16):
+                for n, slot in enumerate(own_slots):
+                    earlier = ends.get(slot)
+                    ask = case.request(slot, 0x40 + n, 4 + n, after=earlier and AfterCmp(earlier))
+                    ends[slot] = case.write(slot, 0x40 + n, 4 + n, enables=0, after=AfterGrant(ask))
+            for _ in range(100 // 8):
+                case.write(323, 0x3A, 0, enables=span(0, 7), data=merged)
+                case.wait(8)
+            release = case.write(323, 0x31, 0, enables=0)
+            back = case.write(323, 0x32, 3, enables=0, after=AfterGrant(waiter))
+            case.deadline(waiter, 2 * TRACKER_ENTRIES + 10 + withheld, release, back)
+            for _ in range((2 * TRACKER_ENTRIES + 40 + withheld) // 8):
+                case.wait(8)
+                case.write(323, 0x3A, 0, enables=span(0, 7), data=merged)
+            case.credit(CREDIT_DRS, CREDIT_TARGET, 16)
             case.barrier()
     case.end()
     return case

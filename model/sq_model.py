@@ -732,9 +732,40 @@ def _is_conflict(step):
     return isinstance(step.message, Write) and step.message.opcode == BI_CONFLICT
 
 
+def _renewed_grants(steps):
+    """Requests that their lane sends only after the Cmp of the MemWr that ended the lane's earlier grant of the
+    same requester and slot, each with that grant's position. Such a request can take an entry only once the
+    earlier one is freed, so the two count as one against the tracker's size.
+    """
+    position = {step.message.id: n for n, step in enumerate(steps) if isinstance(step.message, (Request, Write))}
+    renewed = {}
+    taken = set()
+    for n, step in enumerate(steps):
+        if not isinstance(step.message, Request) or not isinstance(step.after, AfterCmp):
+            continue
+        end = steps[position[step.after.id]].message if step.after.id in position else None
+        if not isinstance(end, Write) or end.opcode != MEM_WR:
+            continue
+        after = steps[position[end.id]].after
+        if not isinstance(after, AfterGrant) or after.id not in position:
+            continue
+        grant = position[after.id]
+        request = steps[grant].message
+        if isinstance(request, Request) and grant not in taken and request.requester == end.requester \
+                and request.address == end.address:
+            renewed[n] = grant
+            taken.add(grant)
+    return renewed
+
+
 def _suffixes(steps):
     table = [Suffix(frozenset(), False, 0)]
-    for step in reversed(steps):
+    renewed = _renewed_grants(steps)
+    freed_at = [0] * len(steps)
+    for grant in renewed.values():
+        freed_at[grant] += 1
+    for n in range(len(steps) - 1, -1, -1):
+        step = steps[n]
         after = table[0]
         held = after.waiters_held
         if isinstance(step.after, AfterDispatch) and step.after.ahead_of_waiters:
@@ -743,7 +774,7 @@ def _suffixes(steps):
         if isinstance(step.after, BeforeDispatch):
             kept = kept | {step.after.slot}
         table.insert(0, Suffix(after.slots | _touches(step), after.sensitive or _sensitive(step),
-                               after.requests + isinstance(step.message, Request),
+                               after.requests + isinstance(step.message, Request) - freed_at[n],
                                after.conflicts or _is_conflict(step), held, kept))
     return table
 

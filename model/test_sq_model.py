@@ -8,7 +8,7 @@ from sq_model import (
     REG_QUEUE_ENABLE_LO, REG_STATUS, REG_WINDOW_BASE_HI, REG_WINDOW_BASE_LO, REG_WINDOW_ERRORS,
     STATUS_COMPLETE, STATUS_OUTSIDE, STATUS_WRITTEN, TRACKER_ENTRIES, AfterCmp, AfterDispatch, AfterGrant, AfterSnoop,
     BeforeDispatch, BiResponse, Descriptor, Grant, HomeAgent, NoData, RegisterRead, RegisterWrite, Request, Step, World,
-    Write, byte_mask, explore, line_address, run_in_order, settle,
+    Write, _suffixes, byte_mask, explore, line_address, run_in_order, settle,
 )
 
 BASE = 0x2A_5A5A
@@ -800,3 +800,51 @@ def test_reduced_exploration_keeps_every_outcome(seed):
     assert reduced.outcomes == full.outcomes
     assert {w.key() for w in reduced.worlds} == {w.key() for w in full.worlds}
     assert len(reduced.unfinished) == 0 or len(full.unfinished) > 0
+
+
+def test_renewed_grants_count_once_against_the_tracker():
+    first = request(0, 1)
+    end = write(0, 1, 0)
+    again = request(0, 1)
+    chain = [Step(first, 0, None), Step(end, 0, AfterGrant(first.id)), Step(again, 0, AfterCmp(end.id)),
+             Step(write(0, 1, 0), 0, AfterGrant(again.id))]
+    assert [suffix.requests for suffix in _suffixes(chain)] == [1, 1, 1, 0, 0]
+
+    # two requests after one Cmp can both take entries, and a MemWrRetain keeps its grant
+    twice = chain[:3] + [Step(request(0, 1), 0, AfterCmp(end.id))]
+    assert _suffixes(twice)[0].requests == 2
+    kept = write(0, 1, 0, opcode=MEM_WR_RETAIN)
+    retained = [Step(first, 0, None), Step(kept, 0, AfterGrant(first.id)), Step(again, 0, AfterCmp(kept.id))]
+    assert _suffixes(retained)[0].requests == 2
+
+
+def renewing_steps(rng, lane, slots, requester):
+    """Requests that each give their grant back with a write, most of them sent after the Cmp of an earlier one."""
+    steps = []
+    ends = []
+    for _ in range(rng.randrange(2, 5)):
+        ask = request(rng.choice(slots), requester)
+        after = AfterCmp(rng.choice(ends[-2:]).id) if ends and rng.random() < 0.7 else None
+        steps.append(Step(ask, lane, after))
+        byte_enable = 0 if rng.random() < 0.6 else enables(8 * lane, 8 * lane + 7)
+        opcode = MEM_WR if rng.random() < 0.8 else MEM_WR_RETAIN
+        ends.append(write(ask.address & 0x1FF, requester, byte_enable, opcode=opcode))
+        steps.append(Step(ends[-1], lane, AfterGrant(ask.id)))
+    return steps
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_reduced_exploration_with_renewed_grants_keeps_every_outcome(seed):
+    import random
+    rng = random.Random(seed)
+    block = HomeAgent(tracker_entries=2)
+    block.set_window(BASE)
+    slots = [0, 1, 8]
+    steps = renewing_steps(rng, 0, [0], 1) + renewing_steps(rng, 1, [1, 8], 2)
+    late = request(rng.choice(slots), 3)
+    steps += [Step(late, 2, None), Step(write(late.address & 0x1FF, 3, enables(40, 47)), 2, AfterGrant(late.id))]
+    steps.append(Step(write(rng.choice(slots), 4, enables(48, 55)), 3, None))
+    full = explore([World(block)], steps, reduce=False)
+    reduced = explore([World(block)], steps)
+    assert reduced.outcomes == full.outcomes
+    assert {w.key() for w in reduced.worlds} == {w.key() for w in full.worlds}
