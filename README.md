@@ -152,8 +152,8 @@ has an induction proof against the frozen bank (`make bank-equiv`), a bench faul
 (runs/bank_address_trial.rst) gave setup -40.0 ps at SS after the global-route repair against -102.7 ps in the
 fifth pass.
 
-After sign-off, four defects with input that keeps every host and link rule were repaired, each with a bench case
-that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pass.rst, Repairs):
+After sign-off, eight defects with input that keeps every host and link rule were repaired, each with a bench case
+that fails before its repair and passes after it (runs/seventh_pass.rst, Repairs):
 
 * The dispatcher passed over a queue whose bank's root gate was closed, so round robin broke when the descriptor port
   opened one cycle at a time, and it asked for no gate while the port was stalled, so dispatch idled after a stall.
@@ -180,6 +180,10 @@ that fails on the signed-off RTL and passes on the repaired one (runs/seventh_pa
   the waiting check's pass, since every check met the same point of the write period. The check now claims the slot
   of the entry whose turn it is, stays there while accesses drain and holds new writes to it, and writes to a woken
   request's slot wait behind it at decode (1d27e0b, 81166a1; `test=contention`).
+* A woken request without a data response place let a write to its slot go ahead and then went back to waiting, so
+  data credits that came in step with the waiting check could pass it over on every wake. It now keeps the re-entry
+  register until the write has taken effect, and goes back to waiting only when its slot is picked for dispatch
+  (0b66490; `test=contention`, credit periods of 48 to 54 cycles with no credit in the first 24 of each).
 
 ### Open
 
