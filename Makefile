@@ -12,9 +12,10 @@ LOGS := $(BUILD)/logs/asap7/barasat_sq/base
 REPORTS := $(BUILD)/reports/asap7/barasat_sq/base
 SIGNOFF_CONFIG := signoff/barasat_sq.toml
 
-# the database that is measured and handed over: the routed ECO's second round (eco2), its
-# first (eco), its third (eco3, outside the build since the second round took over its slew
-# repair), or the flow's own final database (base)
+# the database that is measured and handed over: the routed ECO with the clock moves (eco2),
+# the ECO without them (eco), the slew round on eco2 (eco3, outside the build since eco2 took
+# over its slew repair), or the flow's own final database (base); eco and eco2 both start
+# from the final database
 FINAL_VARIANT ?= eco2
 FINAL_RESULTS = $(BUILD)/results/asap7/barasat_sq/$(FINAL_VARIANT)
 FINAL_STAMP = $(STAMPS)/$(if $(filter eco eco2 eco3,$(FINAL_VARIANT)),$(FINAL_VARIANT),final).done

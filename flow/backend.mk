@@ -21,7 +21,7 @@ ECO_REPAIR_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco.tcl flow/tc
   flow/tcl/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ROUTE_INPUTS = cat $(STAMPS)/eco_repair.hash; sha256sum flow/tcl/eco_route.tcl
 ECO_INPUTS = cat $(STAMPS)/eco_route.hash; sha256sum flow/tcl/eco_after.tcl
-ECO2_REPAIR_INPUTS = cat $(STAMPS)/eco.hash; sha256sum flow/tcl/eco2.tcl flow/tcl/eco_procs.tcl flow/tcl/eco_slew.tcl \
+ECO2_REPAIR_INPUTS = cat $(STAMPS)/final.hash; sha256sum flow/tcl/eco2.tcl flow/tcl/eco_procs.tcl flow/tcl/eco_slew.tcl \
   flow/tcl/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
 ECO2_ROUTE_INPUTS = cat $(STAMPS)/eco2_repair.hash; sha256sum flow/tcl/eco_route.tcl
 ECO2_INPUTS = cat $(STAMPS)/eco2_route.hash; sha256sum flow/tcl/eco_after.tcl
@@ -37,7 +37,7 @@ $(eval $(call stage_hash,final,$(FINAL_INPUTS),$(STAMPS)/route.hash))
 $(eval $(call stage_hash,eco_repair,$(ECO_REPAIR_INPUTS),$(STAMPS)/final.hash))
 $(eval $(call stage_hash,eco_route,$(ECO_ROUTE_INPUTS),$(STAMPS)/eco_repair.hash))
 $(eval $(call stage_hash,eco,$(ECO_INPUTS),$(STAMPS)/eco_route.hash))
-$(eval $(call stage_hash,eco2_repair,$(ECO2_REPAIR_INPUTS),$(STAMPS)/eco.hash))
+$(eval $(call stage_hash,eco2_repair,$(ECO2_REPAIR_INPUTS),$(STAMPS)/final.hash))
 $(eval $(call stage_hash,eco2_route,$(ECO2_ROUTE_INPUTS),$(STAMPS)/eco2_repair.hash))
 $(eval $(call stage_hash,eco2,$(ECO2_INPUTS),$(STAMPS)/eco2_route.hash))
 $(eval $(call stage_hash,eco3_repair,$(ECO3_REPAIR_INPUTS),$(STAMPS)/eco2.hash))
@@ -89,12 +89,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/eco_route.done
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
-# second round on the first round's routed database, as a flow variant of its own
+# the round with the clock moves, on the flow's final database, as a flow variant of its own
 ECO2_RESULTS := $(BUILD)/results/asap7/barasat_sq/eco2
 
-$(STAMPS)/eco2_repair.done: $(STAMPS)/eco2_repair.hash $(STAMPS)/eco.done
+$(STAMPS)/eco2_repair.done: $(STAMPS)/eco2_repair.hash $(STAMPS)/final.done
 	rm -f $(ECO2_RESULTS)/*
-	$(call ORFS_RUN,flow/tcl/eco2.tcl,7_eco) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco2 ECO_SOURCE=$(ECO_RESULTS)/6_final.odb
+	$(call ORFS_RUN,flow/tcl/eco2.tcl,7_eco) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco2 ECO_SOURCE=$(RESULTS)/6_final.odb
 	touch $@
 
 $(STAMPS)/eco2_route.done: $(STAMPS)/eco2_route.hash $(STAMPS)/eco2_repair.done

@@ -1,10 +1,10 @@
-# Second round of the routed ECO, on the first round's routed database (ECO_SOURCE).
-# The first round's repair met setup and hold on its estimates, and the full route after it
-# moved setup by up to 35 ps and hold by up to 12.5 ps (run eco_sixth_pass). This round
-# repairs to margins that cover that, gives the registers that launch the worst paths their
-# clock one level up the tree, and brings the port registers that routing left outside the
-# skew bound back inside it from both sides. Nets with input pins over 305 ps of slew get
-# the third round's buffers here (flow/tcl/eco_slew.tcl), ahead of the route.
+# Routed ECO with the clock moves, on the flow's final database (ECO_SOURCE).
+# A full route after a repair moved setup by up to 35 ps and hold by up to 12.5 ps (run
+# eco_sixth_pass), so the repair works to margins that cover that. It gives the registers
+# that launch the worst paths their clock one level up the tree, and brings the port
+# registers that routing left outside the skew bound back inside it from both sides. Nets
+# with input pins over 305 ps of slew get buffers here (flow/tcl/eco_slew.tcl), ahead of the
+# route.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
