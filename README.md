@@ -273,16 +273,18 @@ In a clean clone `.ci/run` took 24 minutes at ca1a38e on an idle machine, and 57
 at 6b54483 and 41 minutes at f5c921d beside layout runs (runs/ci_clean_clone.rst).
 
 `make signoff` runs the flow from committed files to GDS (`make cts`, `make grt`, `make route` and `make final`)
-and the routed ECO's first two rounds on the final database (`make eco`, and `make eco2` on its result:
-`flow/tcl/eco.tcl` and `eco2.tcl`, each followed by a route of the whole design), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
+and the routed ECO on the final database (`make eco2`, `flow/tcl/eco2.tcl`, followed by a route of the whole
+design), writes the hand-off views (`make handoff`: GDS, LEF, Liberty
 at SS and FF, netlist, SPEF and both mode constraints, into `build/handoff/`), runs `signoff run
 signoff/barasat_sq.toml` with every check, and then the project's own checks (`make project-checks`): the scan shift
 simulation through every chain and the gate-level workload runs on the final netlist, the four-state simulation,
 SLVT share, utilization, the power of the three workloads, the clock arrival groups at SS and FF, the IR-drop map
 pictures, and the port timing of the hand-off models against the block's own (`make view-check`). `make
-project-checks-bad` runs each of them once on a bad input. The measured database is the routed ECO's second round's. `FINAL_VARIANT=eco`
-or `base` selects the first round's or the flow's own final database for every one of these targets, and
-`FINAL_VARIANT=eco3` a third round on the second (`flow/tcl/eco3.tcl`, slew only, outside the default build). Detailed routing and the ECO run at 12
+project-checks-bad` runs each of them once on a bad input. The measured database is the routed ECO's (`eco2`).
+`FINAL_VARIANT=base` selects the flow's own final database for every one of these targets. Two ECO rounds stay in the
+tree outside the default build and CI: `FINAL_VARIANT=eco`, the same round without the clock moves
+(`flow/tcl/eco.tcl`, last run at c45f69c, run `eco_ninth_pass`), and `FINAL_VARIANT=eco3`, a slew round on eco2's
+database (`flow/tcl/eco3.tcl`, last run at 3a8a427, run `eco3_sixth_pass`). Detailed routing and the ECO run at 12
 threads (`ROUTE_CORES`), since the router's result depends on the thread count, and need about 44 GB of memory.
 
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, whose figures the sign-off run's record check
