@@ -71,3 +71,9 @@ ninth_pass,global route after repair (hold at FF),-103.5,-5626,-45.1,0,,,81166a1
 ninth_pass,final database (route 59 min at 12 threads; peak 43.9 GB),-150.1,-9414,-52.4,,0,,81166a1,2026-12-25
 eco_ninth_pass,routed ECO first round: repair on its estimates (28 min),-76.5,-3529,10.0,,,,81166a1,2026-12-25
 eco_ninth_pass,routed ECO first round after its route (route 55 min at 12 threads; peak 42.5 GB),-102.8,-5474,-5.4,,0,,81166a1,2026-12-25
+tenth_pass,detailed placement,-109.1,-8166,-11.6,,,,0b66490,2026-12-25
+tenth_pass,clock tree after repair (useful skew 7 of 13 moved; hold at FF),-60.9,-927,-32.0,,,,0b66490,2026-12-25
+tenth_pass,global route after repair (hold at FF),-63.5,-1351,0.4,0,,,0b66490,2026-12-25
+tenth_pass,final database (route 64 min at 12 threads; peak 45.4 GB),-89.1,-6525,-9.2,,0,,0b66490,2026-12-25
+eco2_tenth_pass,routed ECO on the final database: repair on its estimates (39 min),-16.2,-38,15.0,,,,f2511e2,2026-12-26
+eco2_tenth_pass,routed ECO after its route (route 68 min at 12 threads; peak 43.1 GB),-67.2,-1501,-7.9,,0,,f2511e2,2026-12-26
