@@ -7,98 +7,43 @@ of six SRAM macros, marks a line complete once all 64 bytes are in, recalls a co
 completed descriptors to the transport engine in ring order per queue, one per cycle at 850 MHz. It is one flat block,
 `barasat_sq`, in the ASAP7 kit.
 
-![Layout of the routed ECO's first round on the ninth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
+![Layout of the routed ECO on the tenth pass: macros of bank 0 along the top and bank 1 along the bottom, standard cells coloured by unit, link pins west, descriptor pins east, register, clock and test pins south](runs/units.png)
 
-The picture is `make picture-units FINAL_VARIANT=eco` on the routed ECO's first round's database of the ninth pass
-(run `eco_ninth_pass`). Grey cells have no unit in their names:
-the logic cells that synthesis numbers, the clock tree and the buffers that the flow adds.
+The picture is `make picture-units` on the routed ECO's database of the tenth pass (run `eco2_tenth_pass`). Grey
+cells have no unit in their names: the logic cells that synthesis numbers, the clock tree and the buffers that the
+flow adds.
 
 ## Status
 
-The RTL at this commit carries eight repairs made after sign-off (Closed, below), and the block is not signed off at
-it. Sign-off has not been run on this RTL. Its layout (run `ninth_pass`, runs/ninth_pass.rst, RTL 81166a1) went from
-synthesis to a routed final database with no router violation in 2 h 03 min, with setup at -150.1 ps at SS on 148
-endpoints and hold at -52.4 ps (SS) and -44.6 ps (FF). The routed ECO's first round (`make eco`, run
-`eco_ninth_pass`) repaired it in 28 min to an estimate of -76.5 ps and routed it in 55 min, after which its own
-extraction reads:
+The RTL at this commit holds every repair listed under Closed, below, and the block is not signed off at it. Its
+layout is the tenth pass (runs/tenth_pass.rst, RTL 0b66490). `make final` built it from an empty build folder in
+2 h 24 min (run `tenth_pass`), and the routed ECO repaired and routed its final database in 2 h 00 min (`make eco2`,
+run `eco2_tenth_pass`), with no router violation in either route. The ECO's own extraction after its route reads:
 
-    FIGURE eco after func slow setup wns_ps -102.8 tns_ps -5474.4
-    FIGURE eco after func fast hold wns_ps -5.4 tns_ps -10.0
-    FIGURE eco after func endpoints setup 112 hold 4
+    FIGURE eco after func slow setup wns_ps -67.2 tns_ps -1501.2
+    FIGURE eco after func fast hold wns_ps -7.9 tns_ps -11.4
+    FIGURE eco after func endpoints setup 66 hold 2
 
-The worst path runs from the link's request select through a placement buffer of 55 loads into bank 0's address
-register, and launches 78 ps after it captures. The clock tree of this pass left port registers up to 122.8 ps from
-the register mean at SS after the round (all of the 41 latest are `s2m_drs_data` registers), against the 58.8 ps that
-sign-off allows, since the round's port repair moves only early ones. The second round, which moves late
-port registers, has not been run on this pass, nor has sign-off. Both misses stand in `signoff/pending`.
+`make signoff FINAL_VARIANT=eco2 SIGNOFF_FLAGS=--record NUM_CORES=8` at fd149c6 then ran the hand-off, the sign-off
+run and the project checks on that database. It took 1 h 01 min and ended:
 
-The views in `views/`, runs/signoff.csv, runs/routed.png, the IR-drop maps and the layout rows of the table below
-are still those of the eighth pass (run `eco2_eighth_pass`, RTL 1492e15), the last database that sign-off measured. That
-layout does not hold the last two repairs. `make signoff` measures the second round's database (`FINAL_VARIANT`
-defaults to `eco2`), so on this commit it builds and measures the ninth pass's. Sign-off at d0f8610 on the eighth
-pass took 54 min with the hand-off and the project checks:
-
-    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: electrical, rebuilt; open: slack, clocks;
+    SIGNOFF FAIL barasat_sq (not signed off): 25 passed; failed: electrical, faults; open: slack, clocks, rebuilt;
     not applicable: frozen, antenna, levels, record
 
-Setup missed by 36.8 ps at SS on 32 endpoints there, and one clock pin was at 60.05 ps of slew at TT against 60 ps.
-Every project check passed on that database, each failing on its bad input, with quarter-load power at 39.90% of full
-load against 40%.
+Setup misses by 67.2 ps at SS on 66 endpoints (`u_link_in.request_empty` to `u_bank1.address[1]`), hold by 7.9 ps at
+FF on two scan paths into `s2m_drs_data[292]`, 13 port registers sit up to 78.6 ps from the register mean against
+58.8 ps, and 16 scan-input pins are over the 320 ps slew limit at SS (345.6 ps at worst). The faults check could not
+apply the planted fault `waiting_poll_owner`, whose patch no longer fits the tracker since the waiting check's claim
+(1d27e0b). The rebuilt check failed only because the views were still the eighth pass's when it ran; with this
+database's views committed, `signoff run --only lock,rebuilt` passes. Each miss stands in `signoff/pending`.
 
-In the eighth pass the first round's route lost 128 ps of setup against its repair's estimate, most of it on one
-select net of 92 loads whose far inputs came out behind 138 ps of wire (runs/eighth_pass.rst, Why the route lost 128 ps). The second
-round repaired to +20.1 ps, and its route lost 57 ps.
+Every project check passed on that database, each failing on its bad input, with quarter-load power at 39.93% of
+full load against 40% and idle standard-cell power at 6.20% against 12%. The views in `views/`, runs/signoff.csv,
+runs/routed.png, the IR-drop maps and the layout rows of the table below are this database's.
 
-The seventh pass's layout of the RTL with the first four repairs (run `eco2_seventh_pass`, runs/seventh_pass.rst)
-ended `SIGNOFF FAIL` on slack (-50.5 ps), clocks (121.4 ps), electrical (351.7 ps) and rebuilt, with quarter-load
-power at 40.61%.
-
-Before the repairs the block was signed off, with the RTL of f5c921d: `SIGNOFF PASS` on the routed ECO's third round
-(run `eco3_sixth_pass`, 3a8a427, below), and again from a clean checkout (run `clean_checkout`, below).
-Release 1.0 is commit 20adfed, the fifth pass's final database (run `fifth_pass`, RTL
-2d0698a, flow a5762d9) with its hand-off views. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
-commit took 59 min 42 s and ended (runs/release_1.0.rst):
-
-    SIGNOFF FAIL barasat_sq (not signed off): 26 passed; failed: ir; open: slack, clocks, electrical;
-    not applicable: frozen, antenna, levels, record
-
-After the release, main carries one RTL change (f5c921d, the bank's address register, below). The sixth pass
-(run `sixth_pass`: RTL f5c921d, grid halo fix 431d986) took it from a clean build folder to GDS in 1 h 24 min, and
-`make signoff SIGNOFF_FLAGS=--record` at 6c656d5 on its final database took 23 min and ended (runs/sixth_pass.rst):
-
-    SIGNOFF FAIL barasat_sq (not signed off): 25 passed; failed: ir, rebuilt; open: slack, clocks, electrical;
-    not applicable: frozen, antenna, levels, record
-
-The routed ECO then took that database through three rounds, each a make stage that repairs the routed database,
-routes it again and measures it (Running):
-
-* `make eco` (run `eco_sixth_pass`, runs/eco_sixth_pass.rst) left setup at -35.4 ps at SS, hold at -2.5 ps and 153
-  port registers beyond 58.8 ps of the register mean, since the route of every net moved what its repair had met.
-* `make eco2` (run `eco2_sixth_pass`, runs/eco2_sixth_pass.rst) repaired to 20 ps of setup and 15 ps of hold margin
-  for that drift, resized overloaded tree buffers and moved late port registers and the registers that launch the
-  worst paths one level up the tree, and met setup (+1.3 ps), hold and the clock checks; sign-off then read 4
-  scan-enable pins over the 320 ps slew limit at SS (330.4 ps).
-* `make eco3` (run `eco3_sixth_pass`, runs/eco3_sixth_pass.rst) buffered those nets and routed again.
-
-`make signoff SIGNOFF_FLAGS=--record` at 3a8a427 measured the third round's database:
-
-    SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
-
-Every check passes, with no pending row, and all project checks pass with their bad inputs
-(runs/eco3_sixth_pass.rst). Each row of the table below names its run, and rows without one are release 1.0's.
-
-A clean checkout rebuilt that state (run `clean_checkout`, runs/clean_checkout.rst): `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone at dafd283, with an empty build folder, took 5 h 19 min from synthesis to the
-third round's database, and every stage's databases, netlists, DEF, SPEF and GDS equal those that run
-`eco3_sixth_pass` measured. Its sign-off part (hand-off, sign-off run and project checks) was stopped once
-before the verdict and then run again in the clone at 5082faa, which changed no stage's input, so make rebuilt
-nothing and ran only that part (33 min 41 s). It ended, with every project check passing and failing on its bad
-input:
-
-    SIGNOFF PASS barasat_sq: 30 passed; not applicable: frozen, antenna, levels, record
-
-Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_sixth_pass`. Runs
-`eco2_seventh_pass` and `eco2_eighth_pass` have since renewed both.
+The last layout that passed sign-off holds none of the repairs: RTL f5c921d, the routed ECO's third round of the
+sixth pass (run `eco3_sixth_pass`, 3a8a427, runs/eco3_sixth_pass.rst), which a clean checkout rebuilt with the same
+result (run `clean_checkout`, runs/clean_checkout.rst). Release 1.0 is commit 20adfed (runs/release_1.0.rst).
 
 ## Targets and results
 
@@ -109,26 +54,26 @@ Its runs/signoff.csv and IR-drop pictures were byte for byte those of run `eco3_
 | memory enables (no macro enabled without an access, no bank accessed twice in a cycle) | none | assertions hold in all 16 bench items | sign-off bench, CI function set | 81166a1 |
 | status counters saturate at 0xFFFF | hold at 0xFFFF, clear on write | pass, 170,057 cycles | `make extra-runs` (`counters`) | a74f4c0 |
 | control outputs known after reset | no X | pass | four-state run, CI function set | 81166a1 |
-| setup, func, SS, 850 MHz with 5% OCV | no violation | **-36.8 ps** (`u_link_in.request_buffer[4][24]` to `u_link_in.write_owed[1]`), 32 of 45,054 endpoints, -0.53 ns in all; TT +213.3 ps, FF +282.9 ps | sign-off slack, run `eco2_eighth_pass` | d0f8610 |
-| hold, func and shift | no violation | func and shift: SS +16.2 ps, TT +15.9 ps, FF +5.5 ps | sign-off slack, run `eco2_eighth_pass` | d0f8610 |
-| slew, capacitance, fanout | 320 ps slew | none over at any corner | sign-off electrical, run `eco2_eighth_pass` | d0f8610 |
-| clock-pin slew at TT | 60 ps | **60.05 ps** at `u_bank1.u_data3.enable`, 1 of 21,063 pins over | sign-off clocks, run `eco2_eighth_pass` | d0f8610 |
-| port registers from the register mean | 58.8 ps | SS 48.4 ps, none of 1,868 over; FF 48.7 ps | sign-off clocks; `make clock-report`, run `eco2_eighth_pass` | d0f8610 |
-| clock insertion, register mean | about 350 ps aimed at SS | SS 571.3 ps (502.3 to 646.9 ps), FF 351.3 ps (304.0 to 413.4 ps) | `make clock-report`, run `eco2_eighth_pass` | d0f8610 |
-| routing on M2 to M7 | no violation | 0 router violations; 1,221,140 um | sign-off routing, run `eco2_eighth_pass` | d0f8610 |
-| DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `eco2_eighth_pass` | d0f8610 |
-| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco2_eighth_pass` | d0f8610 |
+| setup, func, SS, 850 MHz with 5% OCV | no violation | **-67.2 ps** (`u_link_in.request_empty` to `u_bank1.address[1]`), 66 of 45,131 endpoints, -1.50 ns in all | sign-off slack, run `eco2_tenth_pass` | fd149c6 |
+| hold, func and shift | no violation | **-7.9 ps** at FF and -2.7 ps at TT on scan paths into `s2m_drs_data[292]` (2 endpoints), both modes | sign-off slack, run `eco2_tenth_pass` | fd149c6 |
+| slew, capacitance, fanout | 320 ps slew | **345.6 ps** at `u_tracker.entry_state[47][1]` (scan input), 16 pins over at SS in both modes | sign-off electrical, run `eco2_tenth_pass` | fd149c6 |
+| clock-pin slew at TT | 60 ps | none over | sign-off clocks, run `eco2_tenth_pass` | fd149c6 |
+| port registers from the register mean | 58.8 ps | **SS 78.6 ps**, 13 of 1,868 over (`s2m_drs_data[32]` latest); FF 40.8 ps | sign-off clocks; `make clock-report`, run `eco2_tenth_pass` | fd149c6 |
+| clock insertion, register mean | about 350 ps aimed at SS | SS 559.4 ps (459.8 to 655.1 ps), FF 346.1 ps (289.6 to 419.9 ps) | `make clock-report`, run `eco2_tenth_pass` | fd149c6 |
+| routing on M2 to M7 | no violation | 0 router violations; 1,215,930 um | sign-off routing, run `eco2_tenth_pass` | fd149c6 |
+| DRC and LVS | no error | both pass (LVS with the macros as black boxes) | sign-off drc, lvs, run `eco2_tenth_pass` | fd149c6 |
+| gate-level simulation and equivalence | pass | 24 of 24 runs; equiv 6 of 6, rtl 6 of 6 | sign-off gatesim, equiv, rtl, run `eco2_tenth_pass` | fd149c6 |
 | mutants | 85% of all, 70% of control | 29 of 30 caught (survivor 5, the bridge's busy flag), 12 and 13 set aside; 20 of 20 | sign-off mutants, CI function set | 81166a1 |
 | coverage | 90% of lines and of branches | 99.55% of lines, 98.84% of branches | sign-off coverage, CI function set | 81166a1 |
-| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VDD 2.12% (14.82 mV), VSS 2.08% (14.54 mV), at 102.68 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco2_eighth_pass` | d0f8610 |
-| full-load power, TT |  | 102.68 mW (sign-off, macros' stated figures unscaled); 81.61 mW with Liberty macros, 75.48 mW with stated and scaled | sign-off power; `make power`, run `eco2_eighth_pass` | d0f8610 |
-| quarter-load power | at most 40% of full load | 39.90% with Liberty macros, 39.50% with the stated figures scaled by enabled cycles | `make power`, run `eco2_eighth_pass` | d0f8610 |
-| idle standard-cell power | at most 12% of full load | 5.80% (3.31 mW) | `make power`, run `eco2_eighth_pass` | d0f8610 |
-| SLVT share | at most 32% of cells | 6.37% of 108,524 cells | `make vt-share`, run `eco2_eighth_pass` | d0f8610 |
-| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 54.25% at the floorplan, 60.32% routed | `make utilization`; sign-off size, run `eco2_eighth_pass` | d0f8610 |
-| placed cells | about 50,000 planned | 89,470 after synthesis at `TRACKER_ENTRIES` 48; 108,524 routed with the tree, hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco2_eighth_pass` | d0f8610 |
-| scan chains | 16, every flip-flop | 21,063 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco2_eighth_pass` | d0f8610 |
-| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 0.61 ps at both corners) | `make view-check`, run `eco2_eighth_pass` | d0f8610 |
+| static IR drop at the full-load power | 2.4% (3% at 1.25 times) | VDD 1.84% (12.88 mV), VSS 1.66% (11.65 mV), at 102.54 mW (runs/ir_VSS.png, runs/ir_VDD.png) | sign-off ir, run `eco2_tenth_pass` | fd149c6 |
+| full-load power, TT |  | 102.54 mW (sign-off, macros' stated figures unscaled); 81.51 mW with Liberty macros, 75.38 mW with stated and scaled | sign-off power; `make power`, run `eco2_tenth_pass` | fd149c6 |
+| quarter-load power | at most 40% of full load | 39.93% with Liberty macros, 39.53% with the stated figures scaled by enabled cycles | `make power`, run `eco2_tenth_pass` | fd149c6 |
+| idle standard-cell power | at most 12% of full load | 6.20% (3.53 mW) | `make power`, run `eco2_tenth_pass` | fd149c6 |
+| SLVT share | at most 32% of cells | 6.41% of 108,932 cells | `make vt-share`, run `eco2_tenth_pass` | fd149c6 |
+| outline and utilization | 1.2 tall to 1 wide, 53% | 207.144 x 248.13 um die, 54.27% at the floorplan | `make utilization`; sign-off size, run `eco2_tenth_pass` | fd149c6 |
+| placed cells | about 50,000 planned | 89,696 after synthesis at `TRACKER_ENTRIES` 48; 108,932 routed with the tree, hold buffers and the ECO's cells | sign-off size; `make vt-share`, run `eco2_tenth_pass` | fd149c6 |
+| scan chains | 16, every flip-flop | 21,066 flip-flops on 16 chains, each shifts on the final netlist | `make scan-shift`, run `eco2_tenth_pass` | fd149c6 |
+| hand-off models against the block's own port timing | within 1% or 0.5 ps | pass at SS and FF, 1,949 ports (worst setup difference 0.75 ps at SS and 0.74 ps at FF) | `make view-check`, run `eco2_tenth_pass` | fd149c6 |
 | protocol and pipeline models | no error | pass (protocol 21,766,352 states, 191 s at four threads at 94bdd94; pipeline 7,136,562 states, 280 s at two threads beside a layout run, without writes of the upper half alone) | `make model` (Barasat-SQ protocol models) | 9fd3ad3 |
 
 Figures of the earlier passes are in `runs/` (table `runs/runs.csv`). The SRAM macros have a typical timing view
@@ -189,26 +134,19 @@ that fails before its repair and passes after it (runs/seventh_pass.rst, Repairs
 
 The misses known on this RTL stand in `signoff/pending` with their figures. Open:
 
-* Sign-off, the routed ECO's second round and the project checks (power, hand-off views, pictures) have not been run
-  on the ninth pass. Quarter-load power, which passed by 0.10 points on the eighth pass (39.90% against 40%), is
-  therefore not measured on this RTL. The two repairs add two flip-flops to the home engine and one to the tracker.
-* Setup at SS misses by 102.8 ps on 112 endpoints after the first round (run `eco_ninth_pass`), against an estimate of
-  -76.5 ps before its route; the repair stopped at its 300-iteration bound. The worst paths run from the link's
-  request select and the write buffer through the request and write decode into bank 0's address register, the
-  link's credit counters and the event registers. The worst one crosses a placement buffer of 55 loads and then
-  168 ps of a single gate's delay at its far end. In the eighth pass the same kind of net (92 loads, `net16448`)
-  moved setup by 128 ps in a route, and the netlist there held 900 signal nets of over 32 loads, 872 of them behind
-  the placement repair's buffers. A fanout bound on those nets in the flow is the candidate. A trial to placement
-  (`set_max_fanout 32` in the flow's constraints, not on main) left 102 nets over 32 loads against 1,020, for 1,246
-  more cells and setup at placement of -104.3 ps against -80.3 ps (runs/eighth_pass.rst). Whether it holds the
-  routes steadier needs a run through detailed routing, which has not been made.
-* The clock tree of the ninth pass spreads wider than the eighth pass's (620.5 ps mean, 481.0 to 763.4 ps at global
-  route, against 612.7 ps and 521.4 to 696.5 ps), and the `s2m_drs_data` registers sit up to 122.8 ps after the
-  register mean after the first round, against 58.8 ps. The clock tree stage moved 9 of 15 candidates up the tree
-  for useful skew, against 4 of 8 in the eighth pass. On `s2m_drs_data[59]` (662 ps) the tree builder balanced the
-  clock pin of its stage gate with the registers of the link-out tree, and the gate and the two buffers behind it
-  (about 75 ps) come on top (runs/ninth_pass.rst). The eighth pass's clock pin at
-  60.05 ps of slew (`u_bank1.u_data3.enable`, run `eco2_eighth_pass`) is on a tree that this pass rebuilt.
+* Setup at SS misses by 67.2 ps on 66 endpoints at sign-off, and hold at FF by 7.9 ps on two scan paths (run
+  `eco2_tenth_pass`). The ECO's repair reached -16.2 ps on its estimates,
+  and its route of the whole design lost 51 ps. The repair held for about 130 iterations at -47.6 ps on the enable of
+  one stage gate, since a gate's enable is timed against the gate's own early clock. In the eighth pass a select net of
+  92 loads moved setup by 128 ps in a route, and the netlist there held 900 signal nets of over 32 loads, 872 of them
+  behind the placement repair's buffers. A trial of `set_max_fanout 32` to placement (not on main) left 102 such nets
+  against 1,020, for 1,246 more cells and -104.3 ps at placement against -80.3 ps (runs/eighth_pass.rst). It has not
+  been run through detailed routing.
+* Port registers reach 78.6 ps from the register mean at SS on the tenth pass's database (`make clock-report`, run
+  `eco2_tenth_pass`), against 58.8 ps. The ECO moved 11 late port registers up the tree and kept 2, and brought
+  115 early ones back with 22 buffers, from 71.0 ps before its route; the route of the whole design moved the clock
+  nets again. In the ninth pass the latest were `s2m_drs_data` registers behind a stage gate that the tree builder
+  balanced like a register (runs/ninth_pass.rst). Which registers are latest on this database was not read.
 * The bench runs `TRACKER_ENTRIES` at 48 only. The contention cases of a bank that writes fill and of a slot merged
   at a steady period were run at 96 with a copy of the RTL and of the cases built for 96 (deadlines of 202 cycles),
   outside the repository's checks. At 81166a1 every deadline passed when each group was checked alone, but the run
@@ -217,6 +155,8 @@ The misses known on this RTL stand in `signoff/pending` with their figures. Open
   another is open"). On b106f2c the cases of a read behind a filled bank and of the steady period missed their
   bounds at 96, while the waiters released during the stream were granted 150 to 170 cycles after their releases,
   once the stream ended, within the 202 cycles that apply at 96. That case detects the fault at 48 only.
+  The case of a woken request without a data response place was run at 96 in the same way (credit periods of 96 to
+  102 cycles, bound 226): its rounds passed at 0b66490 and failed at 9391663 (runs/tenth_pass.rst).
 * The pipeline model follows the RTL at 0b66490 (the registered claim, the hold of writes behind a grant read, the
   woken request's place ahead of writes and its wait at decode while writes or dispatch reads of its slot are in
   flight), but it leaves out writes of the upper half alone to run within five minutes, so no merge completes a line
@@ -227,23 +167,19 @@ The misses known on this RTL stand in `signoff/pending` with their figures. Open
 * The hand-off LEF of the eighth pass keeps each pin on its edge, but 2,051 of 2,125 signal pins moved along it against
   the seventh pass's view (median 12.4 um, up to 105.3 um). The flow places pins afresh from each netlist, so the
   pinout is not frozen between passes.
-* The third ECO round (`make eco3`, `flow/tcl/eco3.tcl`) was not run at the seventh, eighth or ninth pass. The second round now runs its
-  slew repair, and the round stays outside the build. It last ran at 3a8a427 (run `eco3_sixth_pass`).
-
-* Each ECO round removes every signal wire and routes the whole design again (45 to 55 min at 12 threads, 40.7 GB
-  peak). A route of only the changed nets did not converge in the fifth pass (runs/eco_fifth_pass.rst), and a trial
-  that kept every other wire around the third round's four buffers gave all nets guides again and was stopped at
-  37 GB in its first pass (runs/eco3_sixth_pass.rst). The full route moved setup by up to 35 ps in the sixth pass,
-  by up to 61 ps in the seventh (runs/seventh_pass.rst) and by 57 and 128 ps in the eighth, whose routes took 65 and
-  77 min at 12 threads with a peak of 43.4 GB (runs/eighth_pass.rst).
-* The clock tree's insertion is 571.3 ps at SS against an aim of about 350 ps (run `eco2_eighth_pass`).
+* The slew round (`make eco3`, `flow/tcl/eco3.tcl`) was not run at the seventh to tenth passes, since eco2 now runs
+  its slew repair. It stays outside the build and last ran at 3a8a427 (run `eco3_sixth_pass`).
+* The ECO removes every signal wire and routes the whole design again (68 min at 12 threads, 43.1 GB peak, run
+  `eco2_tenth_pass`). A route of only the changed nets did not converge in the fifth pass (runs/eco_fifth_pass.rst),
+  and a trial that kept every other wire around four buffers gave all nets guides again and was stopped at 37 GB in
+  its first pass (runs/eco3_sixth_pass.rst). The full route moved setup by 26 to 128 ps in the sixth to tenth passes.
+* The clock tree's insertion is 559.4 ps at SS against an aim of about 350 ps (run `eco2_tenth_pass`).
 * The cell count is about twice the planned 50,000 with `TRACKER_ENTRIES` at its minimum of 48, because the design
   holds about 21,000 flip-flops (specification, Units).
 * Capture mode (`test_mode` at 1, `scan_en` at 0) is timed by neither mode's constraints.
-* From a clean checkout, `make signoff` takes 1 h 50 min to the flow's final database, 3 h 29 min for the ECO's
-  three rounds and 34 min for its sign-off part, about 6 h in all, on a machine of 15 cores and 47 GB (run
-  `clean_checkout`; each detailed route 43 to 47 min at 12 threads, 41.4 GB peak); the fifth pass had taken about 4 h 20 min from detailed
-  placement to a routed database on an earlier machine. The router's peak leaves about 4 GB of such a machine free.
+* From an empty build folder, `make signoff` takes 2 h 24 min to the flow's final database, 2 h 00 min for the ECO and
+  1 h 01 min for its sign-off part on a machine of 15 cores and 47 GB (runs `tenth_pass` and `eco2_tenth_pass`). The
+  flow's detailed route peaked at 45.4 GB, which leaves about 2 GB of such a machine free.
 * Two mutants can survive. The bridge's busy flag stuck at 0 repeats each register access on three consecutive
   core cycles, which at the ports only delays a read's sample and a counter's clear by two core cycles, a timing the
   interface leaves open. The assertions in `sq_bridge` and `sq_regs` fail every bench run on it, but the mutants
