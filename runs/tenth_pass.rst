@@ -126,7 +126,9 @@ and the project checks on the ECO's database in 1 h 01 min::
 
 Sign-off's setup figure equals the ECO's own extraction after the route (-67.2 ps, 66 endpoints, -1.50 ns). The
 planted fault ``waiting_poll_owner`` puts back the poll rule from before 2d0698a, and its patch no longer fits
-``sq_tracker`` since the waiting check's claim (1d27e0b); it was not refreshed in this pass. The rebuilt check ran
+``sq_tracker`` since the waiting check's claim (1d27e0b). It was written again for the present tracker, with the
+same fault (any ``owned`` entry of the slot keeps a waiting entry waiting), and ``signoff run --only lock,faults``
+then caught all three planted faults in the bench. The rebuilt check ran
 against the eighth pass's views; with this database's views copied to ``views/``, ``signoff run --only
 lock,rebuilt`` passed 3 of 3. IR drop, power, DRC, LVS, equivalence, gate-level simulation, crossings and routing
 passed.
@@ -150,5 +152,5 @@ IR maps                                 VDD 12.88 mV, VSS 11.65 mV at worst
 Not done at this pass
 ---------------------
 
-The misses above were not repaired: there was no second ECO round and no refreshed fault patch. The paths and clock
+The misses above were not repaired: there was no second ECO round. The paths and clock
 arrivals behind them were not read beyond sign-off's lines. The slew round (``flow/tcl/eco3.tcl``) was not run.
