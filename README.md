@@ -35,8 +35,9 @@ FF on two scan paths into `s2m_drs_data[292]`, 13 port registers sit up to 78.6 
 58.8 ps, and 16 scan-input pins are over the 320 ps slew limit at SS (345.6 ps at worst). The faults check could not
 apply the planted fault `waiting_poll_owner`, whose patch no longer fitted the tracker since the waiting check's
 claim (1d27e0b). The patch was written again for the present tracker (same fault: any owned entry of the slot keeps
-a waiting entry waiting), and `signoff run --only lock,faults` then passed all three planted faults. The rebuilt check failed only because the views were still the eighth pass's when it ran; with this
-database's views committed, `signoff run --only lock,rebuilt` passes. Each miss stands in `signoff/pending`.
+a waiting entry waiting), and `signoff run --only lock,faults` then passed all three planted faults. The rebuilt
+check failed only because the views were still the eighth pass's when it ran. With this database's views committed,
+`signoff run --only lock,rebuilt` passes. Each remaining miss stands in `signoff/pending`.
 
 Every project check passed on that database, each failing on its bad input, with quarter-load power at 39.93% of
 full load against 40% and idle standard-cell power at 6.20% against 12%. The views in `views/`, runs/signoff.csv,
